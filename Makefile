@@ -1,0 +1,168 @@
+# ============================================================================
+# Makefile: Hoya-SCT synthesis and physical flow by level
+# ============================================================================
+
+LEVEL   ?= sct_tile
+THREADS ?= 8
+
+BUILD := build/$(LEVEL)
+FLOW  := flow/$(LEVEL)
+SDC   := constraints/$(LEVEL).func.sdc
+
+COMMON_TCL := $(wildcard flow/common/*.tcl)
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# The platform assigns DONT_USE_CELLS itself, so the list is given on the
+# command line. DFFHQx4 is left out because it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS     := env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(FLOW)/config.mk NUM_CORES=$(THREADS) \
+              DONT_USE_CELLS='$(DONT_USE)'
+ORFS_RESULTS = $(BUILD)/orfs/results/asap7/$(LEVEL)/base
+ORFS_REPORTS = $(BUILD)/orfs/reports/asap7/$(LEVEL)/base
+
+.PHONY: FORCE
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage depends on a stamp that holds the hashes of its inputs. The stamp
+# is rewritten only when a hash changes, so a new date alone redoes nothing.
+# $(1) output, $(2) inputs
+define stamp_rule
+$(BUILD)/stamps/$(notdir $(1)).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(1) output database, $(2) stage script, $(3) input database
+define openroad_stage
+$(eval $(call stamp_rule,$(BUILD)/$(1).odb,$(FLOW)/$(2).tcl $(COMMON_TCL) $(SDC) $(BUILD)/$(3).odb))
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1).odb.sha
+	@mkdir -p $(BUILD)/logs
+	@echo "$(LEVEL): $(2)"
+	@env time -f '$(2): %e s, %M KB' $(OPENROAD) $(FLOW)/$(2).tcl \
+	  > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+	@tail -1 $(BUILD)/logs/$(1).log
+endef
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_INPUTS = $(FLOW)/config.mk $(SDC) $(patsubst $(CURDIR)/%,%,\
+  $(shell $(ORFS) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p'))
+
+$(eval $(call stamp_rule,$(BUILD)/1_synth.odb,$(SYNTH_INPUTS)))
+
+$(BUILD)/1_synth.odb: $(BUILD)/stamps/1_synth.odb.sha
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "$(LEVEL): synthesis"
+	@$(ORFS) clean_synth > /dev/null
+	@env time -f 'synthesis: %e s, %M KB' $(ORFS) synth \
+	  > $(BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
+	@tail -1 $(BUILD)/logs/1_synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/reports/1_synth_stat.txt
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# ============================================================================
+# Floorplan and placement
+# ============================================================================
+
+$(eval $(call openroad_stage,2_1_scan,scan_swap,1_synth))
+$(eval $(call openroad_stage,2_2_floorplan,floorplan,2_1_scan))
+$(eval $(call openroad_stage,2_3_pins,pins,2_2_floorplan))
+$(eval $(call openroad_stage,2_4_power,power_grid,2_3_pins))
+$(eval $(call openroad_stage,3_1_global,global_place,2_4_power))
+$(eval $(call openroad_stage,3_2_chains,scan_stitch,3_1_global))
+$(eval $(call openroad_stage,3_3_repair,repair_design,3_2_chains))
+$(eval $(call openroad_stage,3_4_place,detail_place,3_3_repair))
+
+# ============================================================================
+# Reports and picture
+# ============================================================================
+
+$(eval $(call stamp_rule,$(BUILD)/reports/3_place.rpt,$(FLOW)/report_place.tcl $(COMMON_TCL) $(SDC) $(BUILD)/3_4_place.odb))
+
+$(BUILD)/reports/3_place.rpt: $(BUILD)/stamps/3_place.rpt.sha
+	@mkdir -p $(@D)
+	@echo "$(LEVEL): placement report"
+	@$(OPENROAD) $(FLOW)/report_place.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@mv $@.log $@
+	@grep -E '^(worst slack|tns)' $@
+
+$(eval $(call stamp_rule,$(BUILD)/3_place.png,flow/common/layout_image.tcl $(BUILD)/3_4_place.odb))
+
+$(BUILD)/3_place.png: $(BUILD)/stamps/3_place.png.sha
+	@IMAGE_DATABASE=$(BUILD)/3_4_place.odb IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/common/layout_image.tcl > $(BUILD)/logs/3_place_png.log 2>&1
+	@test -s $@
+
+# ============================================================================
+# Level targets
+# ============================================================================
+
+.PHONY: synth floorplan place early clean
+
+synth: $(BUILD)/1_synth.odb
+
+floorplan: $(BUILD)/2_4_power.odb
+
+place: $(BUILD)/reports/3_place.rpt $(BUILD)/3_place.png
+
+# The early sign-off judges the placed database, and fails when the level
+# has no sign-off configuration yet.
+early: place
+	@test -f signoff/$(LEVEL).toml || { echo "signoff/$(LEVEL).toml does not exist"; exit 1; }
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/3_4_place.odb
+
+clean:
+	rm -rf $(BUILD)
+
+# ============================================================================
+# Tile
+# ============================================================================
+
+.PHONY: tile-synth tile-floorplan tile-place tile-early tile-clean
+
+tile-synth tile-floorplan tile-place tile-early tile-clean:
+	@$(MAKE) --no-print-directory LEVEL=sct_tile $(subst tile-,,$@)
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+
+.PHONY: check-floorplan
+
+CHECK_FLOORPLAN_DB = $(if $(filter sct_tile,$(LEVEL)),2_2_floorplan,2_1_floorplan)
+CHECK_PLACED_DB    = $(if $(filter sct_tile,$(LEVEL)),3_4_place,3_4_detail_place)
+
+check-floorplan:
+	@for stage in floorplan placed; do \
+	  if [ $$stage = floorplan ]; then db=$(BUILD)/$(CHECK_FLOORPLAN_DB).odb; else db=$(BUILD)/$(CHECK_PLACED_DB).odb; fi; \
+	  CHECK_LEVEL=$(LEVEL) CHECK_STAGE=$$stage CHECK_DB=$$db CHECK_CONFIG=$(FLOW)/config.mk \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(pass|FAIL|CHECK)' > $(BUILD)/reports/check_$$stage.txt; \
+	  cat $(BUILD)/reports/check_$$stage.txt; \
+	  grep -q '^CHECK FLOORPLAN PASS' $(BUILD)/reports/check_$$stage.txt || exit 1; \
+	done
+
+# ============================================================================
+# Tests
+# ============================================================================
+
+.PHONY: test ci-flow
+
+# The testbench, mutants and the lock on the RTL of both levels. The tile is
+# tested where it stands, by the top's testbench.
+test:
+	signoff run signoff/hoya_sct.toml --only lock,design,bench,mutants --out build/signoff/test_hoya_sct
+	signoff run signoff/sct_tile.toml --only lock,design,bench --out build/signoff/test_sct_tile
+
+# The tile through placement with its targets, and the early sign-off of
+# both levels.
+ci-flow:
+	$(MAKE) --no-print-directory LEVEL=sct_tile place check-floorplan early

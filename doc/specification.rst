@@ -1,0 +1,310 @@
+.. ============================================================================
+.. specification.rst: Hoya-SCT engine specification and physical plan
+.. ============================================================================
+
+==========================
+Hoya-SCT specification
+==========================
+
+1. Design
+=========
+
+Hoya-SCT is an output-stationary sparse 3D convolution engine for a lidar
+perception SoC. It is closed as one ASAP7 macro at 1.0 GHz at the SS corner
+(0.63 V, 100 C). The macro holds 16 copies of one hardened tile (``sct_tile``)
+and a top (``hoya_sct``) with eight SRAMs. Every tile port is registered on
+both sides of the boundary, so the tile and the top are built and timed
+separately and only the changed level is rebuilt.
+
+There is one clock (``clk``) and one synchronous, active-low reset
+(``rst_n``). The design has two modes: ``func`` (``clk`` at 1.0 ns) and
+``shift`` (scan shift at 10 ns with ``scan_en`` high). The ports, packet
+formats and the behaviour seen at the ports are given in the Hoya-SCT
+interface document, which is the reference for verification. This document
+gives the structure, the pipeline, the sizes and the physical plan.
+
+The block has no coherence, memory-ordering or replay protocol as a main
+job, so no protocol model is checked for it.
+
+2. Operation
+============
+
+The host loads one block of up to 512 voxels, sorted by packed coordinate,
+each with 64 INT8 channels and an output flag. Output voxels are taken in
+order, eight at a time, as a window held in eight slots. For each window the
+engine steps through the active kernel offsets k in ascending order, and for
+each offset through the channel groups g of C input channels, with
+C = ``CHANNELS_PER_STEP`` = 8. For each pair (k, g) the tiles hold one weight
+set, and every hit of offset k (slot s has a neighbour at address a) is
+issued once. Tile t owns output channels 4t to 4t+3, so one issue performs
+16 x 4 x C = 512 multiply-accumulates.
+
+A slot has at most one neighbour per offset, so a weight set has at most
+eight hits. A tile's share of a weight set is 4 x C x 8 = 256 bits, which is
+C beats of the 512-bit weight stream at 32 bits a tile. Every weight set
+therefore takes exactly C = 8 cycles, with eight hits or none. One neighbour
+pair is 64 x 64 multiply-accumulates, so at full residency the engine
+completes a pair every 64 / C = 8 cycles.
+
+That rate holds over a block's compute phase when at least two offsets are
+active and ``drain_ready`` is high. A window drains 16 x 8 = 128 beats, so
+with one active offset (64 cycles of compute a window) the window is bound
+by its drain at 16 cycles a pair. The block load (five beats a voxel) does
+not overlap the compute phase, because every SRAM entry stays live until the
+block's last hit. For a 512-voxel block with a 6 x 6 x 6 output core this
+gives about 8.4 cycles a pair over the whole block, load included.
+
+Accumulators are INT32. The largest sum (27 x 64 x 128 x 128 = 28,311,552)
+is below 2^31, so products sum exactly without saturation.
+
+3. Units
+========
+
+The top holds the units of the following table. The cell figures are the
+plan's estimates, which trial synthesis replaces in section 12.
+
+================== =============================================== ==========
+Unit               Function                                        Estimate
+================== =============================================== ==========
+``sct_ingest``     Stream parser, configuration, SRAM writes,      2,000
+                   status requests
+``sct_window``     Output flags, next window's output addresses    2,500
+``sct_finder``     27 merge pointers, two merge engines, hit lists 5,000
+``sct_sequencer``  Weight-set schedule, bank swaps, hit issue,     1,500
+                   start tokens, drain start
+``sct_broadcast``  Feature read select, ``feat_q``, row registers  1,500
+``sct_weight_dist``Weight port register and distribution to tiles  2,500
+``sct_drain``      Column collectors, output register, skid FIFO,  2,000
+                   status beats
+``sct_tile``       Input registers, two weight banks, 32           25,000
+                   multipliers, four sum trees, accumulators,
+                   drain buffer
+================== =============================================== ==========
+
+3.1 Neighbour finder
+--------------------
+
+The finder keeps one pointer p_k (10 bits) per offset, with p_k = N as its
+end state. For slot s it forms the target out[s] + (dx, dy, dz) field by
+field, and a field that leaves its range has no neighbour. It advances p_k
+while coord[p_k] < target and records a hit when they are equal. Translation
+keeps the sorted order, so every pointer only moves forward through a block.
+
+Each of the two merge engines has its own copy of the coordinate list, split
+into even and odd entries across two SRAMs, so one read returns the pair of
+entries 2i and 2i+1 from the same word address of both SRAMs. The entry at
+N and above is ignored, so stale entries of an earlier, larger block never
+hit. The engines take the active offsets alternately in ascending order, so
+every mask is split evenly and two active offsets run in parallel. Each engine
+passes one pair of entries, or settles one slot, every cycle. The SRAM data
+is registered before the compare, so the loop from the compare to the next
+SRAM address holds only a select of two registered addresses.
+
+The window unit holds the 512 output flags, written in address order during
+the load, and finds the next window's output addresses by scanning 64-bit
+chunks. The eight output coordinates of a window are read in four cycles from
+all four coordinate SRAMs. Each engine keeps two finished hit lists ahead of
+the sequencer.
+
+3.2 Sequencer
+-------------
+
+Weight set n loads into bank n mod 2 while the hits of set n-1 issue, one
+issue cycle per slot, so the issue of a set and the load of the next run in
+lockstep. After a block's last set, eight issue cycles without weight beats
+issue its hits. A start token travels with the issue of slot 0 of every
+window's first set. It copies every accumulator of the tiles into their drain
+buffers and clears them in the cycle in which its own update is written. An
+end-of-block token (start without a hit) follows the block's last set. Only a
+token that follows a computed window starts a drain.
+
+A token cannot be recalled, and ``drain_ready`` may fall after it is issued.
+The sequencer therefore issues a token only when the free entries of the
+drain FIFO cover every result beat that is still unread in the tiles' drain
+buffers, so the copy can never overwrite an unread result.
+
+4. Pipeline and latency
+=======================
+
+The hit path has the stages of the following table. Edges are counted from
+the edge at which the feature SRAM address register is loaded.
+
+===== ===== ===================================================================
+Edge  Level Stage
+===== ===== ===================================================================
+0     top   Feature SRAM address and enable registered at the SRAM pins
+1     top   SRAM read
+2     top   Lane select beside each SRAM, SRAM select, ``feat_q``
+3     top   Row registers, one group for each tile row
+4     tile  Input registers (features, slot, bank, start)
+5, 6  tile  Multiply, operands from the bank named by the hit
+7, 8  tile  Sum trees
+9     tile  Accumulate (read, add, write), start token copies and clears
+===== ===== ===================================================================
+
+The latency from the feature SRAM address to the accumulator update is
+therefore 9 cycles, against the specification's limit of 11. It is the same
+in every tile and is held by assertions in the top and in the tile.
+
+The weight path is timed by counting cycles. A weight beat and the hit that
+issues with it reach the tile in the same number of edges (Dw = Df), so a bank
+starts to shift only after the last hit of its old set has read it, and the
+first hit of a new set never reads a bank that is still loading.
+
+5. Memories
+===========
+
+The eight SRAMs are the platform's fakeram7 macros behind wrappers, as the
+following table gives.
+
+============================= ================= ==============================
+Instances                     Macro             Use
+============================= ================= ==============================
+``u_feat_ram0`` to ``3``      fakeram7_256x256  Features, voxel a in SRAM
+                                                a[8:7], two words a voxel
+``u_coord_ram_a0``, ``a1``    fakeram7_256x32   Coordinate copy A, even and
+                                                odd entries
+``u_coord_ram_b0``, ``b1``    fakeram7_256x32   Coordinate copy B, even and
+                                                odd entries
+============================= ================= ==============================
+
+Their Liberty is typical only (218 ps clock to output, 50 ps setup and hold)
+and carries a 10% derate at sign-off, so every timing figure that rests on it
+is an estimate. Their pins are all on one edge, which faces the logic that
+uses them.
+
+6. Reset
+========
+
+The reset is registered twice at the top and once more at each tile input.
+The handshake registers (``vox_ready``, ``wgt_ready``, ``drain_valid``) take
+the first stage and the rest of the top the second, so a port closes at the
+edge at which the logic behind it enters reset, and reopens only after that
+logic has left it. Only control state is reset. Data registers, weight banks,
+accumulators and drain buffers are not, because every window's first token
+clears the accumulators before they are used.
+
+The minimum reset length is 16 cycles. It covers the three reset stages, the
+hit pipeline from the address register to the accumulators (9 edges), and one
+cycle of margin for the registers that carry the reset to the far tiles.
+
+7. Scan and clock gating
+========================
+
+Every flip-flop is a scan flip-flop (SDFH, whose output inverts the chain).
+Chains hold at most 400 flip-flops. The tile has 12 chains, declared as ports
+in its RTL, for about 4,100 flip-flops with room for the clones. The top has
+24 chains of its own beside the 16 x 12 tile chains, all on top ports, so
+``scan_in`` and ``scan_out`` are 216 bits wide. Clock gates are ICG cells
+behind a wrapper, with their test enable on ``scan_en``. The weight banks,
+the accumulators, the drain buffers and the top's wide registers are gated.
+
+8. Timing budgets
+=================
+
+The port budgets of the following table count from the mean clock arrival
+at the port registers, and hold in ``func`` mode. Every top input goes
+straight into a register near its pin, and every output leaves a register.
+
+============================= ========== ========== ==========================
+Ports                         Input (ps) Output (ps) Source
+============================= ========== ========== ==========================
+``vox_*``                     450        450        Nearby voxelizer
+``wgt_*``                     550        550        Weight buffer across the die
+``drain_*``                   400        400        Post-processing
+Other ports (``rst_n``, scan) 400        400        Chip defaults
+All ports in ``shift``        3,000      3,000      Scan tester
+============================= ========== ========== ==========================
+
+The tile's ports are register to register across the boundary. The top's row
+registers stand in the channel below each tile row, up to about 100 um of
+buffered wire from the far tile pin, and the column collectors stand in the
+drain strip. The 1,000 ps cycle less 30 ps of uncertainty is split as 550 ps
+for the top's side (clock to output, wire and repeaters) and 420 ps for the
+tile's side (input buffering and setup). The tile is therefore constrained
+with an input delay of 550 ps on every input and an output delay of 550 ps on
+``drain_data``, which leaves the top 550 ps from the tile pin to its
+collector.
+
+The paths expected to limit the clock are:
+
+* coordinate SRAM output to the merge compare and the next pointer, broken
+  by a register after the SRAM output;
+* feature SRAM to ``feat_q``, a 4-to-1 lane select beside each SRAM and a
+  4-to-1 SRAM select;
+* row register to the far tile input, about 300 um of wire from the west
+  edge, buffered in the horizontal channels;
+* ``feat_bank``, ``feat_slot`` and ``feat_data`` inside the tile, with fanouts
+  of 256, 1,024 and 32, cloned after placement;
+* the accumulate, an 8-to-1 read of 32 bits, a 32-bit add and a write select.
+
+9. Floorplan
+============
+
+9.1 Tile
+--------
+
+The tile is square, sized from its synthesized cell area at 58% starting
+utilization, and routes on M1 to M6. Inputs are on the west edge with the
+clock pin at its middle, and ``drain_data`` leaves on the south edge. Its
+power grid runs on M1 to M6, with straps on M5 and M6 that the top reaches
+from above.
+
+9.2 Top
+-------
+
+The top is about 1.3:1, wider than tall. The 16 tiles form a 4 x 4 array on
+the east side (tile t = 4 x row + column, row 0 at the south), separated by
+plain channels of 10 um. Below the array a drain strip of about 20 um holds
+the four column collectors and the output register and carries the clock
+trunk east. On the west side the four feature SRAMs stand in a column,
+turned so that their pins face east. The band between them and the array
+holds the ingest, finder, coordinate SRAMs, sequencer and distribution
+registers.
+
+The horizontal channels, the drain strip and a north margin have tapped
+standard-cell rows for repeaters and each row's last distribution registers.
+The vertical channels are too short for tapped rows and carry wires only.
+Each tile row's feature and weight bus has its own lane, and climbs into the
+vertical channel west of each tile for the last stretch. A 10 um channel has
+about 117 usable M6 and 156 usable M4 tracks after the router's 0.25 derate.
+The top routes signals on M1 to M7 and keeps M8 and M9 for its power grid.
+
+10. Clock
+=========
+
+The clock enters on the south edge within 5 um of the southwest corner. A
+trunk runs east along the drain strip and feeds a tree to the 16 tile clock
+pins through the channels. The top's own registers hang on a branch balanced
+to the tiles' mean flip-flop arrival. Branches are balanced by structure
+(equal wire length and buffer count), not by padding, because ASAP7 has one
+RC set and padded branches drift apart at FF. Flip-flops and clock buffers
+are LVT. The budget is 330 ps from the pin to every tile clock pin and 200 ps
+inside the tile, against the specification's limits of 600 ps insertion and
+100 ps skew across all flip-flops at SS and FF. The SRAM clock pins join the
+register tree.
+
+11. Power
+=========
+
+The top's grid uses M8 and M9 over the whole die and reaches each tile's M6
+straps through stacked vias. The tile's grid runs on M1 to M6. The static
+drop budget of 3% per rail is shared as 0.8% in the tile and 2.2% at the top,
+because the drops of the two levels add. The SRAMs are taken at 6 mW
+(256x256) and 2 mW (256x32).
+
+12. Size
+========
+
+``CHANNELS_PER_STEP`` sets the tile's size and the throughput. The plan sets
+it to 8, and the trial synthesis keeps it there or moves it within 4 to 8.
+The measured cell counts are recorded in the project's run records.
+
+13. Verification
+================
+
+The self-checking testbench is written from the interface document and
+checks every drain beat against the reference model. Its runs are listed in
+the design review table beside the cases they cover. The sustained workload
+(a 6 x 6 x 6 output core inside an 8 x 8 x 8 block, two blocks) gives the
+throughput figures and the activity for power.
