@@ -1,0 +1,40 @@
+# ============================================================================
+# hoya_sct.toml: sign-off configuration of the macro top
+# ============================================================================
+include  = "signoff/hoya_sct.limits.toml"
+design   = "designs/hoya_sct.json"
+patience = 4
+
+[files]
+synth = "build/hoya_sct/1_synth.v"
+odb   = "build/hoya_sct/6_final.odb"
+gds   = "build/hoya_sct/6_final.gds"
+
+# ------------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/hoya_sct.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hoya_sct.shift.sdc"]
+
+# ------------------------------------------------------------------ macros
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "sct_tile"
+lef  = "build/views/sct_tile.lef"
+gds  = "build/sct_tile/6_final.gds"
+lib  = { slow = "build/views/sct_tile_SS.lib", fast = "build/views/sct_tile_FF.lib" }
+
+# -------------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and the top's own chains are inserted after synthesis"

@@ -1,0 +1,45 @@
+# ============================================================================
+# sct_tile.toml: sign-off configuration of the tile
+# ============================================================================
+include = "signoff/sct_tile.limits.toml"
+design  = "designs/sct_tile.json"
+
+[files]
+synth = "build/sct_tile/1_synth.v"
+odb   = "build/sct_tile/6_final.odb"
+gds   = "build/sct_tile/6_final.gds"
+
+# ------------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/sct_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sct_tile.shift.sdc"]
+
+# ------------------------------------------------------------ port budgets
+# Each side of a tile boundary owns about half of the register-to-register
+# path; the specification derives the split.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# -------------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted after synthesis"
