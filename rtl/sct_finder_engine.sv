@@ -1,0 +1,365 @@
+// ============================================================================
+// sct_finder_engine.sv: merge engine over one coordinate copy
+// ============================================================================
+
+module sct_finder_engine
+  import sct_pkg::*;
+#(
+  parameter int ENGINE   = 0,
+  parameter int POINTERS = 14
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+  input  logic                             block_start,
+  input  logic                             window_start,
+  input  logic [OFFSETS-1:0]               offset_mask,
+  input  logic [COUNT_BITS-1:0]            active_count,
+  input  logic [3:0]                       window_slots,
+  input  logic [SLOTS-1:0][COORD_BITS-1:0] out_coord,
+  output logic                             ram_enable,
+  output logic [7:0]                       ram_addr,
+  input  logic [COORD_BITS-1:0]            ram_even_data,
+  input  logic [COORD_BITS-1:0]            ram_odd_data,
+  input  logic                             list_space,
+  output logic                             list_push,
+  output logic [4:0]                       list_offset,
+  output logic [SLOTS-1:0]                 list_hit_valid,
+  output logic [SLOTS-1:0][ADDR_BITS-1:0]  list_hit_addr,
+  output logic                             busy
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    START,
+    PRIME,
+    RUN,
+    FLUSH
+  } state_t;
+
+  state_t                  state_q;
+  logic                    pending_q;
+  logic                    write_back_q;
+  logic [4:0]              offset_q;
+  logic [4:0]              list_offset_q;
+  logic [COUNT_BITS-1:0]   pointer_q;
+  logic [ADDR_BITS-1:0]    pair_q;
+  logic [COORD_BITS-1:0]   even_q;
+  logic [COORD_BITS-1:0]   odd_q;
+  logic [2:0]              slot_q;
+  logic [2:0]              target_index_q;
+  logic [COORD_BITS-1:0]   target_q;
+  logic                    target_ok_q;
+  logic [COORD_BITS-1:0]   next_target_q;
+  logic                    next_ok_q;
+  logic [SLOTS-1:0]        hit_valid_q;
+  logic [SLOTS-1:0][ADDR_BITS-1:0] hit_addr_q;
+
+  // ==========================================================================
+  // Offset order
+  // ==========================================================================
+
+  // The engines take the active offsets in turn, engine 0 the first, third
+  // and so on. Each step to the engine's next offset skips one active offset
+  // and is found by two registered searches while a list runs. Bit 5 of a
+  // search result is set when no active offset follows.
+  function automatic logic [5:0] next_active(logic [OFFSETS-1:0] mask, logic [5:0] after, logic from_start);
+    next_active = 6'h20;
+    if (!after[5])
+      for (int k = OFFSETS - 1; k >= 0; k--)
+        if (mask[k] && (from_start || 5'(k) > after[4:0]))
+          next_active = 6'(k);
+  endfunction
+
+  logic [5:0] first_q;
+  logic [5:0] second_q;
+  logic [5:0] skip_q;
+  logic [5:0] next_offset_q;
+
+  always_ff @(posedge clk) begin
+    first_q       <= next_active(offset_mask, 6'd0, 1'b1);
+    second_q      <= next_active(offset_mask, first_q, 1'b0);
+    skip_q        <= next_active(offset_mask, {1'b0, offset_q}, 1'b0);
+    next_offset_q <= next_active(offset_mask, skip_q, 1'b0);
+  end
+
+  logic [5:0] own_first;
+
+  assign own_first = ENGINE == 0 ? first_q : second_q;
+
+  // ==========================================================================
+  // Targets
+  // ==========================================================================
+
+  // Step codes 0, 1 and 2 add -1, 0 and +1 to a field. A field that leaves
+  // its range clears the ok bit instead of carrying into the next field.
+  function automatic logic [5:0] field_steps(logic [4:0] offset);
+    field_steps = '0;
+    for (int k = 0; k < OFFSETS; k++)
+      if (offset == 5'(k))
+        field_steps = {2'(k / 9), 2'((k / 3) % 3), 2'(k % 3)};
+  endfunction
+
+  logic [1:0]             step_x;
+  logic [1:0]             step_y;
+  logic [1:0]             step_z;
+  logic [5:0]             steps_q;
+  logic [COORD_BITS-1:0]  source_q;
+  logic [12:0]            shifted_x;
+  logic [12:0]            shifted_y;
+  logic [8:0]             shifted_z;
+  logic [COORD_BITS-1:0]  shifted;
+  logic                   shifted_ok;
+
+  assign {step_z, step_y, step_x} = steps_q;
+
+  assign shifted_x  = {1'b0, source_q[11:0]} + {{12{step_x == 2'd0}}, step_x != 2'd1};
+  assign shifted_y  = {1'b0, source_q[23:12]} + {{12{step_y == 2'd0}}, step_y != 2'd1};
+  assign shifted_z  = {1'b0, source_q[31:24]} + {{8{step_z == 2'd0}}, step_z != 2'd1};
+  assign shifted    = {shifted_z[7:0], shifted_y[11:0], shifted_x[11:0]};
+  assign shifted_ok = !shifted_x[12] && !shifted_y[12] && !shifted_z[8];
+
+  // ==========================================================================
+  // Pair compare
+  // ==========================================================================
+
+  // The registered pair holds entries 2i and 2i+1. Entry 2i lies behind the
+  // pointer when the pointer is odd, and entries at or above N are past the end.
+  logic [COUNT_BITS-1:0] entry_even;
+  logic [COUNT_BITS-1:0] entry_odd;
+  logic                  even_end;
+  logic                  odd_end;
+  logic                  even_behind;
+  logic                  even_less;
+  logic                  even_equal;
+  logic                  odd_less;
+  logic                  odd_equal;
+
+  assign entry_even  = {pair_q, 1'b0};
+  assign entry_odd   = {pair_q, 1'b1};
+  assign even_end    = entry_even >= active_count;
+  assign odd_end     = entry_odd >= active_count;
+  assign even_behind = pointer_q[0];
+  assign even_less   = even_q < target_q;
+  assign even_equal  = even_q == target_q;
+  assign odd_less    = odd_q < target_q;
+  assign odd_equal   = odd_q == target_q;
+
+  logic                  resolve;
+  logic                  hit;
+  logic [ADDR_BITS-1:0]  hit_entry;
+  logic                  consume;
+  logic [COUNT_BITS-1:0] pointer_next;
+  logic                  list_done;
+
+  always_comb begin
+    resolve      = 1'b0;
+    hit          = 1'b0;
+    hit_entry    = entry_even[ADDR_BITS-1:0];
+    consume      = 1'b0;
+    pointer_next = pointer_q;
+    if (!target_ok_q) begin
+      resolve = 1'b1;
+    end else if (!even_behind && even_end) begin
+      resolve = 1'b1;
+    end else if (!even_behind && !even_less) begin
+      resolve      = 1'b1;
+      hit          = even_equal;
+      pointer_next = entry_even;
+    end else if (odd_end) begin
+      resolve      = 1'b1;
+      pointer_next = entry_odd;
+    end else if (!odd_less) begin
+      resolve      = 1'b1;
+      hit          = odd_equal;
+      hit_entry    = entry_odd[ADDR_BITS-1:0];
+      pointer_next = entry_odd;
+    end else begin
+      consume      = 1'b1;
+      pointer_next = entry_odd + 10'd1;
+    end
+  end
+
+  assign list_done = resolve && {1'b0, slot_q} == window_slots - 4'd1;
+
+  // ==========================================================================
+  // Control
+  // ==========================================================================
+
+  logic stall;
+  logic run;
+  logic begin_list;
+  logic shift_targets;
+
+  assign stall         = pending_q && !list_space;
+  assign run           = state_q == RUN;
+  assign begin_list    = state_q == START && !stall;
+  assign shift_targets = begin_list || state_q == PRIME || (run && resolve);
+  assign list_push     = (state_q == START || state_q == FLUSH) && pending_q && list_space;
+  assign busy          = state_q != IDLE;
+
+  always_ff @(posedge clk)
+    if (!rst_n || block_start) begin
+      state_q      <= IDLE;
+      pending_q    <= 1'b0;
+      write_back_q <= 1'b0;
+    end else begin
+      write_back_q <= run && list_done;
+      case (state_q)
+        IDLE:
+          if (window_start && !own_first[5])
+            state_q <= START;
+        START:
+          if (!stall) begin
+            state_q   <= PRIME;
+            pending_q <= 1'b0;
+          end
+        PRIME:
+          state_q <= RUN;
+        RUN:
+          if (list_done && !next_offset_q[5]) begin
+            state_q   <= START;
+            pending_q <= 1'b1;
+          end else if (list_done) begin
+            state_q   <= FLUSH;
+            pending_q <= 1'b1;
+          end
+        FLUSH:
+          if (list_space) begin
+            state_q   <= IDLE;
+            pending_q <= 1'b0;
+          end
+        default:
+          state_q <= IDLE;
+      endcase
+    end
+
+  // Targets pass through three registers: the raw output coordinate, the
+  // next slot's target and the current slot's target. A list restarts the
+  // chain at slot 0 of the window.
+  always_ff @(posedge clk)
+    if (state_q == IDLE) begin
+      offset_q       <= own_first[4:0];
+      steps_q        <= field_steps(own_first[4:0]);
+      source_q       <= out_coord[0];
+      target_index_q <= 3'd1;
+    end else if (run && list_done) begin
+      offset_q       <= next_offset_q[4:0];
+      steps_q        <= field_steps(next_offset_q[4:0]);
+      list_offset_q  <= offset_q;
+      source_q       <= out_coord[0];
+      target_index_q <= 3'd1;
+    end else if (shift_targets) begin
+      source_q       <= out_coord[target_index_q];
+      target_index_q <= target_index_q + 3'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (shift_targets) begin
+      target_q      <= next_target_q;
+      target_ok_q   <= next_ok_q;
+      next_target_q <= shifted;
+      next_ok_q     <= shifted_ok;
+    end
+
+  // ==========================================================================
+  // Pointer and pair
+  // ==========================================================================
+
+  // The engine's merge pointers are kept in list order. List j of a window
+  // reads entry j, and its final pointer is written back one cycle after it
+  // ends. A clear bit per entry stands for the zero of a new block.
+  logic [3:0]            list_index_q;
+  logic [3:0]            write_index_q;
+  logic [POINTERS-1:0]   fresh_q;
+  logic [COUNT_BITS-1:0] saved [POINTERS];
+  logic [COUNT_BITS-1:0] start_pointer;
+
+  always_ff @(posedge clk)
+    if (state_q == IDLE)
+      list_index_q <= '0;
+    else if (run && list_done)
+      list_index_q <= list_index_q + 4'd1;
+
+  always_ff @(posedge clk)
+    if (run && list_done)
+      write_index_q <= list_index_q;
+
+  always_ff @(posedge clk)
+    if (!rst_n || block_start)
+      fresh_q <= '1;
+    else if (write_back_q)
+      fresh_q[write_index_q] <= 1'b0;
+
+  for (genvar j = 0; j < POINTERS; j++) begin : g_pointer
+    logic                  gated_clk;
+    logic [COUNT_BITS-1:0] entry_q;
+
+    sct_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_back_q && write_index_q == 4'(j)),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk)
+      entry_q <= pointer_q;
+
+    assign saved[j] = fresh_q[j] ? '0 : entry_q;
+  end
+
+  assign start_pointer = saved[list_index_q];
+
+  // The read address runs one pair ahead of the registered pair, so a pair
+  // is compared every cycle while the pointer advances. Both candidate
+  // addresses are registered to keep the adder off the compare path.
+  logic [ADDR_BITS-1:0] pair_one_q;
+  logic [ADDR_BITS-1:0] pair_two_q;
+  logic [ADDR_BITS-1:0] pair_ahead;
+
+  always_ff @(posedge clk)
+    if (begin_list) begin
+      pointer_q  <= start_pointer;
+      pair_q     <= start_pointer[COUNT_BITS-1:1];
+      pair_one_q <= start_pointer[COUNT_BITS-1:1] + 9'd1;
+      pair_two_q <= start_pointer[COUNT_BITS-1:1] + 9'd2;
+      slot_q     <= '0;
+    end else if (run) begin
+      pointer_q <= pointer_next;
+      if (consume) begin
+        pair_q     <= pair_one_q;
+        pair_one_q <= pair_two_q;
+        pair_two_q <= pair_two_q + 9'd1;
+      end
+      if (resolve)
+        slot_q <= slot_q + 3'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (state_q == PRIME || (run && consume)) begin
+      even_q <= ram_even_data;
+      odd_q  <= ram_odd_data;
+    end
+
+  assign pair_ahead = run && consume ? pair_two_q : pair_one_q;
+  assign ram_enable = begin_list || state_q == PRIME || run;
+  assign ram_addr   = state_q == START ? start_pointer[8:1] : pair_ahead[7:0];
+
+  // ==========================================================================
+  // Hit list
+  // ==========================================================================
+
+  always_ff @(posedge clk)
+    if (begin_list) begin
+      hit_valid_q <= '0;
+      hit_addr_q  <= '0;
+    end else if (run && resolve) begin
+      hit_valid_q[slot_q] <= hit;
+      hit_addr_q[slot_q]  <= hit ? hit_entry : '0;
+    end
+
+  assign list_offset    = list_offset_q;
+  assign list_hit_valid = hit_valid_q;
+  assign list_hit_addr  = hit_addr_q;
+
+endmodule
