@@ -220,7 +220,8 @@ Bits       Field
 
 Other bits are zero. The error bits are sticky, and each is cleared when a
 status word that reports it is taken. An error recorded by the packet that
-precedes a status request is reported by that request. A block counts as
+precedes a status request is reported by that request. A wrong ``vox_last``
+on the request itself is reported by the next request. A block counts as
 completed when its compute phase ends, so a request accepted during a block's
 load counts every earlier block.
 
@@ -231,10 +232,11 @@ load counts every earlier block.
 for at least 16 consecutive edges. If ``rst_n`` is first sampled low at edge
 e:
 
-* ``vox_ready``, ``wgt_ready`` and ``drain_valid`` are low after edge e+1,
-  and stay low until at least two edges after the first edge at which
-  ``rst_n`` is sampled high again. A transfer can still complete at edge e or
-  e+1.
+* ``vox_ready``, ``wgt_ready`` and ``drain_valid`` are low after edge e+1.
+  If r is the first edge at which ``rst_n`` is sampled high again, they stay
+  low after edge r+1, so no transfer completes from edge e+2 up to and
+  including edge r+2. A transfer can still complete at edge e or e+1, and the
+  first transfer after the reset can complete at edge r+3.
 * Every transfer at edge e or later, every packet incomplete at edge e, and
   every result or status answer not transferred by edge e+1 is lost. A status
   request accepted before edge e may or may not be answered.
@@ -255,7 +257,10 @@ voxel having a neighbour at every active offset, the engine takes one weight
 beat every cycle during a block's compute phase and completes one neighbour
 pair every 8 cycles (512 multiply-accumulates a cycle), as long as at least
 two offsets are active and ``drain_ready`` stays high. With one active offset
-a window is bound by its 16 x 8 = 128 drain beats. Sparse windows take
+a window is bound by its 16 x 8 = 128 drain beats, so the engine takes weights
+only as fast as the drain frees the tiles' drain buffers. The compute-phase
+figure of such a block leaves out its last window's drain and so lies below
+16 cycles a pair. Sparse windows take
 the same eight cycles for each weight set, so their rate falls toward one
 weight set per eight cycles.
 

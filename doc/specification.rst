@@ -63,23 +63,23 @@ is below 2^31, so products sum exactly without saturation.
 The top holds the units of the following table. The cell figures are the
 plan's estimates, which trial synthesis replaces in section 12.
 
-================== =============================================== ==========
-Unit               Function                                        Estimate
-================== =============================================== ==========
-``sct_ingest``     Stream parser, configuration, SRAM writes,      2,000
-                   status requests
-``sct_window``     Output flags, next window's output addresses    2,500
-``sct_finder``     27 merge pointers, two merge engines, hit lists 5,000
-``sct_sequencer``  Weight-set schedule, bank swaps, hit issue,     1,500
-                   start tokens, drain start
-``sct_broadcast``  Feature read select, ``feat_q``, row registers  1,500
-``sct_weight_dist``Weight port register and distribution to tiles  2,500
-``sct_drain``      Column collectors, output register, skid FIFO,  2,000
-                   status beats
-``sct_tile``       Input registers, two weight banks, 32           25,000
-                   multipliers, four sum trees, accumulators,
-                   drain buffer
-================== =============================================== ==========
+==================== ================================================== ========
+Unit                 Function                                           Estimate
+==================== ================================================== ========
+``sct_ingest``       Stream parser, configuration, SRAM writes, status  2,000
+                     requests
+``sct_window``       Output flags, next window's output addresses       2,500
+``sct_finder``       Two merge engines with the offsets' pointers, hit  5,000
+                     lists
+``sct_sequencer``    Weight-set schedule, bank swaps, hit issue, start  1,500
+                     tokens, drain start
+``sct_broadcast``    Feature read select, ``feat_q``, row registers     1,500
+``sct_weight_dist``  Weight port register and distribution to the tiles 2,500
+``sct_drain``        Column collectors, output register, skid FIFO,     2,000
+                     status beats
+``sct_tile``         Input registers, two weight banks, 32 multipliers, 25,000
+                     four sum trees, accumulators, drain buffer
+==================== ================================================== ========
 
 3.1 Neighbour finder
 --------------------
@@ -206,15 +206,15 @@ The port budgets of the following table count from the mean clock arrival
 at the port registers, and hold in ``func`` mode. Every top input goes
 straight into a register near its pin, and every output leaves a register.
 
-============================= ========== ========== ==========================
+============================= ========== =========== ============================
 Ports                         Input (ps) Output (ps) Source
-============================= ========== ========== ==========================
-``vox_*``                     450        450        Nearby voxelizer
-``wgt_*``                     550        550        Weight buffer across the die
-``drain_*``                   400        400        Post-processing
-Other ports (``rst_n``, scan) 400        400        Chip defaults
-All ports in ``shift``        3,000      3,000      Scan tester
-============================= ========== ========== ==========================
+============================= ========== =========== ============================
+``vox_*``                     450        450         Nearby voxelizer
+``wgt_*``                     550        550         Weight buffer across the die
+``drain_*``                   400        400         Post-processing
+Other ports (``rst_n``, scan) 400        400         Chip defaults
+All ports in ``shift``        3,000      3,000       Scan tester
+============================= ========== =========== ============================
 
 The tile's ports are register to register across the boundary. The top's row
 registers stand in the channel below each tile row, up to about 100 um of

@@ -217,9 +217,11 @@ class Engine:
             packet = beats[index:index + length]
             if len(packet) < length:
                 raise ValueError("stream ends inside a voxel packet at beat %d" % index)
-            for position, (_, beat_last) in enumerate(packet):
-                if beat_last != (position == length - 1):
-                    self.errors |= ERROR_VOXEL
+            framing = any(beat_last != (position == length - 1)
+                          for position, (_, beat_last) in enumerate(packet))
+            # A status request's own framing error goes to the next request.
+            if framing and kind != TYPE_STATUS:
+                self.errors |= ERROR_VOXEL
             if kind == TYPE_VOXEL:
                 self.voxel(packet, index, weight_flips)
             elif kind == TYPE_MASK:
@@ -236,7 +238,7 @@ class Engine:
                     self.errors |= ERROR_SIZE
             elif kind == TYPE_STATUS:
                 self.drain.append((1, 1, self.status_word(), 1))
-                self.errors = 0
+                self.errors = ERROR_VOXEL if framing else 0
             else:
                 self.errors |= ERROR_TYPE
             index += length

@@ -15,12 +15,14 @@ module hoya_sct_tb;
   localparam int          BLOCK_BASE    = 8;
   localparam int          BLOCK_WORDS   = 8;
   localparam int          MAX_BLOCKS    = 7;
+  localparam int          MAX_WINDOWS   = 64;
   localparam int          OFFSETS       = 27;
   localparam int          OFFSET_BEATS  = 64;
   localparam int          SET_BEATS     = 8;
   localparam int          WGT_ROWS      = OFFSETS * OFFSET_BEATS;
   localparam int          RESET_CYCLES  = 16;
   localparam int          STALL_CYCLES  = 20;
+  localparam int          SWEEP_PASSES  = 8;
   localparam int          IDLE_CYCLES   = 64;
   localparam int          HANG_CYCLES   = 2000;
   localparam longint      RUN_CYCLES    = 1000000;
@@ -137,6 +139,16 @@ module hoya_sct_tb;
   int           drain_ready_pct;
   bit           stall_near_end;
   int           stall_left;
+
+  // drain stall sweep, one plan a window
+  int           plan_count;
+  int           plan_stall_beat  [MAX_WINDOWS];
+  int           plan_stall_length[MAX_WINDOWS];
+  int           plan_gap_beat    [MAX_WINDOWS];
+  int           plan_gap_length  [MAX_WINDOWS];
+  int           stall_next;
+  int           gap_next;
+  int           gap_left;
 
   // previous edge, for the drain hold check
   bit           held_valid;
@@ -330,6 +342,10 @@ module hoya_sct_tb;
         fail($sformatf("weight beat %0d of block %0d taken before the block was loaded", wgt_sent - block_wgt_base[b], b));
       if (wgt_sent == block_wgt_base[b])
         first_wgt_cycle[b] = cycle;
+      if (stall_next < plan_count && wgt_sent == plan_stall_beat[stall_next]) begin
+        stall_left = plan_stall_length[stall_next];
+        stall_next++;
+      end
       last_wgt_cycle[b] = cycle;
       wgt_sent++;
     end
@@ -390,7 +406,14 @@ module hoya_sct_tb;
     // next weight beat
     if (wgt_reload || !wgt_valid || wgt_ready) begin
       wgt_reload = 1'b0;
-      if (wgt_sent < weight_total && random_below(100) >= wgt_gap_pct) begin
+      if (gap_next < plan_count && wgt_sent == plan_gap_beat[gap_next]) begin
+        gap_left = plan_gap_length[gap_next];
+        gap_next++;
+      end
+      if (gap_left > 0) begin
+        gap_left--;
+        wgt_valid <= 1'b0;
+      end else if (wgt_sent < weight_total && random_below(100) >= wgt_gap_pct) begin
         beat = weight_beat(wgt_sent);
         wgt_valid <= 1'b1;
         wgt_data  <= beat[511:0];
@@ -491,6 +514,10 @@ module hoya_sct_tb;
     vox_reload        = 1'b1;
     wgt_reload        = 1'b1;
     stall_left        = 0;
+    plan_count        = 0;
+    stall_next        = 0;
+    gap_next          = 0;
+    gap_left          = 0;
     case_active       = 1'b1;
   endtask
 
@@ -526,6 +553,43 @@ module hoya_sct_tb;
 
   task automatic run_case(input string name);
     start_case(name);
+    finish_case();
+  endtask
+
+  // A window's results are copied for the drain while the next window's
+  // first weight sets load, and the copy must wait for room whatever
+  // drain_ready does. Every window after the first gets a drain stall of 8
+  // to 40 cycles that begins between 24 beats before and 7 beats after its
+  // first weight beat, and a weight gap of 1 to 3 cycles inside its first
+  // set. Across the passes the stalls leave the drain short of room at every
+  // beat of that set, and the gaps shift the set's beats against the cycles
+  // in which the engine decides wgt_ready.
+  task automatic plan_sweep(input int pass);
+    int window_beats;
+    int start;
+    int step;
+    step = 0;
+    for (int b = 0; b < block_count; b++)
+      step += block_windows[b] - 1;
+    step *= pass;
+
+    for (int b = 0; b < block_count; b++) begin
+      window_beats = block_offsets[b] * OFFSET_BEATS;
+      for (int w = 1; w < block_windows[b] && plan_count < MAX_WINDOWS; w++) begin
+        start                         = block_wgt_base[b] + w * window_beats;
+        plan_stall_beat[plan_count]   = start - 24 + (step * 5) % 32;
+        plan_stall_length[plan_count] = 8 + (step * 7) % 33;
+        plan_gap_beat[plan_count]     = start + 1 + step % 7;
+        plan_gap_length[plan_count]   = 1 + (step / 7) % 3;
+        plan_count++;
+        step++;
+      end
+    end
+  endtask
+
+  task automatic sweep_case(input string name, input int pass);
+    start_case(name);
+    plan_sweep(pass);
     finish_case();
   endtask
 
@@ -573,6 +637,14 @@ module hoya_sct_tb;
     if (pairs == 0)
       fail($sformatf("figure %s has no neighbour pairs", name));
     $display("FIGURE %s %0.4f", name, real'(cycles) / real'(pairs));
+  endtask
+
+  // Full residency with two or more offsets and drain_ready high must take
+  // exactly one weight beat every cycle of the compute phase.
+  task automatic check_full_rate(input string name);
+    if (compute_cycles > longint'(SET_BEATS) * pairs)
+      fail($sformatf("%s: %0d compute cycles for %0d pairs, over %0d cycles a pair",
+                     name, compute_cycles, pairs, SET_BEATS));
   endtask
 
   // ==========================================================================
@@ -650,6 +722,10 @@ module hoya_sct_tb;
     drain_ready_pct = 100;
     stall_near_end  = 1'b0;
     stall_left      = 0;
+    plan_count      = 0;
+    stall_next      = 0;
+    gap_next        = 0;
+    gap_left        = 0;
     held_valid      = 1'b0;
     held_data       = '0;
     held_last       = 1'b0;
@@ -670,6 +746,7 @@ module hoya_sct_tb;
       run_case("workload");
       add_figures();
       print_figure("cycles_per_pair", compute_cycles);
+      check_full_rate("workload");
       print_figure("block_cycles_per_pair", block_cycles);
       $display("FIGURE channels_per_step %0d", SET_BEATS);
 
@@ -686,10 +763,14 @@ module hoya_sct_tb;
       run_case("two_offset");
       add_figures();
       print_figure("two_offset_cycles_per_pair", compute_cycles);
+      check_full_rate("two offsets");
 
     end else if (test_name == "drain_stall") begin
       stall_near_end = 1'b1;
       run_case("drain_stall");
+      stall_near_end = 1'b0;
+      for (int pass = 0; pass < SWEEP_PASSES; pass++)
+        sweep_case("drain_stall", pass);
 
     end else if (test_name == "backpressure") begin
       vox_gap_pct     = 10 + random_below(41);
