@@ -3,7 +3,7 @@
 # ============================================================================
 
 LEVEL   ?= sct_tile
-THREADS ?= 8
+THREADS ?= 6
 
 BUILD := build/$(LEVEL)
 FLOW  := flow/$(LEVEL)
@@ -38,9 +38,10 @@ $(BUILD)/stamps/$(notdir $(1)).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# $(1) output database, $(2) stage script, $(3) input database
+# $(1) output database, $(2) stage script, $(3) input database, $(4) other
+# inputs
 define openroad_stage
-$(eval $(call stamp_rule,$(BUILD)/$(1).odb,$(FLOW)/$(2).tcl $(COMMON_TCL) $(SDC) $(BUILD)/$(3).odb))
+$(eval $(call stamp_rule,$(BUILD)/$(1).odb,$(FLOW)/$(2).tcl $(COMMON_TCL) $(SDC) $(BUILD)/$(3).odb $(4)))
 $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1).odb.sha
 	@mkdir -p $(BUILD)/logs
 	@echo "$(LEVEL): $(2)"
@@ -81,6 +82,56 @@ $(eval $(call openroad_stage,3_1_global,global_place,2_4_power))
 $(eval $(call openroad_stage,3_2_chains,scan_stitch,3_1_global))
 $(eval $(call openroad_stage,3_3_repair,repair_design,3_2_chains))
 $(eval $(call openroad_stage,3_4_place,detail_place,3_3_repair))
+$(eval $(call openroad_stage,3_5_clone,clone,3_4_place))
+
+# ============================================================================
+# Clock tree, routing and final database
+# ============================================================================
+
+# Each stage ends with its timing at SS and FF, kept in reports/.
+STAGE_TCL = $(FLOW)/corners.tcl
+
+$(eval $(call openroad_stage,4_1_cts,clock_tree,3_5_clone,$(STAGE_TCL)))
+$(eval $(call openroad_stage,5_1_grt,global_route,4_1_cts,$(STAGE_TCL)))
+$(eval $(call openroad_stage,5_2_route,detail_route,5_1_grt,$(STAGE_TCL)))
+$(eval $(call openroad_stage,6_final,final,5_2_route,$(STAGE_TCL)))
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+# Timing summary of each stage from its log
+$(BUILD)/reports/%.timing: $(BUILD)/%.odb
+	@mkdir -p $(@D)
+	@sed -n '/^==== Timing after/,/^==== Worst setup path/p' $(BUILD)/logs/$*.log | grep -v '^==== Worst' > $@
+	@grep -E '^(setup SS|hold  FF|clock SS: pin)' $@ | tail -3
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The stream follows ORFS: KLayout reads the DEF with the platform's layer
+# map and merges the cells' GDS. The technology file's LEF paths count from
+# the DEF's folder, so it is written there; from anywhere else the vias are
+# lost with only a warning, so any warning stops the rule but the one on
+# the DEF's units, which KLayout converts.
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+STREAM_GDS     = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
+	@echo "$(LEVEL): GDS"
+	@klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$(BUILD)/6_stream.gds \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
+	@if grep -i warn $(BUILD)/logs/6_gds.log | grep -v 'DEF UNITS does not match'; then exit 1; fi
+	@mv $(BUILD)/6_stream.gds $@
 
 # ============================================================================
 # Reports and picture
@@ -102,23 +153,36 @@ $(BUILD)/3_place.png: $(BUILD)/stamps/3_place.png.sha
 	  $(OPENROAD) flow/common/layout_image.tcl > $(BUILD)/logs/3_place_png.log 2>&1
 	@test -s $@
 
+$(eval $(call stamp_rule,$(BUILD)/6_final.png,$(FLOW)/final_image.tcl $(BUILD)/6_final.odb))
+
+$(BUILD)/6_final.png: $(BUILD)/stamps/6_final.png.sha
+	@IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) $(FLOW)/final_image.tcl > $(BUILD)/logs/6_final_png.log 2>&1
+	@test -s $@
+
 # ============================================================================
 # Level targets
 # ============================================================================
 
-.PHONY: synth floorplan place early clean
+.PHONY: synth floorplan place cts route final early clean
 
 synth: $(BUILD)/1_synth.odb
 
 floorplan: $(BUILD)/2_4_power.odb
 
-place: $(BUILD)/reports/3_place.rpt $(BUILD)/3_place.png
+place: $(BUILD)/reports/3_place.rpt $(BUILD)/3_place.png $(BUILD)/3_5_clone.odb
+
+cts: $(BUILD)/reports/4_1_cts.timing
+
+route: $(BUILD)/reports/5_1_grt.timing $(BUILD)/reports/5_2_route.timing
+
+final: route $(BUILD)/reports/6_final.timing $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 # The early sign-off judges the placed database, and fails when the level
 # has no sign-off configuration yet.
 early: place
 	@test -f signoff/$(LEVEL).toml || { echo "signoff/$(LEVEL).toml does not exist"; exit 1; }
-	signoff run signoff/$(LEVEL).toml --early $(BUILD)/3_4_place.odb
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/3_5_clone.odb --out build/signoff/$(LEVEL).early
 
 clean:
 	rm -rf $(BUILD)
@@ -127,10 +191,16 @@ clean:
 # Tile
 # ============================================================================
 
-.PHONY: tile-synth tile-floorplan tile-place tile-early tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-early tile-clean \
+        tile-views
 
-tile-synth tile-floorplan tile-place tile-early tile-clean:
+tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-early tile-clean:
 	@$(MAKE) --no-print-directory LEVEL=sct_tile $(subst tile-,,$@)
+
+# The top's views of the tile (abstract LEF and a Liberty model for each
+# corner) come from the final database, by the top's rules.
+tile-views: tile-final
+	@$(MAKE) --no-print-directory -f flow/hoya_sct/hoya_sct.mk views
 
 # ============================================================================
 # Floorplan and scan targets
@@ -139,7 +209,7 @@ tile-synth tile-floorplan tile-place tile-early tile-clean:
 .PHONY: check-floorplan
 
 CHECK_FLOORPLAN_DB = $(if $(filter sct_tile,$(LEVEL)),2_2_floorplan,2_1_floorplan)
-CHECK_PLACED_DB    = $(if $(filter sct_tile,$(LEVEL)),3_4_place,3_4_detail_place)
+CHECK_PLACED_DB    = $(if $(filter sct_tile,$(LEVEL)),3_5_clone,3_4_detail_place)
 
 check-floorplan:
 	@for stage in floorplan placed; do \
@@ -163,6 +233,19 @@ test:
 	signoff run signoff/sct_tile.toml --only lock,design,bench --out build/signoff/test_sct_tile
 
 # The tile through placement with its targets, and the early sign-off of
-# both levels.
+# both levels. The top is judged on its synthesized netlist, synthesized
+# against views of the placed tile.
+CI_TILE_VIEWS = TILE_ODB=$(CURDIR)/build/sct_tile/3_5_clone.odb TILE_SPEF=
+
 ci-flow:
 	$(MAKE) --no-print-directory LEVEL=sct_tile place check-floorplan early
+	$(MAKE) --no-print-directory -f flow/hoya_sct/hoya_sct.mk $(CI_TILE_VIEWS) views hoya_sct-synth
+	signoff run signoff/hoya_sct.toml --early build/hoya_sct/1_synth.v --out build/signoff/hoya_sct.early
+
+# ============================================================================
+# Top
+# ============================================================================
+
+include flow/hoya_sct/hoya_sct.mk
+
+.DEFAULT_GOAL := test

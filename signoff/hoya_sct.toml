@@ -30,7 +30,7 @@ name = "fakeram7_256x32"
 name = "sct_tile"
 lef  = "build/views/sct_tile.lef"
 gds  = "build/sct_tile/6_final.gds"
-lib  = { slow = "build/views/sct_tile_SS.lib", fast = "build/views/sct_tile_FF.lib" }
+lib  = { slow = "build/views/sct_tile_SS.lib", typical = "build/views/sct_tile_TT.lib", fast = "build/views/sct_tile_FF.lib" }
 
 # -------------------------------------------------------------------- scan
 [[inserted]]

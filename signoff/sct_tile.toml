@@ -37,6 +37,15 @@ output_ns = [0.0, 3.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
+# ------------------------------------------------------------------ macros
+# The tile is tested where it stands, in the top's testbench, whose RTL
+# holds the SRAMs.
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 # -------------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

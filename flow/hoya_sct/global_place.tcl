@@ -1,0 +1,238 @@
+# ============================================================================
+# global_place.tcl: global placement and scan stitching
+# ============================================================================
+
+source [file dirname [info script]]/load.tcl
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_connect
+
+# ============================================================================
+# Placement regions
+# ============================================================================
+# Inclusive regions hold the named registers of the array's strips: the
+# drain logic in the lower part of the drain strip, and each row's last
+# feature and weight registers in that row's lane (row 0 in the upper part
+# of the drain strip, row r in the channel below it). Without them the
+# placer draws the 2,048 drain wires and the row buses into the west band,
+# across the tiles, where only M7 runs and only north-south. Other cells may
+# share the regions. The groups are made here because the scan swap rebuilt
+# every flop.
+
+proc place_group {name pattern boxes} {
+  set block  [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group   [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && [regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "global_place: no cell matches $pattern for region $name"
+  }
+  puts "global_place: region $name holds $members cells"
+}
+
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^tile\\?\[([0-9]+)\\?\]\.u_tile$} [$inst getName] -> index]} {
+    dict set tile_boxes $index [$inst getBBox]
+  }
+}
+
+# Each lane spans the core's full width, so a row's registers may also sit
+# at its mouth in the west band, and keeps the rows' halo from the tiles.
+set core      [$block getCoreArea]
+set halo      [expr {round(0.54 * $dbu)}]
+set strip_y1  [expr {[[dict get $tile_boxes 0] yMin] - $halo}]
+set lane_0_y0 [expr {$strip_y1 - round(6.48 * $dbu)}]
+place_group drain {^u_drain\.} [list [list [$core xMin] [$core yMin] [$core xMax] $lane_0_y0]]
+
+foreach row {0 1 2 3} {
+  if {$row == 0} {
+    set y0 $lane_0_y0
+  } else {
+    set y0 [expr {[[dict get $tile_boxes [expr {4 * ($row - 1)}]] yMax] + $halo}]
+  }
+  set y1 [expr {[[dict get $tile_boxes [expr {4 * $row}]] yMin] - $halo}]
+  place_group lane_$row [format {^u_(weight_dist|broadcast)\.g_row\\?\[%d\\?\]\.} $row] \
+    [list [list [$core xMin] $y0 [$core xMax] $y1]]
+}
+
+# ============================================================================
+# Placement without pins
+# ============================================================================
+# Gives each flop a location to stitch by. Pins are placed afterwards from
+# the stitched netlist.
+
+global_placement -skip_io -density 0.60
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# The top's own chains are the scan ports that reach no tile: scan_in bits
+# that drive nothing and scan_out bits driven by a tie cell. The flops are
+# cut into one slice per chain from west to east. Each chain runs south
+# through the west half of its slice and back north through the east half,
+# so both ends lie near the scan pins on the north edge.
+
+# Cells from a port back to the tie cell that drives it through buffers,
+# or an empty list when a real driver is found.
+proc constant_source {bterm} {
+  set cells {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    lappend cells $driver
+    set master_name [[$driver getMaster] getName]
+    if {[string match TIE* $master_name]} {
+      return $cells
+    }
+    if {![string match BUF* $master_name]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+set chain_inputs  {}
+set chain_outputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      dict set chain_inputs $index $bterm
+    }
+  } elseif {[regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    set cells [constant_source $bterm]
+    if {[llength $cells]} {
+      dict set chain_outputs $index $cells
+    }
+  }
+}
+set chains [lsort -integer [dict keys $chain_inputs]]
+if {$chains ne [lsort -integer [dict keys $chain_outputs]] || ![llength $chains]} {
+  error "global_place: free scan inputs [lsort -integer [dict keys $chain_inputs]] do not match\
+         free scan outputs [lsort -integer [dict keys $chain_outputs]]"
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set si [$inst findITerm SI]
+    if {[$si getNet] eq "NULL"} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst $x $y]
+    }
+  }
+}
+set chain_count [llength $chains]
+set flop_count  [llength $flops]
+set chain_limit [expr {($flop_count + $chain_count - 1) / $chain_count}]
+if {$chain_limit > 400} {
+  error "global_place: $flop_count flops in $chain_count chains need $chain_limit a chain, over 400"
+}
+
+set flops [lsort -integer -index 1 $flops]
+set report [open $::env(HOYA_SCT_BUILD)/reports/scan_chains.rpt w]
+puts $report [format "%-14s %6s %10s %10s" port flops "x min um" "x max um"]
+
+set first     0
+set remaining $chain_count
+foreach chain $chains {
+  set length [expr {($flop_count - $first + $remaining - 1) / $remaining}]
+  set slice  [lrange $flops $first [expr {$first + $length - 1}]]
+  incr first $length
+  incr remaining -1
+
+  set half  [expr {$length / 2}]
+  set order [concat \
+    [lsort -integer -decreasing -index 2 [lrange $slice 0 [expr {$half - 1}]]] \
+    [lsort -integer -increasing -index 2 [lrange $slice $half end]]]
+
+  set input [dict get $chain_inputs $chain]
+  set net   [$input getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$input getName]]
+    $input connect $net
+  }
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $net
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$inst getName]_scan]
+      $qn connect $net
+    }
+  }
+
+  # The tie cell and buffers that held the port low go once unused
+  set output [$block findBTerm scan_out\[$chain\]]
+  $output disconnect
+  $output connect $net
+  foreach cell [dict get $chain_outputs $chain] {
+    set out_net ""
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out_net [$iterm getNet]
+      }
+    }
+    if {$out_net ne "" && $out_net ne "NULL"} {
+      if {[llength [$out_net getBTerms]] || [llength [$out_net getITerms]] > 1} {
+        break
+      }
+      odb::dbNet_destroy $out_net
+    }
+    odb::dbInst_destroy $cell
+  }
+
+  puts $report [format "%-14s %6d %10.2f %10.2f" [$output getName] $length \
+    [ord::dbu_to_microns [lindex $slice 0 1]] [ord::dbu_to_microns [lindex $slice end 1]]]
+}
+close $report
+puts "global_place: $flop_count flops in $chain_count chains of at most $chain_limit"
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+# buffer_ports skips scan_en, which is held by case analysis in the
+# functional constraints, so it gets its buffer by name.
+
+buffer_ports
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set scan_en_loads [llength [$scan_en_net getITerms]]
+set scan_en_driver [lindex [$scan_en_net getITerms] 0]
+if {$scan_en_loads != 1 || ![string match BUF* [[[$scan_en_driver getInst] getMaster] getName]]} {
+  insert_buffer -net [$scan_en_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name scan_en_buffer -net_name scan_en_buffered
+}
+
+# ============================================================================
+# Placement with pins
+# ============================================================================
+
+source [file dirname [info script]]/pins.tcl
+
+# The step bound of 1.0, below the default 1.05, keeps the regions from
+# diverging (GPL-0307) once the timing-driven passes add buffers.
+global_placement -timing_driven -density 0.60 -max_phi_coef 1.0
+
+write_db $::env(HOYA_SCT_OUTPUT)

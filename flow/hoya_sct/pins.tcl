@@ -1,0 +1,42 @@
+# ============================================================================
+# pins.tcl: top pin sides and pin placement
+# ============================================================================
+# Streams and reset enter on the west edge, the drain leaves on the south
+# edge under the tile array, and the scan ports are on the north edge. The
+# clock pin is fixed at the southwest corner, where the chip's clock spine
+# ends. Sourced once the floorplan exists, and again after global placement.
+
+place_pin -pin_name clk -layer M5 -location {2.028 0} -force_to_die_boundary
+
+set west_pins  {}
+set south_pins {}
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} {
+    continue
+  }
+  switch -glob -- $name {
+    vox_*   -
+    wgt_*   -
+    rst_n   { lappend west_pins $name }
+    drain_* { lappend south_pins $name }
+    scan_*  { lappend north_pins $name }
+    default { error "pins: no edge is assigned to pin $name" }
+  }
+}
+
+# Drain span, from the west edge of the array to the east edge of the die
+set drain_x0 [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sct_tile"} {
+    set drain_x0 [expr {min($drain_x0, [[$inst getBBox] xMin])}]
+  }
+}
+set drain_x1 [[$block getDieArea] xMax]
+
+set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $south_pins \
+  -region bottom:[ord::dbu_to_microns $drain_x0]-[ord::dbu_to_microns $drain_x1]
+set_io_pin_constraint -pin_names $north_pins -region top:*
+place_pins -hor_layers M4 -ver_layers M5
