@@ -3,6 +3,7 @@
   "files": [
     "rtl/sct_pkg.sv",
     "rtl/sct_clock_gate.sv",
+    "rtl/sct_check_enable.sv",
     "rtl/sct_tile_weight_bank.sv",
     "rtl/sct_tile_booth.sv",
     "rtl/sct_tile_dot.sv",

@@ -47,11 +47,13 @@ DR-7   medium   With one reset stage ``vox_ready`` is still  Two reset stages: h
 DR-8   high     Far-tile buses of about 300 um had no legal  Tapped rows in the horizontal channels, the  Top placement: slew and timing of the
                 site for a repeater, and unbuffered M4 gives drain strip and a north margin, one lane per tile input paths (run records)
                 about 340 ps of slew against 320 ps.         tile row.
-DR-9   medium   About 4,060 flip-flops a tile fill 10 chains 12 chains a tile, fixed from the first       hain-length script after scan insertion
-                beyond 400 each.                             C synthesized flop count.                    (open)
-DR-10  medium   A 150 ps tile tree is not reachable, RVT     330 ps top and 200 ps tile, LVT first, the   Flat clock script at SS and FF (open)
-                puts the far tile at about 633 ps, and       layers' own clock RC, structural balance.
-                padded branches drift about 60 ps at FF.
+DR-9   medium   About 4,060 flip-flops a tile fill 10 chains 12 chains a tile, fixed from the first       Floorplan and scan target check: tile 12
+                beyond 400 each.                             synthesized flop count.                      chains of at most 398 flip-flops (run
+                                                                                                          check-1), top 24 chains of at most 366
+                                                                                                          (run top-p1)
+DR-10  medium   A 150 ps tile tree is not reachable, RVT     330 ps top and 200 ps tile, LVT first, the   Tile alone: 174.5 ps mean arrival and
+                puts the far tile at about 633 ps, and       layers' own clock RC, structural balance.    26.8 ps skew at SS (run tile-r1). The
+                padded branches drift about 60 ps at FF.                                                  flat clock script at SS and FF is open.
 ====== ======== ============================================ ============================================ ========================================
 
 2. Second review of the plan

@@ -420,8 +420,16 @@ module hoya_sct
       shift_count_q[wgt_row_bank[0]] <= shift_count_q[wgt_row_bank[0]] + 3'd1;
     end
 
+  logic check_enable;
+
+  sct_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_core_n),
+    .enable (check_enable)
+  );
+
   always_ff @(posedge clk)
-    if (rst_core_n && feat_row_valid[0]) begin
+    if (check_enable && feat_row_valid[0]) begin
       assert (shift_count_q[feat_row_bank[0]] == '0)
         else $error("hoya_sct: hit reads weight bank %0d while it is part loaded", feat_row_bank[0]);
       assert (!(wgt_row_valid[0] && wgt_row_bank[0] == feat_row_bank[0]))

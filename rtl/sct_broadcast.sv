@@ -185,8 +185,16 @@ module sct_broadcast
     else
       valid_shadow_q <= {valid_shadow_q[TOP_STAGES-2:0], valid_0_q};
 
+  logic check_enable;
+
+  sct_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (check_enable)
+  );
+
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (check_enable) begin
       assert (row_valid == {4{valid_shadow_q[TOP_STAGES-1]}})
         else $error("sct_broadcast: row valid is not the address valid delayed by %0d", TOP_STAGES);
       assert (!(write && issue_valid))

@@ -267,8 +267,16 @@ module sct_drain
   // Assertions
   // ==========================================================================
 
+  logic check_enable;
+
+  sct_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_core_n),
+    .enable (check_enable)
+  );
+
   always_ff @(posedge clk)
-    if (rst_core_n) begin
+    if (check_enable) begin
       assert (!(next_pending_q && wait_q == '0 && beats_left_q != '0))
         else $error("sct_drain: window start finds the previous window unread");
       assert (!(write && fifo_count == (PTR_BITS+1)'(DEPTH)))

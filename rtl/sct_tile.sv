@@ -236,8 +236,16 @@ module sct_tile
   always_ff @(posedge clk)
     valid_shadow_q <= {valid_shadow_q[TILE_STAGES-4:0], feat_valid_q};
 
+  logic check_enable;
+
+  sct_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n_q),
+    .enable (check_enable)
+  );
+
   always @(posedge clk)
-    if (rst_n_q)
+    if (check_enable)
       assert ((|slot_write_q) == valid_shadow_q[TILE_STAGES-3])
         else $error("sct_tile: accumulator write is not %0d edges after the input register", TILE_STAGES - 1);
 

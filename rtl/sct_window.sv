@@ -68,8 +68,16 @@ module sct_window
     if (flag_write)
       last_flag_addr_q <= flag_addr;
 
+  logic check_enable;
+
+  sct_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (check_enable)
+  );
+
   always_ff @(posedge clk)
-    if (rst_n && flag_write)
+    if (check_enable && flag_write)
       assert (flag_addr[3:0] == 4'd0 || flag_addr == last_flag_addr_q + 9'd1)
         else $error("sct_window: flag write to %0d does not follow %0d", flag_addr, last_flag_addr_q);
 

@@ -52,3 +52,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis"
+
+# ------------------------------------------------------------------ faults
+# The floorplan and scan target check must fail on a pin moved off its side.
+[[fault]]
+name    = "input_pin_moved_east"
+build   = "openroad -no_init -exit tests/cases/move_tile_pin.tcl"
+command = "make --no-print-directory LEVEL=sct_tile check-floorplan"
+says    = "FAIL  pins on the west edge"
+needs   = ["build/sct_tile/3_5_clone.odb", "build/sct_tile/2_2_floorplan.odb"]

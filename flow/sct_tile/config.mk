@@ -15,6 +15,7 @@ export SDC_FILE     = $(PROJECT_ROOT)/constraints/sct_tile.func.sdc
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
                          sct_pkg.sv \
                          sct_clock_gate.sv \
+                         sct_check_enable.sv \
                          sct_tile_weight_bank.sv \
                          sct_tile_booth.sv \
                          sct_tile_dot.sv \

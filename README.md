@@ -12,8 +12,11 @@ every 8 cycles (512 multiply-accumulates a cycle).
 
 ![Placed top: feature SRAMs in the west column, coordinate SRAMs and control in the band, the 4 x 4 tile array in the east](runs/hoya_sct_placed.png)
 
-The design is **not signed off**. Both levels are placed at 1.0 GHz; the
-clock tree, routing, GDS and the whole sign-off runs are the next work.
+The design is **not signed off**. The tile is routed, with a GDS and a
+whole sign-off run in which every check but the gate-level runs passed. The
+top is placed but misses timing once its global route is estimated, and has
+no clock tree, routing or GDS yet. The open items stand in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -22,23 +25,26 @@ keeps the table of runs and `runs/*.rst` the records.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Function, bit-exact to the model | all runs pass | 12 of 12 runs pass | 5e41aa5, `signoff --only bench` | closed |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 5e41aa5, `signoff --only mutants` | closed |
-| RTL line and branch coverage | 90% | pass | 2b9da72, `signoff --only coverage` | closed |
+| Function, bit-exact to the model | every run passes | 12 of 12 runs pass | 5e41aa5, `make test` | closed on RTL |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (top draw) | 5e41aa5, `make test` | closed |
+| RTL line and branch coverage | 90% | 100%, 100% | f4c65a6, tile-r1 | closed |
+| Gate-level runs | every run passes | 24 of 24 on the tile's synthesized netlist, after the assertion fix | this commit, gate-1 | closed for the tile |
 | Throughput at full residency | 8.0 cycles a pair | 8.0000 | 5e41aa5, `test=workload` | closed |
 | Throughput over whole blocks, load included | recorded | 8.4453 | 5e41aa5, `test=workload` | recorded |
 | Sparse throughput | recorded | 53.76 cycles a pair | 5e41aa5, `test=sparse` | recorded |
-| Latency, SRAM address to accumulator | 11 cycles | 9 (assertions) | fda4b58 | closed |
-| Tile size | about 25,000 cells | 25,659 synthesized | 4d103dc, tile-p1 | closed |
-| Top's own size | about 17,000 cells (limit 34,000) | 33,303 synthesized | fda4b58, top-p1 | over the estimate |
-| Tile setup slack at placement, SS | -50 ps | +160.4 ps | 4d103dc, tile-p1 | closed for this stage |
-| Top setup slack at placement, SS | -50 ps | see runs/top_p1.rst | fda4b58, top-p1 | open |
-| Stage balance, multiply to accumulate | within 60 ps | 157 ps spread at placement | 4d103dc, tile-p1 | open |
-| Chains | at most 400 flip-flops | tile 342, top 24 chains | tile-p1, top-p1 | closed at placement |
-| Clock insertion and skew | 600 ps, 100 ps | not yet built | | open |
-| SLVT share | at most 25% of cells | tile 13.6% placed | tile-p1 | open at the top |
-| Static IR drop | 0.8% tile, 2.2% top | not yet run | | open |
-| Sign-off | SIGNOFF PASS, both levels | not yet run | | open |
+| Latency, SRAM address to accumulator | 11 cycles | 9 (held by assertions) | fda4b58 | closed |
+| Tile size | about 25,000 cells | 25,659 synthesized | 4d103dc, size-1 | closed |
+| Top's own size | about 17,000 cells (limit 34,000) | 33,303 synthesized | fda4b58, size-1 | over the estimate |
+| Tile setup and hold, routed | 0 | +138.9 ps SS, +5.7 ps hold FF | f4c65a6, tile-r1 | closed |
+| Top setup slack at placement, SS | -50 ps | +13.8 ps placed, -1,055 ps at global route | f4c65a6, top-p1 | open |
+| Stage balance, multiply to accumulate | within 60 ps | 63.5 ps placed with clones | f4c65a6, tile-c1 | open |
+| Chains | at most 400 flip-flops | tile 398, top's own 366 | f4c65a6, check-1, top-p1 | closed at placement |
+| Tile clock | 200 ps plan, 100 ps skew | 174.5 ps, 26.8 ps at SS | f4c65a6, tile-r1 | closed in the tile |
+| Macro clock, flat | 600 ps, 100 ps skew | not built | | open |
+| SLVT share | at most 25% of cells | tile 13.6% placed | 4d103dc, tile-p1 | open at the top |
+| Static IR drop | 0.8% tile, 2.2% top | tile 0.35% | f4c65a6, tile-r1 | open at the top |
+| DRC, routing, LVS of the tile | no marker | 0, 0, pass | f4c65a6, tile-r1 | closed |
+| Sign-off | SIGNOFF PASS, both levels | tile: all checks but gatesim and record pass; top not run | f4c65a6, tile-r1 | open |
 
 ## Building
 
@@ -53,7 +59,7 @@ run.
     make hoya_sct-place     # top: tile views, synthesis, floorplan, grid, placement
     make check-floorplan LEVEL=sct_tile
 
-`.ci/run` runs `make test` and `make ci-flow` (the tile through placement,
+The test command is `make test`. `.ci/run` runs it and `make ci-flow` (the tile through placement,
 its floorplan and scan targets, and the early sign-off of both levels).
 
 ## Documents
