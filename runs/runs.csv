@@ -4,4 +4,4 @@ tile-p1,4d103dc,sct_tile,placement,160.4,0.0,7.1,,,3702.4,tile_p1.rst
 check-1,f4c65a6,sct_tile,placement,,,,,,,check_fault.rst
 tile-r1,f4c65a6,sct_tile,sign-off,138.9,0.0,5.7,0,0,4215.4,tile_r1.rst
 tile-c1,f4c65a6,sct_tile,placement,238.5,0.0,7.1,,,3834.0,tile_c1.rst
-gate-1,HEAD,sct_tile,gate-level,,,,,,,tile_r1.rst
+gate-1,0148d81,sct_tile,gate-level,,,,,,,tile_r1.rst

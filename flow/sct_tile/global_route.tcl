@@ -32,15 +32,25 @@ report_stage_timing "global route, before repair"
 # Repair on routed estimates
 # ============================================================================
 
-# Legalizing the repair costs about 6 ps of hold, so hold is repaired to
-# 15 ps here to keep 10 after it.
+# Repaired cells are legalized, and only the nets that moved are routed
+# again.
+proc legalize_repair {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report
+  estimate_parasitics -global_routing
+}
+
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+legalize_repair build/sct_tile/reports/5_1_congestion_repair.rpt
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file build/sct_tile/reports/5_1_congestion_repair.rpt
+# Legalizing costs about 6 ps of hold, and extraction after routing about 4
+# more, so hold is repaired again on the legal placement. A margin of 20 ps
+# in one pass asked for a buffer on almost every scan input (RSZ-0060).
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+legalize_repair build/sct_tile/reports/5_1_congestion_hold.rpt
 
 check_placement -verbose
 global_connect
@@ -57,7 +67,6 @@ if {$antenna_nets} {
   error "global_route: $antenna_nets nets break the antenna rules"
 }
 
-estimate_parasitics -global_routing
 report_stage_timing "global route"
 
 write_db build/sct_tile/5_1_grt.odb

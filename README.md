@@ -28,7 +28,7 @@ keeps the table of runs and `runs/*.rst` the records.
 | Function, bit-exact to the model | every run passes | 12 of 12 runs pass | 5e41aa5, `make test` | closed on RTL |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (top draw) | 5e41aa5, `make test` | closed |
 | RTL line and branch coverage | 90% | 100%, 100% | f4c65a6, tile-r1 | closed |
-| Gate-level runs | every run passes | 24 of 24 on the tile's synthesized netlist, after the assertion fix | this commit, gate-1 | closed for the tile |
+| Gate-level runs | every run passes | 24 of 24 on the tile's synthesized netlist, after the assertion fix | 0148d81, gate-1 | closed for the tile |
 | Throughput at full residency | 8.0 cycles a pair | 8.0000 | 5e41aa5, `test=workload` | closed |
 | Throughput over whole blocks, load included | recorded | 8.4453 | 5e41aa5, `test=workload` | recorded |
 | Sparse throughput | recorded | 53.76 cycles a pair | 5e41aa5, `test=sparse` | recorded |
