@@ -36,9 +36,9 @@ keeps the table of runs and `runs/*.rst` the records.
 | Tile size | about 25,000 cells | 25,659 synthesized | 4d103dc, size-1 | closed |
 | Top's own size | about 17,000 cells (limit 34,000) | 33,303 synthesized | fda4b58, size-1 | over the estimate |
 | Tile setup and hold, routed | 0 | +138.9 ps SS, +5.7 ps hold FF | f4c65a6, tile-r1 | closed |
-| Top setup slack at placement, SS | -50 ps | +13.8 ps placed, -1,055 ps at global route | f4c65a6, top-p1 | open |
+| Top setup slack at placement, SS | -50 ps | +13.8 ps placed and -1,055 ps at global route (top-p1); -843 ps (top-p2) | fda4b58, top-p1; 5514122, top-p2 | open |
 | Stage balance, multiply to accumulate | within 60 ps | 63.5 ps placed with clones | f4c65a6, tile-c1 | open |
-| Chains | at most 400 flip-flops | tile 398, top's own 366 | f4c65a6, check-1, top-p1 | closed at placement |
+| Chains | at most 400 flip-flops | tile 398, top's own 366 | f4c65a6, check-1; fda4b58, top-p1 | closed at placement |
 | Tile clock | 200 ps plan, 100 ps skew | 174.5 ps, 26.8 ps at SS | f4c65a6, tile-r1 | closed in the tile |
 | Macro clock, flat | 600 ps, 100 ps skew | not built | | open |
 | SLVT share | at most 25% of cells | tile 13.6% placed | 4d103dc, tile-p1 | open at the top |
