@@ -50,3 +50,20 @@ drain strip. It needs a select register beside each column collector, which
 is an RTL change of the drain. The second shows that a tile's inputs lose
 the tile's own clock insertion (136 ps) until the top's clock tree is built
 and balanced to it. Both stay open.
+
+A global route for judgment, bounded at ten congestion iterations, gave the
+overflow of the following table. Most of it lies over the tiles, where only
+M7 runs north to south once M8 and M9 are kept for power, so the 8.37 um
+horizontal lanes carry each row's feature and weight buses (about 200 nets)
+with no help from above.
+
+============================ ========== ==========================
+Placement                    Overflow   WNS from the route estimate
+============================ ========== ==========================
+Without placement regions    16,335     -1,055 ps
+With row-lane regions        21,789     -1,900 ps
+============================ ========== ==========================
+
+The regions made both the congestion and the drain select path worse, so
+the next floorplan drops them and widens or rearranges the row lanes within
+the 10 um channel rule.
