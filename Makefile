@@ -3,7 +3,7 @@
 # ============================================================================
 
 LEVEL   ?= sct_tile
-THREADS ?= 6
+THREADS ?= 8
 
 BUILD := build/$(LEVEL)
 FLOW  := flow/$(LEVEL)
@@ -94,7 +94,10 @@ STAGE_TCL = $(FLOW)/corners.tcl
 $(eval $(call openroad_stage,4_1_cts,clock_tree,3_5_clone,$(STAGE_TCL)))
 $(eval $(call openroad_stage,5_1_grt,global_route,4_1_cts,$(STAGE_TCL)))
 $(eval $(call openroad_stage,5_2_route,detail_route,5_1_grt,$(STAGE_TCL)))
-$(eval $(call openroad_stage,6_final,final,5_2_route,$(STAGE_TCL)))
+$(eval $(call openroad_stage,5_3_balance,balance,5_2_route,$(STAGE_TCL) $(BUILD)/5_2_route.spef))
+$(eval $(call openroad_stage,6_final,final,5_3_balance,$(STAGE_TCL)))
+
+$(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 
@@ -174,9 +177,9 @@ place: $(BUILD)/reports/3_place.rpt $(BUILD)/3_place.png $(BUILD)/3_5_clone.odb
 
 cts: $(BUILD)/reports/4_1_cts.timing
 
-route: $(BUILD)/reports/5_1_grt.timing $(BUILD)/reports/5_2_route.timing
+route: cts $(BUILD)/reports/5_1_grt.timing $(BUILD)/reports/5_2_route.timing
 
-final: route $(BUILD)/reports/6_final.timing $(BUILD)/6_final.gds $(BUILD)/6_final.png
+final: route $(BUILD)/reports/5_3_balance.timing $(BUILD)/reports/6_final.timing $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 # The early sign-off judges the placed database, and fails when the level
 # has no sign-off configuration yet.
@@ -219,6 +222,23 @@ check-floorplan:
 	  cat $(BUILD)/reports/check_$$stage.txt; \
 	  grep -q '^CHECK FLOORPLAN PASS' $(BUILD)/reports/check_$$stage.txt || exit 1; \
 	done
+
+# ============================================================================
+# Scan shift and reset simulations
+# ============================================================================
+
+.PHONY: scan-sim reset-sim
+
+# The top links the tile's netlist for its 16 tile instances
+SCAN_NETLIST      ?= build/$(LEVEL)/6_final.v
+SCAN_TILE_NETLIST ?= build/sct_tile/6_final.v
+
+scan-sim:
+	python3 scripts/scan_shift_sim.py --level $(LEVEL) --netlist $(SCAN_NETLIST) \
+	  --tile-netlist $(SCAN_TILE_NETLIST) --work build/checks/scan_shift_$(LEVEL)
+
+reset-sim:
+	sh scripts/reset_four_state.sh designs/hoya_sct.json build/checks/reset_four_state
 
 # ============================================================================
 # Tests

@@ -149,6 +149,13 @@ module sct_drain
   for (genvar c = 0; c < 4; c++) begin : g_column
     logic                  collector_clk;
     logic [DRAIN_BITS-1:0] collector_q;
+    logic [1:0]            row_q;
+
+    // Each collector keeps its own row select, so that no register drives
+    // the selects of all four columns along the drain strip.
+    always_ff @(posedge clk)
+      if (pipe_valid_q[IN_FLIGHT-3] && pipe_col_q[IN_FLIGHT-3] == 2'(c))
+        row_q <= pipe_row_q[IN_FLIGHT-3];
 
     sct_clock_gate u_gate (
       .clk       (clk),
@@ -158,7 +165,7 @@ module sct_drain
     );
 
     always_ff @(posedge collector_clk)
-      collector_q <= tile_data[4*pipe_row_q[IN_FLIGHT-2] + c];
+      collector_q <= tile_data[4*row_q + c];
 
     assign collector[c] = collector_q;
   end
@@ -245,8 +252,12 @@ module sct_drain
       read_wrap_q <= read_wrap_q ^ (read_ptr_q == PTR_BITS'(DEPTH - 1));
     end
 
-  always_ff @(posedge out_clk)
-    {drain_status, drain_last, drain_data} <= entry[read_ptr_q];
+  // The register also loads while idle, from entries that no reset clears,
+  // so the control bits are forced low with the FIFO empty.
+  always_ff @(posedge out_clk) begin
+    {drain_status, drain_last} <= fifo_empty ? 2'b00 : entry[read_ptr_q][ENTRY_BITS-1 -: 2];
+    drain_data                 <= entry[read_ptr_q][DRAIN_BITS-1:0];
+  end
 
   // ==========================================================================
   // Token admission

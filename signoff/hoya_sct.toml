@@ -38,3 +38,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and the top's own chains are inserted after synthesis"
+
+# ------------------------------------------------------------------ faults
+# The four-state reset simulation must fail on a control register left
+# without its reset.
+[[fault]]
+name    = "ingest_busy_without_reset"
+patch   = "tests/cases/reset_four_state_no_reset.patch"
+command = "make --no-print-directory reset-sim"
+says    = "FAIL  vox_ready"

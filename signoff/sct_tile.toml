@@ -61,3 +61,11 @@ build   = "openroad -no_init -exit tests/cases/move_tile_pin.tcl"
 command = "make --no-print-directory LEVEL=sct_tile check-floorplan"
 says    = "FAIL  pins on the west edge"
 needs   = ["build/sct_tile/3_5_clone.odb", "build/sct_tile/2_2_floorplan.odb"]
+
+# The scan shift simulation must fail on two crossed chains.
+[[fault]]
+name    = "scan_chains_crossed"
+build   = "python3 tests/cases/scan_shift_swap.py"
+command = "make --no-print-directory LEVEL=sct_tile scan-sim"
+says    = "shows data of scan_in[5]"
+needs   = ["build/sct_tile/6_final.v"]

@@ -679,6 +679,36 @@ module hoya_sct_tb;
     end
   endtask
 
+  // A window's start token leaves with the first beat of the window's second
+  // weight set, and a block's end token about ten edges after the block's
+  // last weight beat. Each copies the tiles' accumulators about ten edges
+  // after it leaves. Every step resets one edge later than the step before,
+  // so that some reset meets each token in every register of its path, at
+  // its copy edge and at the first beats of the drain that it starts. The
+  // edge count holds only while the weight stream has no gaps and
+  // drain_ready stays high.
+  task automatic token_sweep(input bit block_end, input int first_delay, input int steps);
+    string interrupted;
+    string following;
+    int    point;
+    for (int i = 0; i < steps; i++) begin
+      interrupted = (i % 2 == 0) ? "reset_a" : "reset_b";
+      following   = (i % 2 == 0) ? "reset_b" : "reset_a";
+      start_case(interrupted);
+      if (block_windows[0] < 2 || wgt_gap_pct != 0 || drain_ready_pct != 100)
+        fail("token sweep needs two windows, no weight gaps and drain_ready high");
+      if (block_end)
+        point = block_wgt_base[0] + block_wgt_beats[0];
+      else
+        point = block_wgt_base[0] + block_offsets[0] * OFFSET_BEATS + SET_BEATS - 1;
+      wait_weight(point);
+      repeat (first_delay + i)
+        @(negedge clk);
+      start_case(following);
+      finish_case();
+    end
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -786,6 +816,8 @@ module hoya_sct_tb;
     end else if (test_name == "reset_weight") begin
       reset_sweep("weight", 88, 9, 0);
       reset_sweep("weight", 190, 3, 2);
+      token_sweep(1'b0, 0, 16);
+      token_sweep(1'b1, 9, 16);
 
     end else if (test_name == "reset_drain") begin
       reset_sweep("drain", 124, 6, 0);

@@ -4,7 +4,7 @@
 
 source flow/sct_tile/corners.tcl
 
-open_clocked_stage build/sct_tile/5_2_route.odb
+open_clocked_stage build/sct_tile/5_3_balance.odb
 
 # ============================================================================
 # Fill

@@ -41,14 +41,18 @@ proc legalize_repair {report} {
   estimate_parasitics -global_routing
 }
 
-repair_design
+# Slew and capacitance keep a fifth in hand. With no margin, the scan
+# enable leaf that the register clones share read 375 ps of slew at FF once
+# extracted, against Liberty's 320, while the routed estimate passed it.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 legalize_repair build/sct_tile/reports/5_1_congestion_repair.rpt
 
-# Legalizing costs about 6 ps of hold, and extraction after routing about 4
-# more, so hold is repaired again on the legal placement. A margin of 20 ps
-# in one pass asked for a buffer on almost every scan input (RSZ-0060).
+# Legalizing costs about 6 ps of hold, so hold is repaired again on the
+# legal placement. Extraction after routing takes 4 to 7 ps more. A margin
+# of 20 ps in one pass asked for a buffer on almost every scan input and
+# stopped at the buffer limit (RSZ-0060).
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 legalize_repair build/sct_tile/reports/5_1_congestion_hold.rpt
 

@@ -1,0 +1,140 @@
+# ============================================================================
+# balance.tcl: stage balance by threshold voltage on the routed tile
+# ============================================================================
+
+source flow/sct_tile/corners.tcl
+
+open_clocked_stage build/sct_tile/5_2_route.odb
+read_spef -corner SS build/sct_tile/5_2_route.spef
+read_spef -corner FF build/sct_tile/5_2_route.spef
+
+# Every stage of the multiply-to-accumulate pipeline must end within 60 ps
+# of the others at SS. The routed tile leaves the first multiply stage the
+# slowest, so LVT cells on its worst paths become their SLVT twins, which
+# have the same footprint and pins, so no wire moves. Hold at FF is read
+# after every swap, and a swap that costs it is taken back.
+set spread_target 50.0
+set hold_floor    5.0
+set rounds        40
+set paths         20
+
+# ============================================================================
+# Stage slacks
+# ============================================================================
+
+proc stage_slacks {} {
+  set slacks [register_slacks]
+  set result {}
+  dict for {number registers} $::mac_stages {
+    set worst inf
+    foreach register $registers {
+      if {[dict exists $slacks $register]} {
+        set worst [expr {min($worst, [dict get $slacks $register])}]
+      }
+    }
+    if {$worst == inf} {
+      error "balance: stage $number has no timed register"
+    }
+    dict set result $number $worst
+  }
+  return $result
+}
+
+proc stage_registers {number} {
+  set names [dict get $::mac_stages $number]
+  set cells {}
+  foreach cell [all_registers] {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if {[regsub -all {\[[0-9]+\]} [regsub {\$_.*$} $name ""] ""] in $names} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+proc hold_ff {} {
+  return [picoseconds [sta::worst_slack_scene [sta::find_scene FF] min]]
+}
+
+# ============================================================================
+# Swaps
+# ============================================================================
+
+set block [ord::get_db_block]
+set swapped {}
+set hold_before [hold_ff]
+set slacks [stage_slacks]
+puts "balance: before [dict map {k v} $slacks {format %.1f $v}]"
+
+for {set round 1} {$round <= $rounds} {incr round} {
+  set low_stage  [lindex [lsort -real -stride 2 -index 1 $slacks] 0]
+  set low        [dict get $slacks $low_stage]
+  set high       [tcl::mathfunc::max {*}[dict values $slacks]]
+  if {$high - $low <= $spread_target} {
+    break
+  }
+
+  set endpoints [get_pins -of_objects [stage_registers $low_stage] -filter "name == D"]
+  set changed 0
+  foreach path [find_timing_paths -path_delay max -to $endpoints -group_path_count $paths \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [$inst isFixed]} {
+        continue
+      }
+      set master_name [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_SL} fast_name]} {
+        continue
+      }
+      set fast [[ord::get_db] findMaster $fast_name]
+      if {$fast eq "NULL" || [string match SDF* $master_name] || [string match ICG* $master_name]} {
+        continue
+      }
+      $inst swapMaster $fast
+      dict set swapped [$inst getName] [list $master_name $fast_name]
+      incr changed
+    }
+  }
+  if {!$changed} {
+    puts "balance: round $round found no LVT cell on the paths of stage $low_stage"
+    break
+  }
+
+  # A round that costs hold below the floor is taken back whole
+  set hold [hold_ff]
+  if {$hold < $hold_floor && $hold < $hold_before} {
+    puts [format "balance: round %d takes hold at FF to %.1f ps, undone" $round $hold]
+    dict for {name masters} $swapped {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $masters 0]]
+    }
+    set swapped {}
+    break
+  }
+  set slacks [stage_slacks]
+  puts [format "balance: round %d swapped %d cells of stage %d, stages %s" $round $changed \
+    $low_stage [dict map {k v} $slacks {format %.1f $v}]]
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set report [open build/sct_tile/reports/5_3_balance.rpt w]
+puts $report [format "%-60s %-28s %s" cell from to]
+dict for {name masters} $swapped {
+  puts $report [format "%-60s %-28s %s" $name {*}$masters]
+}
+close $report
+
+set values [dict values $slacks]
+set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+puts [format "balance: %d cells swapped to SLVT, stage spread %.1f ps, hold at FF %.1f ps" \
+  [dict size $swapped] $spread [hold_ff]]
+
+write_db build/sct_tile/5_3_balance.odb
+report_stage_timing "stage balance"
