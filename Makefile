@@ -241,6 +241,18 @@ reset-sim:
 	sh scripts/reset_four_state.sh designs/hoya_sct.json build/checks/reset_four_state
 
 # ============================================================================
+# Pictures
+# ============================================================================
+# The small pictures of runs/ are made from each level's full-size picture.
+
+.PHONY: pictures
+
+pictures: build/sct_tile/6_final.png
+	$(MAKE) --no-print-directory -f flow/hoya_sct/hoya_sct.mk hoya_sct-image
+	convert build/sct_tile/6_final.png -resize 640x -colors 16 runs/sct_tile_routed.png
+	convert build/hoya_sct/hoya_sct_placed.png -resize 640x -colors 16 runs/hoya_sct_placed.png
+
+# ============================================================================
 # Tests
 # ============================================================================
 

@@ -191,7 +191,8 @@ channel 4t+i as a two's complement INT32 in ``drain_data[32i+31:32i]``. Only
 the window's valid slots are sent, so a window of m output voxels drains 16m
 beats. ``drain_last`` is high on the window's last beat, and
 ``drain_status`` is low on every result beat. Windows drain in the order in
-which they were computed, across blocks.
+which they were computed, across blocks. While ``drain_valid`` is low,
+``drain_last`` and ``drain_status`` are low and ``drain_data`` is undefined.
 
 6.2 Status words
 ----------------

@@ -146,6 +146,12 @@ The latency from the feature SRAM address to the accumulator update is
 therefore 9 cycles, against the specification's limit of 11. It is the same
 in every tile and is held by assertions in the top and in the tile.
 
+Edges 5 to 9 must end with worst setup slacks within 60 ps of each other at
+SS. After detailed routing, the tile's balance stage swaps LVT cells on the
+worst paths of the slowest of these stages to their SLVT twins, which keep
+the footprint and the wires, until the spread is 50 ps or less. Hold at FF
+is read after every round of swaps.
+
 The weight path is timed by counting cycles. A weight beat and the hit that
 issues with it reach the tile in the same number of edges (Dw = Df), so a bank
 starts to shift only after the last hit of its old set has read it, and the
@@ -255,9 +261,14 @@ from above.
 
 The top is about 1.3:1, wider than tall. The 16 tiles form a 4 x 4 array on
 the east side (tile t = 4 x row + column, row 0 at the south), separated by
-plain channels of 10 um. Below the array a drain strip of about 20 um holds
-the four column collectors and the output register and carries the clock
-trunk east. On the west side the four feature SRAMs stand in a column,
+plain channels of 10 um. Below the array a drain strip of 30 um holds the
+four column collectors, the drain FIFO and the output register, and carries
+row 0's lane and the clock trunk east. The strip was first 20 um, and its
+global route overflowed where row 0's lane met the collectors and the FIFO
+(run top-p3). Each column collector is held to the upper half of the strip
+under its own column, so that the column's 512 drain wires come straight
+down over the tiles on M7, and the FIFO to the lower half between the
+middles of the outer columns. On the west side the four feature SRAMs stand in a column,
 turned so that their pins face east. The band between them and the array
 holds the ingest, finder, coordinate SRAMs, sequencer and distribution
 registers.
@@ -269,6 +280,9 @@ Each tile row's feature and weight bus has its own lane, and climbs into the
 vertical channel west of each tile for the last stretch. A 10 um channel has
 about 117 usable M6 and 156 usable M4 tracks after the router's 0.25 derate.
 The top routes signals on M1 to M7 and keeps M8 and M9 for its power grid.
+With M7 as its highest layer, the global router gives M7 no capacity over
+the tiles, so the flow names M8 as the highest layer and takes all of its
+capacity, and the detailed router stops at M7.
 
 10. Clock
 =========
@@ -308,3 +322,61 @@ checks every drain beat against the reference model. Its runs are listed in
 the design review table beside the cases they cover. The sustained workload
 (a 6 x 6 x 6 output core inside an 8 x 8 x 8 block, two blocks) gives the
 throughput figures and the activity for power.
+
+13.1 Scan shift simulation
+--------------------------
+
+The scan shift simulation (``make scan-sim``) runs the netlist of a level in
+Icarus Verilog with a 10 ns clock, ``scan_en`` high, ``rst_n`` high and the
+functional inputs low. Every chain is driven at once with its own
+pseudo-random sequence, and each ``scan_out`` bit is compared with the
+sequence on its own ``scan_in`` bit. The length and the inversion of each
+chain are counted in the netlist from ``scan_out`` back through buffers,
+inverters and scan flip-flops to ``scan_in``. At the top the 16 tile
+instances are simulated with the tile's netlist, and the SRAMs are off the
+chains. The reset is synchronous and reaches a flip-flop only through D,
+which ``scan_en`` deselects, so it does not disturb the shift.
+
+Cell models are generated at run time from the platform's TT Liberty by
+Yosys. The clock gates use the behavioural ICG model of the repository for
+each drive strength. A chain passes when it meets the rules of the following
+table.
+
+========= ==================================================================
+Rule      Requirement
+========= ==================================================================
+Source    ``scan_out[k]`` is reached from ``scan_in[k]`` and no other input
+Length    At most 400 flip-flops, the same in the netlist and in simulation
+Data      Each bit after the chain has filled is the input bit, inverted
+          when the chain holds an odd number of flip-flops
+Known     No X or Z after the chain has filled
+========= ==================================================================
+
+A level passes when every chain passes, each scan flip-flop lies on one
+chain, and the netlist holds no other flip-flop or latch. The simulation has
+zero delay, so hold in shift mode is left to the shift-mode timing of the
+sign-off.
+
+13.2 Four-state reset simulation
+--------------------------------
+
+The four-state reset simulation (``make reset-sim``) runs the RTL of the top
+in Icarus Verilog, in which every register starts at X. ``rst_n`` is held
+low for 16 edges, the minimum reset length, with ``clk`` at 1.0 ns, the
+valid inputs low, the data inputs zero, ``drain_ready`` high and ``scan_en``
+low. In each of the 200 cycles after the first edge at which ``rst_n`` is
+sampled high, the signals of the following table must be neither X nor Z.
+
+=========================================== ================================
+Signals                                     Checked
+=========================================== ================================
+``vox_ready``, ``wgt_ready``,               Every cycle
+``drain_valid``, ``drain_last``,
+``drain_status``
+``drain_data``                              While ``drain_valid`` is high
+Registers with a reset in the top's units   Every cycle
+and in each of the 16 tiles
+=========================================== ================================
+
+Icarus reads the RTL unchanged. The SRAM models are used without their
+specify blocks, which Icarus cannot parse.

@@ -7,4 +7,8 @@ tile-c1,f4c65a6,sct_tile,placement,238.5,0.0,7.1,,,3834.0,tile_c1.rst
 gate-1,0148d81,sct_tile,gate-level,,,,,,,tile_r1.rst
 top-p1,fda4b58,hoya_sct,placement,13.8,0.0,17.8,16335,,5915.1,top_p1.rst
 top-p2,5514122,hoya_sct,placement,-843.1,-20081.3,9.4,21789,,7231.5,top_p1.rst
-tile-r2,HEAD,sct_tile,sign-off,152.7,0.0,5.1,0,0,4343.6,tile_r2.rst
+tile-r2,1164a8e,sct_tile,sign-off,152.7,0.0,5.1,0,0,4343.6,tile_r2.rst
+top-p3,1164a8e,hoya_sct,placement,-131.7,-1685.6,17.4,82800,,6084.4,top_p3.rst
+top-p4,1164a8e,hoya_sct,global route,-980.8,,,76988,,6084.4,top_p3.rst
+top-p5,1164a8e,hoya_sct,placement,-64.5,-7165.8,8.4,44315,,,top_p3.rst
+top-p6,HEAD,hoya_sct,placement,15.6,0.0,8.7,3449,,6078.9,top_p3.rst

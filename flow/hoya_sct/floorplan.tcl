@@ -102,7 +102,7 @@ set array_width  [expr {3 * $x_pitch + $tile_width}]
 set array_height [expr {3 * $y_pitch + $tile_height}]
 
 set core_margin  [um 1.08]
-set array_y      [snap_up [expr {$core_margin + [um 20.0]}] $tile_y_grid]
+set array_y      [snap_up [expr {$core_margin + [um 30.0]}] $tile_y_grid]
 set north_margin [um 10.0]
 set die_height   [snap_up [expr {$array_y + $array_height + $north_margin + $core_margin}] $row_height]
 set array_x      [snap_up [expr {round(1.3 * $die_height) - $array_width - $core_margin}] $tile_x_grid]

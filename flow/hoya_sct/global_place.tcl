@@ -4,21 +4,22 @@
 
 source [file dirname [info script]]/load.tcl
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+# With M7 as the highest routing layer the global router gives M7 no
+# capacity over the tiles, whose obstructions end at M6. M8 is named as the
+# highest layer with all of its capacity taken, so that M7 counts there and
+# M8 carries nothing.
+set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
 global_connect
 
 # ============================================================================
 # Placement regions
 # ============================================================================
-# Inclusive regions hold the named registers of the array's strips: the
-# drain logic in the lower part of the drain strip, and each row's last
-# feature and weight registers in that row's lane (row 0 in the upper part
-# of the drain strip, row r in the channel below it). Without them the
-# placer draws the 2,048 drain wires and the row buses into the west band,
-# across the tiles, where only M7 runs and only north-south. Other cells may
-# share the regions. The groups are made here because the scan swap rebuilt
-# every flop.
+# Inclusive regions hold the drain logic in the drain strip. Without them
+# the placer draws the collectors toward the west band, and the 2,048 drain
+# wires then cross the tiles, where only M7 runs and only north-south. The
+# groups are made here because the scan swap rebuilt every flop.
 
 proc place_group {name pattern boxes} {
   set block  [ord::get_db_block]
@@ -29,11 +30,36 @@ proc place_group {name pattern boxes} {
   }
   set group   [odb::dbGroup_create $region $name]
   set members 0
+  set flops   {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] eq "NULL" && [regexp $pattern [$inst getName]]} {
       $group addInst $inst
       incr members
+      lappend flops [$inst getName]
     }
+  }
+
+  # Synthesis is flat, so only the flops keep their unit's name. The gates
+  # of their input cones, back to other flops, ports and macros, join them.
+  set cells {}
+  foreach flop $flops {
+    lappend cells {*}[get_cells -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} $flop]]]
+  }
+  if {[llength $cells] != [llength $flops]} {
+    error "global_place: found [llength $cells] of the [llength $flops] cells of region $name in the timer"
+  }
+  set data_pins [get_pins -of_objects $cells -filter "name == D"]
+  foreach cell [get_fanin -to $data_pins -only_cells -flat] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDF* $master_name] || [string match TAP* $master_name]} {
+      continue
+    }
+    $group addInst $inst
+    incr members
   }
   if {!$members} {
     error "global_place: no cell matches $pattern for region $name"
@@ -48,24 +74,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each lane spans the core's full width, so a row's registers may also sit
-# at its mouth in the west band, and keeps the rows' halo from the tiles.
-set core      [$block getCoreArea]
-set halo      [expr {round(0.54 * $dbu)}]
-set strip_y1  [expr {[[dict get $tile_boxes 0] yMin] - $halo}]
-set lane_0_y0 [expr {$strip_y1 - round(6.48 * $dbu)}]
-place_group drain {^u_drain\.} [list [list [$core xMin] [$core yMin] [$core xMax] $lane_0_y0]]
-
-foreach row {0 1 2 3} {
-  if {$row == 0} {
-    set y0 $lane_0_y0
-  } else {
-    set y0 [expr {[[dict get $tile_boxes [expr {4 * ($row - 1)}]] yMax] + $halo}]
-  }
-  set y1 [expr {[[dict get $tile_boxes [expr {4 * $row}]] yMin] - $halo}]
-  place_group lane_$row [format {^u_(weight_dist|broadcast)\.g_row\\?\[%d\\?\]\.} $row] \
-    [list [list [$core xMin] $y0 [$core xMax] $y1]]
+# Each column collector sits in the upper half of the strip under its own
+# column, so that the column's 512 drain wires come straight down over the
+# tiles on M7. The FIFO and the reader take the lower half between the
+# middles of the outer columns. The regions do
+# not overlap, since overlapping regions made the placer diverge (GPL-0307).
+set core     [$block getCoreArea]
+set halo     [expr {round(0.54 * $dbu)}]
+set row      [expr {round(0.27 * $dbu)}]
+set strip_y1 [expr {[[dict get $tile_boxes 0] yMin] - $halo}]
+set strip_ym [expr {([$core yMin] + ($strip_y1 - [$core yMin]) / 2) / $row * $row}]
+foreach column {0 1 2 3} {
+  set box [dict get $tile_boxes $column]
+  place_group drain_column_$column [format {^u_drain\.g_column\\?\[%d\\?\]\.} $column] \
+    [list [list [$box xMin] $strip_ym [$box xMax] $strip_y1]]
 }
+set fifo_x0  [expr {([[dict get $tile_boxes 0] xMin] + [[dict get $tile_boxes 0] xMax]) / 2}]
+set fifo_x1  [expr {([[dict get $tile_boxes 3] xMin] + [[dict get $tile_boxes 3] xMax]) / 2}]
+place_group drain {^u_drain\.} [list [list $fifo_x0 [$core yMin] $fifo_x1 $strip_ym]]
 
 # ============================================================================
 # Placement without pins
@@ -73,7 +99,7 @@ foreach row {0 1 2 3} {
 # Gives each flop a location to stitch by. Pins are placed afterwards from
 # the stitched netlist.
 
-global_placement -skip_io -density 0.60
+global_placement -skip_io -density 0.60 -max_phi_coef 1.0
 
 # ============================================================================
 # Scan chains

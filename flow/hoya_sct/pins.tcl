@@ -26,14 +26,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Drain span, from the west edge of the array to the east edge of the die
-set drain_x0 [[$block getDieArea] xMax]
+# Drain span, under the two middle tile columns, where the drain FIFO and
+# its output register sit
+set column_x {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sct_tile"} {
-    set drain_x0 [expr {min($drain_x0, [[$inst getBBox] xMin])}]
+    dict set column_x [[$inst getBBox] xMin] [[$inst getBBox] xMax]
   }
 }
-set drain_x1 [[$block getDieArea] xMax]
+set column_x [lsort -integer -stride 2 -index 0 $column_x]
+if {[llength $column_x] != 8} {
+  error "pins: expected four tile columns, found [expr {[llength $column_x] / 2}]"
+}
+set drain_x0 [lindex $column_x 2]
+set drain_x1 [lindex $column_x 5]
 
 set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $south_pins \

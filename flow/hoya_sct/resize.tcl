@@ -66,4 +66,17 @@ foreach round {1 2} {
   }
 }
 
+# ============================================================================
+# Setup repair
+# ============================================================================
+# Hold waits for the clock tree. The top's wide selects (the drain FIFO's
+# read pointer, the finder's pointer select) want sizing and cloning here.
+
+detailed_placement
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+puts "resize: setup repair moved [move_off_tiles $tiles] off the tiles"
+
 write_db $::env(HOYA_SCT_OUTPUT)

@@ -10,13 +10,12 @@ arrive on a 128-bit stream, weights on a 512-bit stream, and results leave as
 128-bit beats. At full residency the engine completes one neighbour pair
 every 8 cycles (512 multiply-accumulates a cycle).
 
-![Placed top: feature SRAMs in the west column, coordinate SRAMs and control in the band, the 4 x 4 tile array in the east](runs/hoya_sct_placed.png)
+![Placed top (run top-p6): feature SRAMs in the west column, coordinate SRAMs and control in the band, the 4 x 4 tile array in the east, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
 
-The design is **not signed off**. The tile is routed, with a GDS and a
-whole sign-off run in which every check but the gate-level runs passed. The
-top is placed but misses timing once its global route is estimated, and has
-no clock tree, routing or GDS yet. The open items stand in
-`signoff/pending`.
+The design is **not signed off**. The tile passes its whole sign-off run
+(`SIGNOFF PASS sct_tile`, run tile-r2). The top is placed within its
+timing goal, but has no clock tree, routing or GDS yet. The open items stand
+in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -25,26 +24,29 @@ keeps the table of runs and `runs/*.rst` the records.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Function, bit-exact to the model | every run passes | 12 of 12 runs pass | 5e41aa5, `make test` | closed on RTL |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (top draw) | 5e41aa5, `make test` | closed |
-| RTL line and branch coverage | 90% | 100%, 100% | f4c65a6, tile-r1 | closed |
-| Gate-level runs | every run passes | 24 of 24 on the tile's synthesized netlist, after the assertion fix | 0148d81, gate-1 | closed for the tile |
-| Throughput at full residency | 8.0 cycles a pair | 8.0000 | 5e41aa5, `test=workload` | closed |
-| Throughput over whole blocks, load included | recorded | 8.4453 | 5e41aa5, `test=workload` | recorded |
-| Sparse throughput | recorded | 53.76 cycles a pair | 5e41aa5, `test=sparse` | recorded |
+| Function, bit-exact to the model | every run passes | 12 of 12 runs pass | 1164a8e, tile-r2 | closed on RTL |
+| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 | 1164a8e, tile-r2 | closed |
+| RTL line and branch coverage | 90% | 97.8%, 92.9% | 1164a8e, tile-r2 | closed |
+| Gate-level runs | every run passes | 24 of 24 on the tile's netlist | 1164a8e, tile-r2 | closed for the tile |
+| Throughput at full residency | 8.0 cycles a pair | 8.0000 | 1164a8e, tile-r2 | closed |
+| Throughput over whole blocks, load included | recorded | 8.4453 | 1164a8e, tile-r2 | recorded |
+| Sparse throughput | recorded | 53.76 cycles a pair | 1164a8e, tile-r2 | recorded |
 | Latency, SRAM address to accumulator | 11 cycles | 9 (held by assertions) | fda4b58 | closed |
-| Tile size | about 25,000 cells | 25,659 synthesized | 4d103dc, size-1 | closed |
+| Tile size | about 25,000 cells | 25,700 synthesized | 1164a8e, tile-r2 | closed |
 | Top's own size | about 17,000 cells (limit 34,000) | 33,303 synthesized | fda4b58, size-1 | over the estimate |
-| Tile setup and hold, routed | 0 | +138.9 ps SS, +5.7 ps hold FF | f4c65a6, tile-r1 | closed |
-| Top setup slack at placement, SS | -50 ps | +13.8 ps placed and -1,055 ps at global route (top-p1); -843 ps (top-p2) | fda4b58, top-p1; 5514122, top-p2 | open |
-| Stage balance, multiply to accumulate | within 60 ps | 63.5 ps placed with clones | f4c65a6, tile-c1 | open |
-| Chains | at most 400 flip-flops | tile 398, top's own 366 | f4c65a6, check-1; fda4b58, top-p1 | closed at placement |
-| Tile clock | 200 ps plan, 100 ps skew | 174.5 ps, 26.8 ps at SS | f4c65a6, tile-r1 | closed in the tile |
+| Tile setup and hold, routed | 0 | +152.7 ps SS, +5.1 ps hold FF | 1164a8e, tile-r2 | closed |
+| Top setup slack at placement, SS | -50 ps | +15.6 ps (TNS 0) | HEAD, top-p6 | closed |
+| Top global-route overflow | 0 before detailed routing | 3,449 at ten iterations | HEAD, top-p6 | open |
+| Stage balance, multiply to accumulate | within 60 ps | 51.8 ps routed (flow report) | 1164a8e, tile-r2 | closed in the flow, own script open |
+| Chains | at most 400 flip-flops | tile 394, top's own 366 | 1164a8e, tile-r2; HEAD, top-p6 | closed |
+| Scan shift through every chain | every chain passes | tile 12 of 12 routed, top 216 of 216 placed | 1164a8e, `make scan-sim` | open for the routed top |
+| Four-state reset simulation | no control output unknown | pass | 1164a8e, `make reset-sim` | closed |
+| Tile clock | 200 ps plan, 100 ps skew | 177.8 ps, 52.6 ps at SS | 1164a8e, tile-r2 | closed in the tile |
 | Macro clock, flat | 600 ps, 100 ps skew | not built | | open |
-| SLVT share | at most 25% of cells | tile 13.6% placed | 4d103dc, tile-p1 | open at the top |
-| Static IR drop | 0.8% tile, 2.2% top | tile 0.35% | f4c65a6, tile-r1 | open at the top |
-| DRC, routing, LVS of the tile | no marker | 0, 0, pass | f4c65a6, tile-r1 | closed |
-| Sign-off | SIGNOFF PASS, both levels | tile: all checks but gatesim and record pass; top not run | f4c65a6, tile-r1 | open |
+| SLVT share | at most 25% of cells | not measured by script | | open |
+| Static IR drop | 0.8% tile, 2.2% top | tile 0.31% | 1164a8e, tile-r2 | open at the top |
+| DRC, routing, LVS of the tile | no marker | 0, 0, pass | 1164a8e, tile-r2 | closed |
+| Sign-off | SIGNOFF PASS, both levels | tile PASS; top not run | 1164a8e, tile-r2 | open |
 
 ## Building
 
