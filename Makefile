@@ -241,6 +241,19 @@ reset-sim:
 	sh scripts/reset_four_state.sh designs/hoya_sct.json build/checks/reset_four_state
 
 # ============================================================================
+# Top supply feed points
+# ============================================================================
+# The sign-off's IR-drop check feeds the top at its bumps, which
+# signoff/hoya_sct.power.toml lists, generated from the top's power grid.
+
+.PHONY: power-sources
+
+power-sources:
+	$(MAKE) --no-print-directory -f flow/hoya_sct/hoya_sct.mk hoya_sct-floorplan
+	BUMP_DB=build/hoya_sct/2_2_pdn.odb BUMP_OUT=signoff/hoya_sct.power.toml \
+	  openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+
+# ============================================================================
 # Pictures
 # ============================================================================
 # The small pictures of runs/ are made from each level's full-size picture.
@@ -273,6 +286,82 @@ ci-flow:
 	$(MAKE) --no-print-directory LEVEL=sct_tile place check-floorplan early
 	$(MAKE) --no-print-directory -f flow/hoya_sct/hoya_sct.mk $(CI_TILE_VIEWS) views hoya_sct-synth
 	signoff run signoff/hoya_sct.toml --early build/hoya_sct/1_synth.v --out build/signoff/hoya_sct.early
+
+# ============================================================================
+# Stage balance, Vt mix and flat checks
+# ============================================================================
+
+.PHONY: stage-balance vt-mix flat-clock flat-timing
+
+CHECK_CPUS ?= 14
+CHECKS     ?= build/checks
+STAGE_DB   ?= build/sct_tile/6_final.odb
+STAGE_SPEF ?= build/sct_tile/6_final.spef
+VT_TILE_DB ?= build/sct_tile/6_final.odb
+VT_TOP_DB  ?= build/hoya_sct/6_final.odb
+FLAT_TOP   ?= build/signoff/hoya_sct
+FLAT_BLOCK ?= build/signoff/sct_tile
+
+# Neither openroad nor sta passes arguments after the script, so argv is
+# set on standard input ahead of it. Each script ends in an explicit exit.
+stage-balance:
+	@echo 'set argv {-db $(STAGE_DB) -spef $(STAGE_SPEF) -work $(CHECKS)/stage_balance}; source scripts/stage_balance.tcl' | \
+	  taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads 1 -exit
+
+vt-mix:
+	@echo 'set argv {-tile $(VT_TILE_DB) -top $(VT_TOP_DB)}; source scripts/vt_mix.tcl' | \
+	  taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads 1 -exit
+
+flat-clock:
+	@echo 'set argv {-top $(FLAT_TOP) -block_dir $(FLAT_BLOCK) -work $(CHECKS)/flat_clock}; source scripts/flat_clock.tcl' | \
+	  taskset -c $(CHECK_CPUS) sta -no_init -no_splash -exit
+
+flat-timing:
+	@echo 'set argv {-top $(FLAT_TOP) -block_dir $(FLAT_BLOCK) -work $(CHECKS)/flat_timing}; source scripts/flat_timing.tcl' | \
+	  taskset -c $(CHECK_CPUS) sta -no_init -no_splash -exit
+
+# ============================================================================
+# Release run
+# ============================================================================
+# Every level from the sources to GDS, the whole sign-off run of each, and
+# the project's own checks. Each step runs even when an earlier check
+# fails, and the target fails at the end with the list of failed steps.
+
+.PHONY: signoff
+
+SIGNOFF_STEPS = \
+  "tile-final" \
+  "-f flow/hoya_sct/hoya_sct.mk views" \
+  "-f flow/hoya_sct/hoya_sct.mk hoya_sct-final" \
+  "power-sources" \
+  "signoff-tile" \
+  "signoff-top" \
+  "LEVEL=sct_tile check-floorplan" \
+  "LEVEL=hoya_sct check-floorplan" \
+  "LEVEL=sct_tile scan-sim" \
+  "LEVEL=hoya_sct scan-sim" \
+  "reset-sim" \
+  "stage-balance" \
+  "vt-mix" \
+  "flat-clock" \
+  "flat-timing"
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "==== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "signoff: failed steps:$$failed\n"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+.PHONY: signoff-tile signoff-top
+
+signoff-tile:
+	signoff run signoff/sct_tile.toml
+
+signoff-top:
+	signoff run signoff/hoya_sct.toml
 
 # ============================================================================
 # Top

@@ -307,6 +307,14 @@ drop budget of 3% per rail is shared as 0.8% in the tile and 2.2% at the top,
 because the drops of the two levels add. The SRAMs are taken at 6 mW
 (256x256) and 2 mW (256x32).
 
+The top's M9 straps are 1.6 um wide and repeat every 21.6 um for each rail.
+The macro is fed from a bump array in which each rail has a bump every
+40 um in x and y, the two rails offset by 20 um in both, so that VDD and VSS
+alternate. Each bump lands on the nearest M9 strap of its rail and feeds it
+at four points 4 um apart under its 16 um pad: 130 VDD and 108 VSS bumps on
+the 518.3 x 398.5 um die. These points are the sources of the sign-off's
+static IR-drop analysis (``make power-sources`` writes them).
+
 12. Size
 ========
 

@@ -11,4 +11,4 @@ tile-r2,1164a8e,sct_tile,sign-off,152.7,0.0,5.1,0,0,4343.6,tile_r2.rst
 top-p3,1164a8e,hoya_sct,placement,-131.7,-1685.6,17.4,82800,,6084.4,top_p3.rst
 top-p4,1164a8e,hoya_sct,global route,-980.8,,,76988,,6084.4,top_p3.rst
 top-p5,1164a8e,hoya_sct,placement,-64.5,-7165.8,8.4,44315,,,top_p3.rst
-top-p6,HEAD,hoya_sct,placement,15.6,0.0,8.7,3449,,6078.9,top_p3.rst
+top-p6,9b0913d,hoya_sct,placement,15.6,0.0,8.7,3449,,6078.9,top_p3.rst

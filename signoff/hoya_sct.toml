@@ -1,7 +1,7 @@
 # ============================================================================
 # hoya_sct.toml: sign-off configuration of the macro top
 # ============================================================================
-include  = "signoff/hoya_sct.limits.toml"
+include  = ["signoff/hoya_sct.limits.toml", "signoff/hoya_sct.power.toml"]
 design   = "designs/hoya_sct.json"
 patience = 4
 

@@ -69,3 +69,11 @@ build   = "python3 tests/cases/scan_shift_swap.py"
 command = "make --no-print-directory LEVEL=sct_tile scan-sim"
 says    = "shows data of scan_in[5]"
 needs   = ["build/sct_tile/6_final.v"]
+
+# The stage-balance check must fail on a multiply stage at its weakest drives.
+[[fault]]
+name    = "multiply_stage_weakest_drive"
+build   = "openroad -no_init -exit tests/cases/stage_slow_stage.tcl"
+command = "make --no-print-directory stage-balance"
+says    = "STAGE BALANCE FAIL"
+needs   = ["build/sct_tile/6_final.odb", "build/sct_tile/6_final.spef"]

@@ -28,10 +28,11 @@ proc um {value} {
 }
 
 # Legal origin steps of a macro, in dbu: the site and row, and the track
-# pitch of every layer that carries one of its signal pins.
-proc macro_grid {master site} {
+# pitch of every layer that carries one of its signal pins. With rows off,
+# the row height is left out of the vertical step.
+proc macro_grid {master site {rows on}} {
   set x_grid [$site getWidth]
-  set y_grid [$site getHeight]
+  set y_grid [expr {$rows eq "on" ? [$site getHeight] : 1}]
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} {
       continue
@@ -91,10 +92,14 @@ set row_height [$site getHeight]
 # channel within 10 um. The die is 1.3 times as wide as it is tall, and the
 # array is flush with the east edge of the core, which is inset by 1.08 um.
 
+# The tile needs no row alignment, since its rails are its own and the top
+# joins its grid on M6. Its vertical step is then the M4 pitch of its input
+# pins (48 nm) and not 2.16 um, which lets the horizontal channels, the row
+# lanes, grow from 8.1 to almost 10 um.
 set tile_master [[dict get $tiles 0] getMaster]
 set tile_width  [$tile_master getWidth]
 set tile_height [$tile_master getHeight]
-lassign [macro_grid $tile_master $site] tile_x_grid tile_y_grid
+lassign [macro_grid $tile_master $site off] tile_x_grid tile_y_grid
 
 set x_pitch [snap_down [expr {$tile_width  + [um 10.0]}] $tile_x_grid]
 set y_pitch [snap_down [expr {$tile_height + [um 10.0]}] $tile_y_grid]
