@@ -12,3 +12,4 @@ top-p3,1164a8e,hoya_sct,placement,-131.7,-1685.6,17.4,82800,,6084.4,top_p3.rst
 top-p4,1164a8e,hoya_sct,global route,-980.8,,,76988,,6084.4,top_p3.rst
 top-p5,1164a8e,hoya_sct,placement,-64.5,-7165.8,8.4,44315,,,top_p3.rst
 top-p6,9b0913d,hoya_sct,placement,15.6,0.0,8.7,3449,,6078.9,top_p3.rst
+top-p7,0879ac0,hoya_sct,placement,14.6,0.0,8.7,1497,,,top_p3.rst

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==============================================
-Runs top-p3 to top-p6: top placement closed
+Runs top-p3 to top-p7: top placement closed
 ==============================================
 
 The top was synthesized against the views of the routed tile and placed by
@@ -26,6 +26,7 @@ top-p3 Row select per column collector, one drain region     -131.7 ps 82,800   
 top-p4 Same placement, M8 named as the highest GR layer      -131.7 ps 76,988    -980.8 ps
 top-p5 Collectors under their columns, setup repair          -64.5 ps  44,315    -1,231 ps
 top-p6 Gate cones join the regions, 30 um drain strip        +15.6 ps  3,449     -1,158 ps
+top-p7 Tile rows off the row grid, 9.97 um lanes             +14.6 ps  1,497     -1,051 ps
 ====== ===================================================== ========= ========= ==========
 
 2. Causes and fixes
@@ -70,11 +71,21 @@ column. The die grew to 518.3 x 398.5 um (1.30:1).
 repair in the resize stage, which sized the drain FIFO's read pointer tree
 and the finder's selects.
 
+**The lanes.** The tile's vertical step in the top was the least common
+multiple of the row height and the M4 pitch of its pins, 2.16 um, which left
+8.1 um between tile rows under the 10 um rule. The tile needs no row
+alignment, since its rails are its own, so its step is now the M4 pitch
+alone, and the lanes are 9.97 um wide (die 523.9 x 402.8 um). Overflow fell
+from 3,449 to 1,497.
+
 3. Open
 =======
 
-The remaining overflow of top-p6 lies at the west mouths of the lanes of
-rows 1 and 2, mostly on M6. The worst paths at the global-route estimate are
+The remaining overflow of top-p7 lies where the lane between tile rows 0
+and 1 meets the west edge of the array, mostly on M6. The nets there are
+the drain wires of tiles 4 and 7 (rows 1, columns 0 and 3), which the
+router takes west through the lane and down the band instead of over
+tile 0 on M7, and row 1's weight registers. The worst paths at the global-route estimate are
 nets from the row registers to far tiles before any repair on global-route
 parasitics, such as this one (the last buffer drives 108 fF):
 

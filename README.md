@@ -10,7 +10,7 @@ arrive on a 128-bit stream, weights on a 512-bit stream, and results leave as
 128-bit beats. At full residency the engine completes one neighbour pair
 every 8 cycles (512 multiply-accumulates a cycle).
 
-![Placed top (run top-p6): feature SRAMs in the west column, coordinate SRAMs and control in the band, the 4 x 4 tile array in the east, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
+![Placed top (run top-p7): feature SRAMs in the west column, coordinate SRAMs and control in the band, the 4 x 4 tile array in the east, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
 
 The design is **not signed off**. The tile passes its whole sign-off run
 (`SIGNOFF PASS sct_tile`, run tile-r2). The top is placed within its
@@ -35,10 +35,10 @@ keeps the table of runs and `runs/*.rst` the records.
 | Tile size | about 25,000 cells | 25,700 synthesized | 1164a8e, tile-r2 | closed |
 | Top's own size | about 17,000 cells (limit 34,000) | 33,303 synthesized | fda4b58, size-1 | over the estimate |
 | Tile setup and hold, routed | 0 | +152.7 ps SS, +5.1 ps hold FF | 1164a8e, tile-r2 | closed |
-| Top setup slack at placement, SS | -50 ps | +15.6 ps (TNS 0) | 9b0913d, top-p6 | closed |
-| Top global-route overflow | 0 before detailed routing | 3,449 at ten iterations | 9b0913d, top-p6 | open |
+| Top setup slack at placement, SS | -50 ps | +14.6 ps (TNS 0) | 0879ac0, top-p7 | closed |
+| Top global-route overflow | 0 before detailed routing | 1,497 at ten iterations | 0879ac0, top-p7 | open |
 | Stage balance, multiply to accumulate | within 60 ps | 51.8 ps routed (flow report) | 1164a8e, tile-r2 | closed in the flow, own script open |
-| Chains | at most 400 flip-flops | tile 394, top's own 366 | 1164a8e, tile-r2; 9b0913d, top-p6 | closed |
+| Chains | at most 400 flip-flops | tile 394, top's own 366 | 1164a8e, tile-r2; 0879ac0, top-p7 | closed |
 | Scan shift through every chain | every chain passes | tile 12 of 12 routed, top 216 of 216 placed | 1164a8e, `make scan-sim` | open for the routed top |
 | Four-state reset simulation | no control output unknown | pass | 1164a8e, `make reset-sim` | closed |
 | Tile clock | 200 ps plan, 100 ps skew | 177.8 ps, 52.6 ps at SS | 1164a8e, tile-r2 | closed in the tile |
