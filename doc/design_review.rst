@@ -44,16 +44,20 @@ DR-7   medium   With one reset stage ``vox_ready`` is still  Two reset stages: h
                 high when the logic enters reset, so a beat  first, the logic on the second.              ``test=reset_weight``,
                 is accepted and dropped.                                                                  ``test=reset_drain``,
                                                                                                           ``test=reset_random``
-DR-8   high     Far-tile buses of about 300 um had no legal  Tapped rows in the horizontal channels, the  Top placement: slew and timing of the
-                site for a repeater, and unbuffered M4 gives drain strip and a north margin, one lane per tile input paths (run records)
-                about 340 ps of slew against 320 ps.         tile row.
-DR-9   medium   About 4,060 flip-flops a tile fill 10 chains 12 chains a tile, fixed from the first       Floorplan and scan target check: tile 12
-                beyond 400 each.                             synthesized flop count.                      chains of at most 398 flip-flops (run
-                                                                                                          check-1), top 24 chains of at most 366
-                                                                                                          (run top-p1)
-DR-10  medium   A 150 ps tile tree is not reachable, RVT     330 ps top and 200 ps tile, LVT first, the   Tile alone: 174.5 ps mean arrival and
-                puts the far tile at about 633 ps, and       layers' own clock RC, structural balance.    26.8 ps skew at SS (run tile-r1). The
-                padded branches drift about 60 ps at FF.                                                  flat clock script at SS and FF is open.
+DR-8   high     Far-tile buses of about 300 um had no legal  Tapped rows in the horizontal channels, the  Top placement and global route: lanes of
+                site for a repeater, and unbuffered M4 gives drain strip and a north margin, one lane per 9.97 um, placed setup +14.6 ps, overflow
+                about 340 ps of slew against 320 ps.         tile row.                                    1,497 at the lanes' west mouth (run
+                                                                                                          top-p7). Open until the top is routed.
+DR-9   medium   About 4,060 flip-flops a tile fill 10 chains 12 chains a tile, fixed from the first       Scan shift simulation: the routed tile's
+                beyond 400 each.                             synthesized flop count.                      12 chains hold 341 to 394 flip-flops
+                                                                                                          (run tile-r2), and all 216 chains of the
+                                                                                                          placed top pass, its own 24 at most 366
+                                                                                                          (run top-p6)
+DR-10  medium   A 150 ps tile tree is not reachable, RVT     330 ps top and 200 ps tile, LVT first, the   Flat clock script on the tile alone:
+                puts the far tile at about 633 ps, and       layers' own clock RC, structural balance.    189.1 ps insertion and 52.5 ps skew at
+                padded branches drift about 60 ps at FF.                                                  SS, 123.3 ps and 39.9 ps at FF (run
+                                                                                                          tile-r2). Open for the macro until the
+                                                                                                          top's tree is built.
 ====== ======== ============================================ ============================================ ========================================
 
 2. Second review of the plan

@@ -50,19 +50,34 @@ keeps the table of runs and `runs/*.rst` the records.
 
 ## Building
 
-The project needs the tools installed on its build machine: OpenROAD,
-Yosys (with `read_slang`), OpenROAD-flow-scripts in `$FLOW_HOME` with the
-ASAP7 platform, Verilator 5, KLayout and the `signoff` command, which is the
-project's sign-off. Make `build/` a link to a scratch folder before the first
-run.
+The project needs the tools installed on its build machine: OpenROAD and
+OpenSTA (`sta`), Yosys (with `read_slang`), OpenROAD-flow-scripts in
+`$FLOW_HOME` with the ASAP7 platform, Verilator 5, Icarus Verilog 13,
+KLayout, ImageMagick (`convert`, for the small pictures only) and the
+`signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` is
+signed off. Make `build/` a link to a scratch folder before the first run.
+Flow runs are pinned at 8 threads (`THREADS`).
 
     make test               # testbench, mutants and lock of both levels (the CI test)
-    make tile-place         # tile: synthesis, scan, floorplan, grid, placement
-    make hoya_sct-place     # top: tile views, synthesis, floorplan, grid, placement
-    make check-floorplan LEVEL=sct_tile
+    make tile-final         # tile: synthesis to GDS, with the stage-balance stage
+    make tile-views         # tile: LEF and Liberty at SS, TT and FF for the top
+    make hoya_sct-place     # top: synthesis, floorplan, grid, scan, placement
+    make hoya_sct-congestion  # top: global route of the placement, for judgment
+    make signoff            # both levels to GDS, both sign-off runs, every own check
 
-The test command is `make test`. `.ci/run` runs it and `make ci-flow` (the tile through placement,
-its floorplan and scan targets, and the early sign-off of both levels).
+The project's own checks, for what the sign-off command does not measure:
+
+    make check-floorplan LEVEL=sct_tile   # utilization, keep-outs, pin sides, macros, chains, layers
+    make scan-sim LEVEL=sct_tile          # scan shift through every chain (also LEVEL=hoya_sct)
+    make reset-sim                        # four-state reset simulation in Icarus
+    make stage-balance                    # tile's multiply-to-accumulate stage slacks
+    make vt-mix                           # SLVT share of the whole macro
+    make flat-clock                       # insertion and skew over all flip-flops, flat
+    make flat-timing                      # flat timing across the hierarchy, every mode and corner
+
+The test command is `make test`. `.ci/run` runs it and `make ci-flow` (the
+tile through placement, its floorplan and scan targets, and the early
+sign-off of both levels).
 
 ## Documents
 
