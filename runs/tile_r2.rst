@@ -94,3 +94,30 @@ edge and two crossed scan chains.
   reset lasts the specification's minimum of 16 cycles. A reset shorter than
   the minimum has no outcome in the specification, so no test was written
   for it.
+
+4. Run tile-r3: rebuild with the shared stage code
+==================================================
+
+The per-stage slack code, which stood in the clone stage, the placement
+report and the stage report of every later stage, became one file
+(``flow/common/stages.tcl``). The change reaches every tile stage, so the
+tile was rebuilt from scan insertion to GDS by ``make tile-final`` at 8
+threads (37.5 minutes) and signed off again with ``--record``:
+``SIGNOFF PASS sct_tile: 27 passed``. Up to the global route the figures
+were equal to those of tile-r2. The detailed route differs slightly, and the
+balance stage then swapped 273 cells. The figures that moved are given in
+the following table.
+
+============================ =============== ===============
+Figure                       tile-r2         tile-r3
+============================ =============== ===============
+Setup slack, func SS         +152.7 ps       +150.9 ps
+Hold slack, func FF          +5.1 ps         +5.2 ps
+Clock skew, SS               52.6 ps         52.2 ps
+Stage spread, balanced       51.8 ps         49.5 ps
+Cells swapped to SLVT        350             273
+Power, workload              14.46 mW        14.45 mW
+============================ =============== ===============
+
+``make stage-balance`` on the final database and its SPEF reads a spread
+of 49.5 ps (``STAGE BALANCE PASS``).

@@ -19,34 +19,15 @@ set rounds        40
 set paths         20
 
 # ============================================================================
-# Stage slacks
+# Stage registers
 # ============================================================================
-
-proc stage_slacks {} {
-  set slacks [register_slacks]
-  set result {}
-  dict for {number registers} $::mac_stages {
-    set worst inf
-    foreach register $registers {
-      if {[dict exists $slacks $register]} {
-        set worst [expr {min($worst, [dict get $slacks $register])}]
-      }
-    }
-    if {$worst == inf} {
-      error "balance: stage $number has no timed register"
-    }
-    dict set result $number $worst
-  }
-  return $result
-}
 
 proc stage_registers {number} {
   set names [dict get $::mac_stages $number]
   set cells {}
-  foreach cell [all_registers] {
-    set name [string map {\\ {}} [get_full_name $cell]]
-    if {[regsub -all {\[[0-9]+\]} [regsub {\$_.*$} $name ""] ""] in $names} {
-      lappend cells $cell
+  foreach pin [all_registers -data_pins] {
+    if {[string match */D [get_full_name $pin]] && [register_of $pin] in $names} {
+      lappend cells [get_cells -of_objects $pin]
     }
   }
   return $cells

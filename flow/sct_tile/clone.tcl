@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/session.tcl
+source flow/common/stages.tcl
 source flow/common/placement_checks.tcl
 source flow/common/scan.tcl
 
@@ -22,40 +23,11 @@ set db [ord::get_db]
 
 # Registers are grouped by name as in report_place.tcl, and each group is
 # given the pipeline stage whose end it is.
-set stages {
-  2 {g_dot.u_dot.half_low_q g_dot.u_dot.half_high_q}
-  3 {g_dot.u_dot.pair_q}
-  4 {g_dot.u_dot.quad_q}
-  5 {g_dot.u_dot.sum}
-  6 {u_accumulate.acc}
-}
-
-proc stage_slacks {stages} {
-  set worst {}
-  foreach pin [all_registers -data_pins] {
-    set name [get_full_name $pin]
-    if {![string match */D $name]} {
-      continue
-    }
-    set cell [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
-    set register [regsub -all {\[[0-9]+\]} [regsub {\$_.*$} $cell ""] ""]
-    dict for {stage registers} $stages {
-      if {$register in $registers} {
-        set slack [get_property $pin slack_max]
-        if {![dict exists $worst $stage] || $slack < [dict get $worst $stage]} {
-          dict set worst $stage $slack
-        }
-      }
-    }
-  }
-  return $worst
-}
-
 proc output_slack {inst} {
   return [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] slack_max]
 }
 
-set stage_before [stage_slacks $stages]
+set stage_before [stage_slacks]
 
 # ============================================================================
 # Fanout trees
@@ -306,7 +278,7 @@ dict for {name entry} $clones {
     $loads $slack_before [expr {[llength $added] + 1}] $slack_after [join $sizes " "]]
 }
 
-set stage_after [stage_slacks $stages]
+set stage_after [stage_slacks]
 lappend lines "" "Worst setup slack by stage at SS (ps)"
 lappend lines [format "  %-6s %8s %8s" stage before after]
 dict for {stage slack} $stage_before {

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/session.tcl
+source flow/common/stages.tcl
 
 set ::tile_sdc constraints/sct_tile.func.sdc
 
@@ -97,34 +98,6 @@ proc report_clock_arrival {} {
   }
 }
 
-# Multiply-to-accumulate stages of the RTL, by register name
-set ::mac_stages {
-  2 {g_dot.u_dot.half_low_q g_dot.u_dot.half_high_q}
-  3 {g_dot.u_dot.pair_q}
-  4 {g_dot.u_dot.quad_q}
-  5 {g_dot.u_dot.sum}
-  6 {u_accumulate.acc}
-}
-
-# Worst setup slack of each register, with bit and generate indices removed
-# from its name, as the placement report gives it
-proc register_slacks {} {
-  set worst {}
-  foreach pin [all_registers -data_pins] {
-    set name [get_full_name $pin]
-    if {![string match */D $name]} {
-      continue
-    }
-    set cell [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
-    set register [regsub -all {\[[0-9]+\]} [regsub {\$_.*$} $cell ""] ""]
-    set slack [get_property $pin slack_max]
-    if {![dict exists $worst $register] || $slack < [dict get $worst $register]} {
-      dict set worst $register $slack
-    }
-  }
-  return $worst
-}
-
 proc report_stage_timing {stage} {
   set setup [picoseconds [sta::worst_slack_scene [sta::find_scene SS] max]]
   set tns [picoseconds [sta::total_negative_slack_scene_cmd [sta::find_scene SS] max]]
@@ -139,17 +112,10 @@ proc report_stage_timing {stage} {
   puts [format "hold  FF: worst %.1f ps" $hold_ff]
   report_clock_arrival
 
-  set slacks [register_slacks]
-  set stage_worst {}
-  dict for {number registers} $::mac_stages {
-    set worst inf
-    foreach register $registers {
-      if {[dict exists $slacks $register]} {
-        set worst [expr {min($worst, [dict get $slacks $register])}]
-      }
-    }
-    dict set stage_worst $number $worst
-    puts [format "stage %d: worst setup %.1f ps (%s)" $number $worst [join $registers ", "]]
+  set stage_worst [stage_slacks]
+  dict for {number worst} $stage_worst {
+    puts [format "stage %d: worst setup %.1f ps (%s)" $number $worst \
+      [join [dict get $::mac_stages $number] ", "]]
   }
   set values [dict values $stage_worst]
   puts [format "stage spread: %.1f ps" \

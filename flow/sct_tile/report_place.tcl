@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/session.tcl
+source flow/common/stages.tcl
 source flow/common/placement_checks.tcl
 
 open_stage build/sct_tile/3_4_place.odb constraints/sct_tile.func.sdc
@@ -52,25 +53,11 @@ report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -forma
 
 # Registers are grouped by name with bit and generate indices removed, which
 # gives one line per pipeline register of the RTL.
-set worst {}
-set count {}
-foreach pin [all_registers -data_pins] {
-  set name [get_full_name $pin]
-  if {![string match */D $name]} {
-    continue
-  }
-  set cell [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
-  set register [regsub -all {\[[0-9]+\]} [regsub {\$_.*$} $cell ""] ""]
-  set slack [get_property $pin slack_max]
-  if {![dict exists $worst $register] || $slack < [dict get $worst $register]} {
-    dict set worst $register $slack
-  }
-  dict incr count $register
-}
+set worst [register_slacks]
 puts "\n==== Worst setup slack by register (ps)"
-foreach entry [lsort -real -index 1 [lmap {register slack} $worst {list $register $slack}]] {
-  lassign $entry register slack
-  puts [format "  %-44s %5d %8.1f" $register [dict get $count $register] $slack]
+foreach entry [lsort -real -index 1 [lmap {register figures} $worst {list $register {*}$figures}]] {
+  lassign $entry register slack count
+  puts [format "  %-44s %5d %8.1f" $register $count $slack]
 }
 
 if {$far || $broken || $unpowered || $unconstrained} {
