@@ -298,6 +298,18 @@ inside the tile, against the specification's limits of 600 ps insertion and
 100 ps skew across all flip-flops at SS and FF. The SRAM clock pins join the
 register tree.
 
+The clock tree stage builds the tiles' tree by hand: a trunk of BUFx12f
+buffers about 95 um apart along the drain strip to the middle of the array,
+then an H-tree of two levels whose branch points fall in the horizontal
+channels, so every tile pin sees the same wire length and buffer count. The
+tree builder then clocks the top's own registers and clock gates, with the
+tiles and SRAMs disconnected, and each SRAM gets a buffer beside its clock
+pin, fed from the ungated register tree. The register groups are finally
+padded with BUFx2 chains to the tile pins' arrival plus the middle of the
+tile view's clock tree path. This padding departs from the plan's balance by
+structure, and the tile pins arrive at 476 ps at SS against the planned
+330 ps, so the insertion is over the specification's limit (run top-c1).
+
 11. Power
 =========
 

@@ -1,0 +1,45 @@
+# ============================================================================
+# detail_route.tcl: top detailed route on M2 to M7
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set reports  $::env(HOYA_SCT_BUILD)/reports
+
+read_db $::env(HOYA_SCT_INPUT)
+
+# ============================================================================
+# Route
+# ============================================================================
+
+# The guides use M2 to M7 only, as M8 had no capacity at global route.
+# The thread count comes from the session.
+set drc_report $reports/5_2_route_drc.rpt
+file delete $drc_report
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $drc_report \
+  -droute_end_iter 64 \
+  -verbose 1
+
+# The router writes a report only when markers are left.
+set markers 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  set markers [llength [regexp -all -inline -line {^violation type} [read $report]]]
+  close $report
+}
+puts "detail_route: $markers router markers"
+
+# The ASAP7 technology LEF has no antenna rules and the library no diode,
+# so this check finds nothing and no repair can run, as in the tile. It
+# stays so that a violation would stop the flow.
+set antenna_nets [check_antennas -report_file $reports/5_2_antenna.rpt]
+puts "detail_route: $antenna_nets antenna nets"
+
+if {$markers || $antenna_nets} {
+  write_db [file rootname $::env(HOYA_SCT_OUTPUT)]-failed.odb
+  error "detail_route: $markers router markers, $antenna_nets antenna nets"
+}
+
+write_db $::env(HOYA_SCT_OUTPUT)

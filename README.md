@@ -14,7 +14,8 @@ every 8 cycles (512 multiply-accumulates a cycle).
 
 The design is **not signed off**. The tile passes its whole sign-off run
 (`SIGNOFF PASS sct_tile`, run tile-r3). The top is placed within its
-timing goal, but has no clock tree, routing or GDS yet. The open items stand
+timing goal. Its clock tree stage runs but misses the insertion and skew
+limits, and the top has no routed database or GDS yet. The open items stand
 in `signoff/pending`.
 
 ## Targets and measured results
@@ -24,29 +25,29 @@ keeps the table of runs and `runs/*.rst` the records.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Function, bit-exact to the model | every run passes | 12 of 12 runs pass | HEAD, tile-r3 | closed on RTL |
-| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20; top 20 of 20 | HEAD, tile-r3; 9b0913d, CI | closed |
-| RTL line and branch coverage | 90% | 97.8%, 92.9% | HEAD, tile-r3 | closed |
-| Gate-level runs | every run passes | 24 of 24 on the tile's netlist | HEAD, tile-r3 | closed for the tile |
-| Throughput at full residency | 8.0 cycles a pair | 8.0000 | HEAD, tile-r3 | closed |
-| Throughput over whole blocks, load included | recorded | 8.4453 | HEAD, tile-r3 | recorded |
-| Sparse throughput | recorded | 53.76 cycles a pair | HEAD, tile-r3 | recorded |
+| Function, bit-exact to the model | every run passes | 12 of 12 runs pass | 735e912, tile-r3 | closed on RTL |
+| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20; top 20 of 20 | 735e912, tile-r3; 9b0913d, CI | closed |
+| RTL line and branch coverage | 90% | 97.8%, 92.9% | 735e912, tile-r3 | closed |
+| Gate-level runs | every run passes | 24 of 24 on the tile's netlist | 735e912, tile-r3 | closed for the tile |
+| Throughput at full residency | 8.0 cycles a pair | 8.0000 | 735e912, tile-r3 | closed |
+| Throughput over whole blocks, load included | recorded | 8.4453 | 735e912, tile-r3 | recorded |
+| Sparse throughput | recorded | 53.76 cycles a pair | 735e912, tile-r3 | recorded |
 | Latency, SRAM address to accumulator | 11 cycles | 9 (held by assertions) | fda4b58 | closed |
-| Tile size | about 25,000 cells | 25,700 synthesized | HEAD, tile-r3 | closed |
+| Tile size | about 25,000 cells | 25,700 synthesized | 735e912, tile-r3 | closed |
 | Top's own size | about 17,000 cells (limit 34,000) | 33,303 synthesized | fda4b58, size-1 | over the estimate |
-| Tile setup and hold, routed | 0 | +150.9 ps SS, +5.2 ps hold FF | HEAD, tile-r3 | closed |
+| Tile setup and hold, routed | 0 | +150.9 ps SS, +5.2 ps hold FF | 735e912, tile-r3 | closed |
 | Top setup slack at placement, SS | -50 ps | +14.6 ps (TNS 0) | 0879ac0, top-p7 | closed |
 | Top global-route overflow | 0 before detailed routing | 1,497 at ten iterations | 0879ac0, top-p7 | open |
-| Stage balance, multiply to accumulate | within 60 ps | 49.5 ps routed (`make stage-balance`) | HEAD, tile-r3 | closed |
-| Chains | at most 400 flip-flops | tile 394, top's own 366 | HEAD, tile-r3; 0879ac0, top-p7 | closed |
+| Stage balance, multiply to accumulate | within 60 ps | 49.5 ps routed (`make stage-balance`) | 735e912, tile-r3 | closed |
+| Chains | at most 400 flip-flops | tile 394, top's own 366 | 735e912, tile-r3; 0879ac0, top-p7 | closed |
 | Scan shift through every chain | every chain passes | tile 12 of 12 routed, top 216 of 216 placed | 1164a8e, `make scan-sim` | open for the routed top |
 | Four-state reset simulation | no control output unknown | pass | 1164a8e, `make reset-sim` | closed |
-| Tile clock | 200 ps plan, 100 ps skew | 178.0 ps, 52.2 ps at SS | HEAD, tile-r3 | closed in the tile |
-| Macro clock, flat | 600 ps, 100 ps skew | not built | | open |
-| SLVT share | at most 25% of cells | 11.86% (routed tile, placed top) | HEAD, tile-r3 and top-p7, `make vt-mix` | open until the top is routed |
-| Static IR drop | 0.8% tile, 2.2% top | tile 0.31% | HEAD, tile-r3 | open at the top |
-| DRC, routing, LVS of the tile | no marker | 0, 0, pass | HEAD, tile-r3 | closed |
-| Sign-off | SIGNOFF PASS, both levels | tile PASS; top not run | HEAD, tile-r3 | open |
+| Tile clock | 200 ps plan, 100 ps skew | 178.0 ps, 52.2 ps at SS | 735e912, tile-r3 | closed in the tile |
+| Macro clock | 600 ps, 100 ps skew | 759.2 ps, 180.3 ps at SS, placement estimate | HEAD, top-c2 | open |
+| SLVT share | at most 25% of cells | 11.86% (routed tile, placed top) | 735e912, tile-r3 and top-p7, `make vt-mix` | open until the top is routed |
+| Static IR drop | 0.8% tile, 2.2% top | tile 0.31% | 735e912, tile-r3 | open at the top |
+| DRC, routing, LVS of the tile | no marker | 0, 0, pass | 735e912, tile-r3 | closed |
+| Sign-off | SIGNOFF PASS, both levels | tile PASS; top not run | 735e912, tile-r3 | open |
 
 ## Building
 
