@@ -14,5 +14,5 @@ top-p5,1164a8e,hoya_sct,placement,-64.5,-7165.8,8.4,44315,,,top_p3.rst
 top-p6,9b0913d,hoya_sct,placement,15.6,0.0,8.7,3449,,6078.9,top_p3.rst
 top-p7,0879ac0,hoya_sct,placement,14.6,0.0,8.7,1497,,,top_p3.rst
 tile-r3,735e912,sct_tile,sign-off,150.9,0.0,5.2,0,0,4343.6,tile_r2.rst
-top-c1,HEAD,hoya_sct,clock tree,-10.6,-10.6,-18.8,158634,,,top_c1.rst
-top-c2,HEAD,hoya_sct,clock tree,-36.6,-379.7,-4.8,,,,top_c1.rst
+top-c1,ddacb90,hoya_sct,clock tree,-10.6,-10.6,-18.8,158634,,,top_c1.rst
+top-c2,ddacb90,hoya_sct,clock tree,-36.6,-379.7,-4.8,,,,top_c1.rst

@@ -43,7 +43,7 @@ keeps the table of runs and `runs/*.rst` the records.
 | Scan shift through every chain | every chain passes | tile 12 of 12 routed, top 216 of 216 placed | 1164a8e, `make scan-sim` | open for the routed top |
 | Four-state reset simulation | no control output unknown | pass | 1164a8e, `make reset-sim` | closed |
 | Tile clock | 200 ps plan, 100 ps skew | 178.0 ps, 52.2 ps at SS | 735e912, tile-r3 | closed in the tile |
-| Macro clock | 600 ps, 100 ps skew | 759.2 ps, 180.3 ps at SS, placement estimate | HEAD, top-c2 | open |
+| Macro clock | 600 ps, 100 ps skew | 759.2 ps, 180.3 ps at SS, placement estimate | ddacb90, top-c2 | open |
 | SLVT share | at most 25% of cells | 11.86% (routed tile, placed top) | 735e912, tile-r3 and top-p7, `make vt-mix` | open until the top is routed |
 | Static IR drop | 0.8% tile, 2.2% top | tile 0.31% | 735e912, tile-r3 | open at the top |
 | DRC, routing, LVS of the tile | no marker | 0, 0, pass | 735e912, tile-r3 | closed |
