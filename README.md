@@ -34,7 +34,7 @@ keeps the table of runs and `runs/*.rst` the records.
 | Sparse throughput | recorded | 53.76 cycles a pair | 735e912, tile-r3 | recorded |
 | Latency, SRAM address to accumulator | 11 cycles | 9 (held by assertions) | fda4b58 | closed |
 | Tile size | about 25,000 cells | 25,700 synthesized | 735e912, tile-r3 | closed |
-| Top's own size | about 17,000 cells (limit 34,000) | 33,303 synthesized | fda4b58, size-1 | over the estimate |
+| Top's own size | about 17,000 cells (limit 34,000) | 33,250 synthesized | 1164a8e, top-p3 | over the estimate |
 | Tile setup and hold, routed | 0 | +150.9 ps SS, +5.2 ps hold FF | 735e912, tile-r3 | closed |
 | Top setup slack at placement, SS | -50 ps | +14.6 ps (TNS 0) | 0879ac0, top-p7 | closed |
 | Top global-route overflow | 0 before detailed routing | 1,497 at ten iterations | 0879ac0, top-p7 | open |
