@@ -47,3 +47,11 @@ name    = "ingest_busy_without_reset"
 patch   = "tests/cases/reset_four_state_no_reset.patch"
 command = "make --no-print-directory reset-sim"
 says    = "FAIL  vox_ready"
+
+# The Vt mix check must fail once the tile's logic is swapped to SLVT.
+[[fault]]
+name    = "tile_logic_swapped_to_slvt"
+build   = "openroad -no_init -exit tests/cases/vt_swap_slvt.tcl"
+command = "make --no-print-directory vt-mix"
+says    = "VT MIX FAIL"
+needs   = ["build/sct_tile/6_final.odb", "build/hoya_sct/6_final.odb"]

@@ -12,13 +12,16 @@ read_db $::env(HOYA_SCT_INPUT)
 # ============================================================================
 
 # The guides use M2 to M7 only, as M8 had no capacity at global route.
-# The thread count comes from the session.
+# The thread count comes from the session. The rounds stop at 30: in run
+# top-r2 the first two took 56 minutes and left 1,657 markers, the fourth
+# left 127 and the twelfth 29, and some 15 rounds more, at one to three
+# minutes each, left 22 to 25.
 set drc_report $reports/5_2_route_drc.rpt
 file delete $drc_report
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $drc_report \
-  -droute_end_iter 64 \
+  -droute_end_iter 30 \
   -verbose 1
 
 # The router writes a report only when markers are left.

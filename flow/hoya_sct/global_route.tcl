@@ -53,17 +53,37 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 
-# Hold is not repaired here. On global-route parasitics the repair routes
-# every net again after each buffer, and 1,496 endpoints had taken over an
-# hour with no end in sight (run top-g2). Hold is repaired at the clock
-# tree on placement estimates and on the routed top by the ECO stage, on
-# extracted parasitics.
+# ============================================================================
+# Hold
+# ============================================================================
+# Delay cells go in front of the endpoints below the hold margin, from the
+# timing on routed estimates, with no routing in between (hold_cells.tcl).
+# The route that follows then carries them.
 
-# Repaired cells are legalized, and only the nets that moved are routed
-# again.
-global_route -start_incremental
+# The changed nets get placement estimates meanwhile: on routed estimates
+# each inserted cell routes the changed nets globally again before the next
+# (run top-g4, stopped after 10 minutes in its first pass).
+source [file dirname [info script]]/hold_cells.tcl
+est::set_parasitics_src placement
+insert_delay_cells hold_grt
+puts "global_route: $hold_cell_count delay cells for hold"
+
+# ============================================================================
+# Route again
+# ============================================================================
+# The repaired and new cells are legalized, and the whole design is routed
+# again from the start, so that the route and its estimates carry every
+# cell. After the incremental route used before, insertion had risen from
+# 651.6 to 728.6 ps and skew from 100.5 to 174.8 ps at SS (run top-g3);
+# after this full route they read 682.8 and 127.8 ps (run top-g5), with
+# the H-tree's 16 tile pins 49 ps apart on their global routes.
+
 detailed_placement
-global_route -end_incremental -congestion_report_file [lindex $congestion_reports 1]
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file [lindex $congestion_reports 1] \
+              -verbose} message]} {
+  write_db $failed_db
+  error "global_route: after repair: $message"
+}
 estimate_parasitics -global_routing
 
 foreach report $congestion_reports {

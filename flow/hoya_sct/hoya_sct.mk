@@ -77,11 +77,12 @@ $(HOYA_SCT_ORFS)/1_synth.odb: $(HOYA_SCT_BUILD)/stamps/1_synth.sha
 # ============================================================================
 # Floorplan and placement
 # ============================================================================
-# Every stage reads the previous database and writes its own.
+# Every stage reads the previous database and writes its own. The fourth
+# argument names further files that a stage sources.
 
 define hoya_sct_stage
 $(call hoya_sct_stamp,$(1),$(2) $(HOYA_SCT_DIR)/$(3).tcl $(HOYA_SCT_DIR)/load.tcl \
-  $(HOYA_SCT_DIR)/corners.tcl $(HOYA_SCT_DIR)/routing_layers.tcl $(HOYA_SCT_SDC))
+  $(HOYA_SCT_DIR)/corners.tcl $(HOYA_SCT_DIR)/routing_layers.tcl $(HOYA_SCT_SDC) $(4))
 $(HOYA_SCT_BUILD)/$(1).odb: $(HOYA_SCT_BUILD)/stamps/$(1).sha
 	mkdir -p $(HOYA_SCT_BUILD)/logs $(HOYA_SCT_BUILD)/reports
 	cd $(HOYA_SCT_ROOT) && \
@@ -129,7 +130,7 @@ hoya_sct-early: $(HOYA_SCT_BUILD)/3_4_detail_place.odb
 # its log.
 
 $(eval $(call hoya_sct_stage,4_1_cts,$(HOYA_SCT_BUILD)/3_4_detail_place.odb,clock_tree))
-$(eval $(call hoya_sct_stage,5_1_grt,$(HOYA_SCT_BUILD)/4_1_cts.odb,global_route))
+$(eval $(call hoya_sct_stage,5_1_grt,$(HOYA_SCT_BUILD)/4_1_cts.odb,global_route,$(HOYA_SCT_DIR)/hold_cells.tcl))
 $(eval $(call hoya_sct_stage,5_2_route,$(HOYA_SCT_BUILD)/5_1_grt.odb,detail_route))
 $(eval $(call hoya_sct_stage,6_final,$(HOYA_SCT_BUILD)/5_2_route.odb,final))
 
