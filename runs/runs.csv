@@ -24,3 +24,10 @@ top-g2,626f3be,hoya_sct,global route,-42.8,-905.3,-88.5,0,,,top_g1.rst
 top-c4,none,hoya_sct,clock tree,-80.1,-1053.5,-23.3,,,,top_c1.rst
 top-c5,1337fbe,hoya_sct,clock tree,-5.4,-10.3,6.4,,,,top_c1.rst
 top-r1,626f3be,hoya_sct,detailed route,,,,0,15,,top_g1.rst
+top-c6,c2d4543,hoya_sct,clock tree,-5.4,-10.3,6.4,,,,top_r2.rst
+top-g3,c2d4543,hoya_sct,global route,-91.9,-218.8,-142.6,0,,,top_r2.rst
+top-r2,c2d4543,hoya_sct,detailed route,,,,0,24,,top_r2.rst
+top-e1,none,hoya_sct,hold ECO,-121.6,-1498.4,-63.3,,,,top_r2.rst
+top-g4,none,hoya_sct,global route,,,,,,,top_r2.rst
+top-g5,2ff9392,hoya_sct,global route,-66.1,-629.8,-34.7,0,,,top_r2.rst
+top-s0,626f3be,hoya_sct,sign-off,,,,,,,top_r2.rst

@@ -44,12 +44,12 @@ keeps the table of runs and `runs/*.rst` the records.
 | Scan shift through every chain | every chain passes | tile 12 of 12 routed, top 216 of 216 placed | 1164a8e, `make scan-sim` | open for the routed top |
 | Four-state reset simulation | no control output unknown | pass | 1164a8e, `make reset-sim` | closed |
 | Tile clock | 200 ps plan, 100 ps skew | 178.0 ps, 52.2 ps at SS | 735e912, tile-r3 | closed in the tile |
-| Macro clock | 600 ps, 100 ps skew | 597.4 ps, 81.8 ps at SS; 386.8 ps, 55.4 ps at FF (stage estimate) | 1337fbe, top-c5 | open until routed |
-| SLVT share | at most 25% of cells | 11.86% (routed tile, placed top) | 735e912, tile-r3 and top-p7, `make vt-mix` | open until the top is routed |
+| Macro clock | 600 ps, 100 ps skew | 597.4 ps, 81.8 ps at SS on placement estimates (top-c5); 682.8 ps, 127.8 ps at SS on global-route estimates (top-g5) | 1337fbe, top-c5; 2ff9392, top-g5 | open |
+| SLVT share | at most 25% of cells | 11.67% of 545,882 cells (routed tile and routed top-r1) | 735e912, tile-r3 and 626f3be, top-s0, `make vt-mix` | met on top-r1; open until the final top |
 | Static IR drop | 0.8% tile, 2.2% top | tile 0.31% | 735e912, tile-r3 | open at the top |
 | DRC, routing, LVS of the tile | no marker | 0, 0, pass | 735e912, tile-r3 | closed |
 | Top routed | no router marker | 15 markers after 64 rounds | 626f3be, top-r1 | open |
-| Top hold at FF, global route | 0 | -88.5 ps, no hold repair after the clock tree | 626f3be, top-g2 | open |
+| Top hold at FF, global route | 0 | -34.7 ps after 405 delay cells | 2ff9392, top-g5 | open |
 | RTL freeze | declared | frozen at 1164a8e, latency 9 cycles | 1164a8e | closed |
 | Sign-off | SIGNOFF PASS, both levels | tile PASS; top not run | 735e912, tile-r3 | open |
 
