@@ -214,11 +214,12 @@ tile-views: tile-final
 
 CHECK_FLOORPLAN_DB = $(if $(filter sct_tile,$(LEVEL)),2_2_floorplan,2_1_floorplan)
 CHECK_PLACED_DB    = $(if $(filter sct_tile,$(LEVEL)),3_5_clone,3_4_detail_place)
+CHECK_CONFIG       = $(if $(filter sct_tile,$(LEVEL)),$(FLOW)/config.mk,$(FLOW)/detail_route.tcl)
 
 check-floorplan:
 	@for stage in floorplan placed; do \
 	  if [ $$stage = floorplan ]; then db=$(BUILD)/$(CHECK_FLOORPLAN_DB).odb; else db=$(BUILD)/$(CHECK_PLACED_DB).odb; fi; \
-	  CHECK_LEVEL=$(LEVEL) CHECK_STAGE=$$stage CHECK_DB=$$db CHECK_CONFIG=$(FLOW)/config.mk \
+	  CHECK_LEVEL=$(LEVEL) CHECK_STAGE=$$stage CHECK_DB=$$db CHECK_CONFIG=$(CHECK_CONFIG) \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(pass|FAIL|CHECK)' > $(BUILD)/reports/check_$$stage.txt; \
 	  cat $(BUILD)/reports/check_$$stage.txt; \
 	  grep -q '^CHECK FLOORPLAN PASS' $(BUILD)/reports/check_$$stage.txt || exit 1; \
@@ -265,6 +266,8 @@ pictures: build/sct_tile/6_final.png
 	$(MAKE) --no-print-directory -f flow/hoya_sct/hoya_sct.mk hoya_sct-image
 	convert build/sct_tile/6_final.png -resize 640x -colors 16 runs/sct_tile_routed.png
 	convert build/hoya_sct/hoya_sct_placed.png -resize 640x -colors 16 runs/hoya_sct_placed.png
+	$(MAKE) --no-print-directory -f flow/hoya_sct/hoya_sct.mk $(CURDIR)/build/hoya_sct/hoya_sct_final.png
+	convert build/hoya_sct/hoya_sct_final.png -resize 640x -colors 16 runs/hoya_sct_routed.png
 
 # ============================================================================
 # Tests
@@ -300,8 +303,8 @@ STAGE_DB   ?= build/sct_tile/6_final.odb
 STAGE_SPEF ?= build/sct_tile/6_final.spef
 VT_TILE_DB ?= build/sct_tile/6_final.odb
 VT_TOP_DB  ?= build/hoya_sct/6_final.odb
-FLAT_TOP   ?= build/signoff/hoya_sct
-FLAT_BLOCK ?= build/signoff/sct_tile
+FLAT_TOP   ?= build/signoff/hoya_sct_flat
+FLAT_BLOCK ?= build/signoff/sct_tile_flat
 
 # Neither openroad nor sta passes arguments after the script, so argv is
 # set on standard input ahead of it. Each script ends in an explicit exit.
@@ -312,6 +315,15 @@ stage-balance:
 vt-mix:
 	@echo 'set argv {-tile $(VT_TILE_DB) -top $(VT_TOP_DB)}; source scripts/vt_mix.tcl' | \
 	  taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads 1 -exit
+
+# The flat checks read each level's netlist and parasitics as the sign-off
+# exports them. A whole run of the tile had kept only its FF parasitics at
+# its end, so each level's are exported again by a run of their own.
+.PHONY: flat-inputs
+
+flat-inputs:
+	signoff run signoff/sct_tile.toml --only parasitics --out $(FLAT_BLOCK)
+	signoff run signoff/hoya_sct.toml --only parasitics --out $(FLAT_TOP)
 
 flat-clock:
 	@echo 'set argv {-top $(FLAT_TOP) -block_dir $(FLAT_BLOCK) -work $(CHECKS)/flat_clock}; source scripts/flat_clock.tcl' | \
@@ -344,6 +356,7 @@ SIGNOFF_STEPS = \
   "reset-sim" \
   "stage-balance" \
   "vt-mix" \
+  "flat-inputs" \
   "flat-clock" \
   "flat-timing"
 

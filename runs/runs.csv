@@ -31,3 +31,7 @@ top-e1,none,hoya_sct,hold ECO,-121.6,-1498.4,-63.3,,,,top_r2.rst
 top-g4,none,hoya_sct,global route,,,,,,,top_r2.rst
 top-g5,2ff9392,hoya_sct,global route,-66.1,-629.8,-34.7,0,,,top_r2.rst
 top-s0,626f3be,hoya_sct,sign-off,,,,,,,top_r2.rst
+tile-r4,1e99a2e,sct_tile,sign-off,,,,,,,top_r2.rst
+top-r3,2ff9392,hoya_sct,detailed route,,,,0,13,,top_r2.rst
+top-f1,2ff9392,hoya_sct,final,-228.8,-8385.9,-96.6,0,13,,top_r2.rst
+top-s1,1e99a2e,hoya_sct,sign-off,-203.3,,-96.6,,13,,top_r2.rst

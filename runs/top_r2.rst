@@ -156,3 +156,74 @@ The checks that had ended all passed:
 ``make vt-mix`` on that final database and the routed tile read 11.67%
 SLVT of 545,882 cells (VT MIX PASS), and 91.19% (VT MIX FAIL) with the
 tile's logic swapped to SLVT by ``tests/cases/vt_swap_slvt.tcl``.
+
+7. Detailed route, final database and sign-off of top-g5 (top-r3, top-f1, top-s1)
+==================================================================================
+
+Run top-r3 routed top-g5 in detail (commit 2ff9392, 30 rounds, about 85
+minutes): 16,521 markers after the first round, as in top-r2, and 13 at
+the end. Run top-f1 is the final stage and GDS of top-r3. Its own report
+on the extracted parasitics:
+
+.. code-block:: text
+
+   setup SS: worst -228.8 ps, tns -8385.9 ps
+   hold  FF: worst -96.6 ps, tns -30564.2 ps
+   clock SS: tile     16 pins,  arrival min  456.0 max  543.6 ps, flops 568.2 to 720.3 ps
+   clock SS: all flops, insertion 720.3 ps, skew 220.6 ps
+
+The worst setup path runs from a tile's scan output to a ``scan_out``
+port, and the worst hold path ends at a tile's feature input, whose clock
+pin is one of the late ones. Once routed, the H-tree's 16 pins spread 88 ps.
+
+Run tile-r4 is a new whole sign-off run of the tile at commit 1e99a2e:
+``SIGNOFF PASS sct_tile: 28 passed``. Run top-s1 is the whole sign-off run
+of top-f1 at the same commit, 14 cores, about 95 minutes, ending in
+``SIGNOFF FAIL hoya_sct (not signed off): 23 passed; failed: routing, ir,
+drc, lvs, slack, clocks, electrical``. Its figures are recorded in
+``runs/signoff.csv``. It passed lock,
+size, design, structure, bench, equiv, coverage, gatesim (24 of 24),
+mutants, placement, rtl, grid, crossings, macros, power, parasitics,
+corners, constrained, sdc, exceptions, levels, goals and faults (the reset
+and Vt mix faults). It failed the following:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed: 1 short, VSS to net18778 to net19154
+   FAIL  drc          3 of 4 items passed: rule M4.W.3, 2 markers at (301.52, 20.46), (301.86, 20.46)
+   FAIL  ir           drop/VDD 4.6267 %, drop/VSS 6.6334 % (at most 2.2)
+   FAIL  electrical   slew: 234 pins over at SS, worst 0.557 ns (at most 0.32)
+   FAIL  slack        hold/func/FF -0.096641 ns, 702 of 20970 endpoints
+                      hold/func/SS -0.052633 ns, 44 endpoints
+                      setup/func/SS -0.037482 ns, 18 endpoints
+                      output_setup/func/SS -0.20325 ns, tile[1].u_tile/scan_out[4] to scan_out[16]
+   FAIL  clocks       port_skew/func/SS 0.090672 ns (at most 0.05); clock slew 119.92 ps at TT
+   FAIL  routing      4 of 9 items passed: 11 shorts on M6, 3 Rect_Only on M5, 2 on M6
+
+The project's own checks on top-f1:
+
+.. code-block:: text
+
+   make vt-mix                   SLVT share of the macro 11.67% of 544989 cells, limit 25%   VT MIX PASS
+   make scan-sim LEVEL=hoya_sct  216 of 216 chains pass (341 to 394 flip-flops), 78006 SDFH   SCAN SHIFT PASS
+   make check-floorplan LEVEL=hoya_sct                                                        CHECK FLOORPLAN PASS
+   make flat-clock               insertion SS 725.9 ps, skew SS 226.2 ps;
+                                 insertion FF 529.6 ps, skew FF 203.8 ps                      FLAT CLOCK FAIL
+
+``make flat-timing`` on top-f1 and the routed tile, first session only
+(the others had not ended when this record was written):
+
+.. code-block:: text
+
+   FAIL  func   SS        -289.2   -19282.8     -52.6    -2500.6            0
+
+(setup, setup TNS, hold and hold TNS in ps, unannotated drivers).
+
+``make check-floorplan LEVEL=hoya_sct`` had failed twice on the top for
+faults of the check itself: it read the routing layer from a setting that
+only the tile's flow has, and counted the tiles and SRAMs as flip-flops
+without scan. It now reads the top's detailed-route layers and skips
+macros. On bad inputs it failed as it should: with the detailed route's
+signal layers raised to M8 (``highest signal layer 'M8', target M7``), and
+with one plain flip-flop added to the placed database (``1 plain
+flip-flops``).

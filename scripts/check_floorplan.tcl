@@ -6,7 +6,8 @@
 #   CHECK_STAGE    floorplan (outline, starting utilization, layer setting)
 #                  or placed (pins, macros, keep-outs, chains)
 #   CHECK_DB       the database of that stage
-#   CHECK_CONFIG   the level's flow settings
+#   CHECK_CONFIG   the level's flow settings (the tile) or the script that
+#                  sets its detailed route's layers (the top)
 # Prints one line per target and "CHECK FLOORPLAN PASS" or "... FAIL" last.
 
 set level     $::env(CHECK_LEVEL)
@@ -71,10 +72,14 @@ if {$stage eq "floorplan"} {
     set config_text [read $handle]
     close $handle
   }
+  # The tile's flow settings name MAX_ROUTING_LAYER; the top's detailed
+  # route names its signal layers by set_routing_layers.
   set layer_setting ""
-  regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $config_text -> layer_setting
+  if {![regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $config_text -> layer_setting]} {
+    regexp -line {^\s*set_routing_layers\s+-signal\s+\S+-(\S+)} $config_text -> layer_setting
+  }
   report [expr {$layer_setting eq [dict get $target routing_layer]}] "routing layer setting" \
-    "MAX_ROUTING_LAYER = '$layer_setting', target [dict get $target routing_layer]"
+    "highest signal layer '$layer_setting', target [dict get $target routing_layer]"
 
   # ------------------------------------------------------------ floorplan
   read_db $::env(CHECK_DB)
@@ -277,7 +282,8 @@ if {$stage eq "placed"} {
   set unchained 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential]} continue
+    # The tiles and SRAMs of the top are macros with a clock pin, not flops
+    if {![$master isSequential] || [$master isBlock]} continue
     set name [$master getName]
     if {[string match ICG* $name] || [string match DHL* $name] || [string match DLL* $name]} continue
     if {![string match SDF* $name]} {
