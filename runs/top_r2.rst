@@ -210,12 +210,15 @@ The project's own checks on top-f1:
    make flat-clock               insertion SS 725.9 ps, skew SS 226.2 ps;
                                  insertion FF 529.6 ps, skew FF 203.8 ps                      FLAT CLOCK FAIL
 
-``make flat-timing`` on top-f1 and the routed tile, first session only
-(the others had not ended when this record was written):
+``make flat-timing`` on top-f1 and the routed tile:
 
 .. code-block:: text
 
    FAIL  func   SS        -289.2   -19282.8     -52.6    -2500.6            0
+   FAIL  func   FF        -133.8     -285.2    -111.7   -73782.4            0
+   FAIL  shift  SS        6110.8        0.0     -52.6    -2500.6            0
+   FAIL  shift  FF        6266.2        0.0    -111.7   -73782.2            0
+   FLAT TIMING FAIL
 
 (setup, setup TNS, hold and hold TNS in ps, unannotated drivers).
 
