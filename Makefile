@@ -322,8 +322,8 @@ vt-mix:
 .PHONY: flat-inputs
 
 flat-inputs:
-	signoff run signoff/sct_tile.toml --only parasitics --out $(FLAT_BLOCK)
-	signoff run signoff/hoya_sct.toml --only parasitics --out $(FLAT_TOP)
+	signoff run signoff/sct_tile.toml --only parasitics $(SIGNOFF_J) --out $(FLAT_BLOCK)
+	signoff run signoff/hoya_sct.toml --only parasitics $(SIGNOFF_J) --out $(FLAT_TOP)
 
 flat-clock:
 	@echo 'set argv {-top $(FLAT_TOP) -block_dir $(FLAT_BLOCK) -work $(CHECKS)/flat_clock}; source scripts/flat_clock.tcl' | \
@@ -339,43 +339,76 @@ flat-timing:
 # Every level from the sources to GDS, the whole sign-off run of each, and
 # the project's own checks. Each step runs even when an earlier check
 # fails, and the target fails at the end with the list of failed steps.
+# Once the tile is built, three streams run side by side: the tile's
+# sign-off and checks (on SIDE_CPUS, log in $(CHECKS)/signoff_tile.log),
+# the top's flow and then its sign-off, and, once the top is built, the
+# top's own checks (log in $(CHECKS)/signoff_checks.log). The top's flow
+# keeps its own CPUs (HOYA_SCT_CPUS) and thread count.
 
 .PHONY: signoff
 
-SIGNOFF_STEPS = \
-  "tile-final" \
-  "-f flow/hoya_sct/hoya_sct.mk views" \
-  "-f flow/hoya_sct/hoya_sct.mk hoya_sct-final" \
-  "power-sources" \
-  "signoff-tile" \
-  "signoff-top" \
+SIDE_CPUS ?= 8-13
+SIDE_JOBS ?= 6
+
+SIGNOFF_TILE_STEPS = \
+  "signoff-tile SIGNOFF_JOBS=$(SIDE_JOBS)" \
   "LEVEL=sct_tile check-floorplan" \
-  "LEVEL=hoya_sct check-floorplan" \
   "LEVEL=sct_tile scan-sim" \
-  "LEVEL=hoya_sct scan-sim" \
   "reset-sim" \
-  "stage-balance" \
+  "stage-balance"
+
+SIGNOFF_TOP_STEPS = \
+  "-f flow/hoya_sct/hoya_sct.mk views" \
+  "-f flow/hoya_sct/hoya_sct.mk hoya_sct-final"
+
+SIGNOFF_TOP_SIGNOFF_STEPS = \
+  "power-sources" \
+  "signoff-top"
+
+SIGNOFF_CHECK_STEPS = \
+  "LEVEL=hoya_sct check-floorplan" \
+  "LEVEL=hoya_sct scan-sim" \
   "vt-mix" \
-  "flat-inputs" \
+  "flat-inputs SIGNOFF_JOBS=$(SIDE_JOBS)" \
   "flat-clock" \
   "flat-timing"
 
+# $(1) steps, $(2) file that receives the failed ones, $(3) CPU pinning
+define signoff_steps
+for step in $(1); do \
+  echo "==== make $$step"; \
+  $(3) $(MAKE) --no-print-directory $$step || echo "  $$step" >> $(2); \
+done
+endef
+
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "==== make $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed\n  $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then printf "signoff: failed steps:$$failed\n"; exit 1; fi; \
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/signoff_*.failed; touch $(CHECKS)/signoff_main.failed; \
+	echo "==== make tile-final"; \
+	if ! $(MAKE) --no-print-directory tile-final; then echo "signoff: failed steps:"; echo "  tile-final"; exit 1; fi; \
+	touch $(CHECKS)/signoff_tile.failed $(CHECKS)/signoff_checks.failed; \
+	( $(call signoff_steps,$(SIGNOFF_TILE_STEPS),$(CHECKS)/signoff_tile.failed,taskset -c $(SIDE_CPUS)) ) \
+	  > $(CHECKS)/signoff_tile.log 2>&1 & tile=$$!; \
+	$(call signoff_steps,$(SIGNOFF_TOP_STEPS),$(CHECKS)/signoff_main.failed); \
+	( $(call signoff_steps,$(SIGNOFF_CHECK_STEPS),$(CHECKS)/signoff_checks.failed,taskset -c $(SIDE_CPUS)) ) \
+	  > $(CHECKS)/signoff_checks.log 2>&1 & checks=$$!; \
+	$(call signoff_steps,$(SIGNOFF_TOP_SIGNOFF_STEPS),$(CHECKS)/signoff_main.failed); \
+	wait $$tile $$checks; \
+	echo "==== tile stream:"; cat $(CHECKS)/signoff_tile.log; \
+	echo "==== top checks stream:"; cat $(CHECKS)/signoff_checks.log; \
+	failed=$$(cat $(CHECKS)/signoff_main.failed $(CHECKS)/signoff_tile.failed $(CHECKS)/signoff_checks.failed); \
+	if [ -n "$$failed" ]; then echo "signoff: failed steps:"; echo "$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 .PHONY: signoff-tile signoff-top
 
+SIGNOFF_JOBS ?=
+SIGNOFF_J = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 signoff-tile:
-	signoff run signoff/sct_tile.toml
+	signoff run signoff/sct_tile.toml $(SIGNOFF_J)
 
 signoff-top:
-	signoff run signoff/hoya_sct.toml
+	signoff run signoff/hoya_sct.toml $(SIGNOFF_J)
 
 # ============================================================================
 # Top
