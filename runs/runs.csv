@@ -35,3 +35,9 @@ tile-r4,1e99a2e,sct_tile,sign-off,,,,,,,top_r2.rst
 top-r3,2ff9392,hoya_sct,detailed route,,,,0,13,,top_r2.rst
 top-f1,2ff9392,hoya_sct,final,-228.8,-8385.9,-96.6,0,13,,top_r2.rst
 top-s1,1e99a2e,hoya_sct,sign-off,-203.3,,-96.6,,13,,top_r2.rst
+top-e2,none,hoya_sct,hold ECO,-228.8,-8385.9,-96.6,0,,,top_rel1.rst
+top-a1,2ff9392,hoya_sct,reading of top-f1,,,,,,,top_rel1.rst
+top-c7,none,hoya_sct,clock tree,-17.4,-43.8,6.4,,,,top_rel1.rst
+top-g6,none,hoya_sct,global route,-227.7,-1143.0,-16.3,0,,,top_rel1.rst
+rel-1,950f553,sct_tile,sign-off,,,,,0,,top_rel1.rst
+rel-1,950f553,hoya_sct,sign-off,-162.7,,-77.5,0,6,,top_rel1.rst

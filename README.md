@@ -12,17 +12,17 @@ every 8 cycles (512 multiply-accumulates a cycle).
 
 ![Placed top (run top-p7): feature SRAMs in the west column, coordinate SRAMs and control in the band, the 4 x 4 tile array in the east, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
 
-The design is **not signed off**. The tile passes its whole sign-off run
-(`SIGNOFF PASS sct_tile`, run tile-r4 at commit 1e99a2e). The top is routed
-to a final database and GDS (runs top-r3 and top-f1, 13 router markers),
-and its whole sign-off run (top-s1) fails routing, lvs (one short), drc
-(one rule), static IR drop, slew, clock port skew and slack (hold at every
-corner, setup of the scan outputs); its
-clock misses the 600 ps and 100 ps targets (725.9 ps and 226.2 ps at SS,
-flat). The RTL is frozen at commit 1164a8e (latency 9 cycles). The open
-items stand in `signoff/pending`.
+The design is **not signed off**. Run rel-1 (`make signoff` on a clean
+checkout of commit 950f553) rebuilt both levels to GDS and ran both whole
+sign-off runs and every own check. The tile passes (`SIGNOFF PASS
+sct_tile`). The top is routed with 6 router markers, and its sign-off run
+fails routing, lvs (one short), static IR drop, slew, clock port skew and
+slack (hold at every corner, setup of the scan outputs); its clock misses
+the 600 ps and 100 ps targets (698.8 ps and 198.1 ps at SS, flat). The RTL
+is frozen at commit 1164a8e (latency 9 cycles). The open items stand in
+`signoff/pending`.
 
-![Routed top (run top-f1): signal layers M2 to M7; the drain runs south over the tile array on M7](runs/hoya_sct_routed.png)
+![Routed top (run rel-1): signal layers M2 to M7; the drain runs south over the tile array on M7](runs/hoya_sct_routed.png)
 
 ## Targets and measured results
 
@@ -34,7 +34,7 @@ keeps the table of runs and `runs/*.rst` the records.
 | Function, bit-exact to the model | every run passes | 12 of 12 runs pass | 735e912, tile-r3 | closed on RTL |
 | Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20; top 20 of 20 | 735e912, tile-r3; 9b0913d, CI | closed |
 | RTL line and branch coverage | 90% | 97.8%, 92.9% | 735e912, tile-r3 | closed |
-| Gate-level runs | every run passes | 24 of 24 on the tile's netlist; 24 of 24 on the top's final netlist | 735e912, tile-r3; 1e99a2e, top-s1 | closed |
+| Gate-level runs | every run passes | 24 of 24 on the tile's netlist; 24 of 24 on the top's final netlist | 950f553, rel-1 | closed |
 | Throughput at full residency | 8.0 cycles a pair | 8.0000 | 735e912, tile-r3 | closed |
 | Throughput over whole blocks, load included | recorded | 8.4453 | 735e912, tile-r3 | recorded |
 | Sparse throughput | recorded | 53.76 cycles a pair | 735e912, tile-r3 | recorded |
@@ -46,17 +46,18 @@ keeps the table of runs and `runs/*.rst` the records.
 | Top global-route overflow | 0 before detailed routing | 0 | 626f3be, top-g2 | closed |
 | Stage balance, multiply to accumulate | within 60 ps | 49.5 ps routed (`make stage-balance`) | 735e912, tile-r3 | closed |
 | Chains | at most 400 flip-flops | tile 394, top's own 366 | 735e912, tile-r3; 0879ac0, top-p7 | closed |
-| Scan shift through every chain | every chain passes | tile 12 of 12 routed, top 216 of 216 routed | 1164a8e and 1e99a2e, `make scan-sim` on top-f1 | closed |
+| Scan shift through every chain | every chain passes | tile 12 of 12 routed, top 216 of 216 routed | 950f553, rel-1 (`make scan-sim`) | closed |
 | Four-state reset simulation | no control output unknown | pass | 1164a8e, `make reset-sim` | closed |
 | Tile clock | 200 ps plan, 100 ps skew | 178.0 ps, 52.2 ps at SS | 735e912, tile-r3 | closed in the tile |
-| Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 725.9 ps, 226.2 ps at SS; 529.6 ps, 203.8 ps at FF (`make flat-clock`) | 1e99a2e, top-f1 | open |
-| SLVT share | at most 25% of cells | 11.67% of 544,989 cells (routed tile and top) | 1e99a2e, top-f1, `make vt-mix` | closed |
-| Static IR drop | 0.8% tile, 2.2% top | tile 0.31%; top 4.63% VDD, 6.63% VSS | 735e912, tile-r3; 1e99a2e, top-s1 | open at the top |
+| Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 698.8 ps, 198.1 ps at SS; 502.8 ps, 176.8 ps at FF (`make flat-clock`); tile pins 459.5 to 519.0 ps at SS | 950f553, rel-1 | open |
+| SLVT share | at most 25% of cells | 11.89% of 545,031 cells (routed tile and top) | 950f553, rel-1 (`make vt-mix`) | closed |
+| Static IR drop | 0.8% tile, 2.2% top | tile 0.31%; top 4.63% VDD, 7.71% VSS, at the gated clock roots at the west edge | 735e912, tile-r3; 950f553, rel-1 | open at the top |
 | DRC, routing, LVS of the tile | no marker | 0, 0, pass | 735e912, tile-r3 | closed |
-| Top routed | no router marker | 13 markers after 30 rounds; sign-off: 16 routing markers, 1 short in LVS, 2 markers of M4.W.3 in DRC | 2ff9392, top-r3; 1e99a2e, top-s1 | open |
-| Top hold, extracted | 0 | -96.6 ps at FF (702 endpoints), -52.6 ps at SS; setup -37.5 ps at SS, scan outputs -203.3 ps | 1e99a2e, top-s1 | open |
+| Top routed | no router marker | 6 markers after 30 rounds; sign-off: 9 routing markers, 1 short in LVS, DRC clean | 950f553, rel-1 | open |
+| Top hold, extracted | 0 | -77.5 ps at FF (529 endpoints), -67.9 ps at SS; setup -65.6 ps at SS, scan outputs -162.7 ps; flat: setup -304.5 ps, hold -84.7 ps (`make flat-timing`) | 950f553, rel-1 | open |
 | RTL freeze | declared | frozen at 1164a8e, latency 9 cycles | 1164a8e | closed |
-| Sign-off | SIGNOFF PASS, both levels | tile PASS; top SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical (each in `signoff/pending`) | 1e99a2e, tile-r4 and top-s1 | open |
+| Clean rebuild of both levels | `make signoff` from a clean checkout | both levels to GDS and both sign-off runs in 4 h 39 min; failed steps: signoff-top, flat-clock, flat-timing | 950f553, rel-1 | done, misses open |
+| Sign-off | SIGNOFF PASS, both levels | tile PASS; top SIGNOFF FAIL: routing, ir, lvs, slack, clocks, electrical open (each in `signoff/pending`); drc and record failed on the old drc row and the moved setup figure, both renewed since | 950f553, rel-1 | open |
 
 ## Building
 
@@ -74,6 +75,14 @@ Flow runs are pinned at 8 threads (`THREADS`).
     make hoya_sct-place     # top: synthesis, floorplan, grid, scan, placement
     make hoya_sct-congestion  # top: global route of the placement, for judgment
     make signoff            # both levels to GDS, both sign-off runs, every own check
+
+`make signoff` is the release run. Once the tile is built, the tile's
+sign-off run and checks go on beside the top's flow (on `SIDE_CPUS`, log in
+`build/checks/signoff_tile.log`), and the top's own checks beside its
+sign-off run (`build/checks/signoff_checks.log`). Every step runs even when
+an earlier one fails, and the target ends with the list of failed steps.
+In run rel-1 it took 4 h 39 min, and the machine's memory in use peaked
+at 36.3 GB, while the top's sign-off and its own checks ran side by side.
 
 The project's own checks, for what the sign-off command does not measure:
 
