@@ -12,10 +12,10 @@ hoya_sct,cycles_per_pair_at_8_channels,8
 hoya_sct,die_area_um2,211051
 hoya_sct,excepted_endpoints,0
 hoya_sct,exceptions,2
-hoya_sct,hold_slack_ns,-0.096641
+hoya_sct,hold_slack_ns,-0.077486
 hoya_sct,period_ns,1
 hoya_sct,power_mw,314.831
-hoya_sct,setup_slack_ns,-0.203249
+hoya_sct,setup_slack_ns,-0.162667
 hoya_sct,synth_cells,33226
 hoya_sct,timed_endpoints,42638
 hoya_sct,wire_length_um,1.22312e+06
