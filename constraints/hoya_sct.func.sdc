@@ -51,7 +51,13 @@ set_load 5 [all_outputs]
 # clock port itself until the tree is built.
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The flat timing check names the reference register in port_reference,
+# chosen over the top's registers alone, as here with the tiles as views.
+if {[info exists ::port_reference]} {
+  set outside [list -clock clk -reference_pin $::port_reference]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # Voxel stream
 set vox_inputs  [get_ports {vox_valid vox_data[*] vox_last}]

@@ -52,7 +52,13 @@ set_load 5 [all_outputs]
 # tree is built.
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The flat timing check names the reference register in port_reference,
+# chosen over the top's registers alone, as here with the tiles as views.
+if {[info exists ::port_reference]} {
+  set outside [list -clock clk -reference_pin $::port_reference]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay  {*}$outside -max 3000 $data_inputs

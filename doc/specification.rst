@@ -212,9 +212,17 @@ the accumulators, the drain buffers and the top's wide registers are gated.
 8. Timing budgets
 =================
 
-The port budgets of the following table count from the mean clock arrival
-at the port registers, and hold in ``func`` mode. Every top input goes
-straight into a register near its pin, and every output leaves a register.
+The port budgets of the following table count from the clock arrival at
+the register nearest the mean over the top's own registers, with the tiles
+and SRAMs as views, and hold in ``func`` mode. The flat timing check
+(``make flat-timing``) counts from the same registers. Every functional input
+goes straight into a register near its pin, and every functional output
+leaves a register. The tile chains' scan ports are the exception. Each
+``scan_in`` bit of a tile chain runs from the north edge through buffered
+wire to the chain's first flip-flop inside the tile, so the 400 ps budget
+covers that wire and the tile's input buffering. Each ``scan_out`` bit of a
+tile chain leaves an AND gate with ``scan_en`` in the top, which holds it
+low in ``func`` mode.
 
 ============================= ========== =========== ============================
 Ports                         Input (ps) Output (ps) Source

@@ -147,7 +147,7 @@ proc ::flat::by_class {side worst blocks session} {
       error "mode $mode has no constraints"
     }
     set blocks [::check::load_flat $options $corner]
-    ::check::constrain [dict get [dict get $options modes] $mode] ::check::reread_parasitics
+    ::check::constrain [dict get [dict get $options modes] $mode] ::check::reread_parasitics $blocks
 
     set setup      [::check::ps [sta::worst_slack_cmd max]]
     set setup_tns  [::check::ps [sta::total_negative_slack_cmd max]]

@@ -209,12 +209,64 @@ proc ::check::reread_parasitics {} {
   }
 }
 
+# The top's own run counts its port budgets from the register nearest the
+# mean clock arrival over the top's registers, with the blocks and SRAMs as
+# views. In the flat netlist the blocks' flip-flops would count as well and
+# move the mean by about 57 ps at SS (run top-t6), so the register is chosen
+# here from the top's registers alone and named to the SDC, as the sign-off
+# chooses it.
+proc ::check::port_reference {blocks} {
+  set prefixes [lmap block $blocks {string cat [get_full_name $block] /}]
+  create_clock -name port_reference -period 1000 [get_ports clk]
+  set_propagated_clock [get_clocks port_reference]
+  set latencies [::clock_arrival::latencies]
+  if {![dict exists $latencies port_reference]} {
+    error "port reference: the clock reaches no register"
+  }
+
+  # Registers of the top, as the top's run sees them
+  set times {}
+  dict for {pin corners} [dict get $latencies port_reference] {
+    set name [get_full_name $pin]
+    set inside [string match fakeram7_* [get_property [$pin instance] ref_name]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      dict set times $pin [lindex $corners 1]
+    }
+  }
+  if {![dict size $times]} {
+    error "port reference: no register of the top is clocked"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+
+  # Nearest the mean, among registers clocked on the rising edge
+  set ranked {}
+  dict for {pin time} $times {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $rising port_reference]} {
+      lappend ranked [list [expr {abs([lindex [dict get $rising port_reference] 1] - $mean)}] $pin]
+    }
+  }
+  set pin [lindex [lsort -real -index 0 $ranked] 0 1]
+  puts [format "port reference: %s, mean over %d registers of the top %.1f ps" \
+    [get_full_name $pin] [dict size $times] [expr {$mean * 1e12}]]
+  delete_clock [get_clocks port_reference]
+  return $pin
+}
+
 # Constraints as the sign-off applies them: the SDC sourced with the clock
 # tree marked built, every clock propagated, on-chip variation, and the
 # recovery, removal and clock gating checks enabled.
-proc ::check::constrain {sdc_files reread} {
+proc ::check::constrain {sdc_files reread {blocks {}}} {
   source /opt/signoff/sdc.tcl
   set ::clock_tree_built 1
+  if {[llength $blocks]} {
+    set ::port_reference [port_reference $blocks]
+  }
   foreach file $sdc_files {
     uplevel #0 [list source [need_file $file "constraints"]]
   }
