@@ -244,6 +244,15 @@ with an input delay of 550 ps on every input and an output delay of 550 ps on
 ``drain_data``, which leaves the top 550 ps from the tile pin to its
 collector.
 
+The tile's timing model limits the transition at every data input to
+300 ps, so the top's repair buffers each wire into a tile pin to that limit.
+Inside the tile the first cell slows as its input edge slows, so the model's
+setup checks are taken with a 300 ps edge at every input and its hold checks
+with an ideal edge. Both are then bounds for any edge up to the limit. The
+limit stays under the kit's 320 ps because the tile's own wire adds up to
+0.6 ps before the first cell. A setup check at 300 ps is about 40 ps above
+one at a fast edge at SS, which is the price of a scalar model.
+
 The paths expected to limit the clock are:
 
 * coordinate SRAM output to the merge compare and the next pointer, broken
