@@ -36,5 +36,6 @@ sct_tile,period_ns,1
 sct_tile,power_mw,14.4529
 sct_tile,setup_slack_ns,0.150862
 sct_tile,synth_cells,25700
+sct_tile,tile_aspect,1
 sct_tile,timed_endpoints,17624
 sct_tile,wire_length_um,130390
