@@ -12,17 +12,22 @@ Hoya-SCT integration notes
 Hoya-SCT is delivered as one hard ASAP7 macro (``hoya_sct``) for the
 perception SoC, which carries four of them. The macro holds 16 hardened tiles
 (``sct_tile``), the top's own logic and eight SRAMs, and runs from one clock
-at 1.0 GHz. Every figure in this document comes from run rel-1, which is
-``make signoff`` on a clean checkout of commit 950f553, unless another run is
+at 1.0 GHz. This is release 1.0. Its views come from the routed top of run
+top-t6 (commit c73a356, on the tile of run rel-1), the best routed top. The
+release run rel-2 (``make signoff`` on a clean checkout, continued at
+commit 4adf5ff) rebuilt and signed off the tile, but its top did not finish
+the global route, so no later routed top exists. Every figure in this
+document comes from top-t6 and its sign-off run, unless another run is
 named beside it.
 
-The macro is **not signed off**. The tile passes its sign-off run, but the
-top's run fails on routing (9 markers), LVS (one short from VSS to
-``tile_drain_data[1013]`` on M6 beside ``tile[4]``), static IR drop, slew,
-clock port skew and slack, and its clock misses the insertion and skew
-targets. Each miss stands with its figure in the project's list of open
-sign-off items. The views below are taken from this routed database as it
-is, so the short is also in the GDS.
+The macro is **not signed off**. The tile passes its sign-off run, also
+under the release bars. The top's run passes LVS but fails on slack (hold
+at every corner, worst -47.1 ps at FF, and setup -19.6 ps on scan inputs),
+clock port skew (55.3 ps against 50), slew, static IR drop, DRC and
+routing (178 router markers, 10 of them shorts at tile input pins). Each
+miss stands with its figure in the project's list of open sign-off items.
+The views below are taken from this routed database as it is, so the
+markers are also in the GDS.
 
 ``make macro-views`` writes the views of the following table into
 ``build/macro_views/``, with a ``MANIFEST`` that names each file, its corner
@@ -94,31 +99,32 @@ where the chip's clock spine ends. Inside the macro a trunk runs east along
 the drain strip and an H-tree feeds the 16 tile clock pins, while the top's
 own registers hang on a branch balanced to the tiles.
 
-The port budgets count from the mean clock arrival at the macro's port
-registers, not from the pin. The chip's flip-flops that drive and receive the
-streams must therefore be clocked that much later than the macro's ``clk``
-pin, and for clock tree synthesis the pin is a sink with that insertion. The
-clock figures of the following table come from the sign-off run, from the
-flat clock check (``make flat-clock``, all 78,006 flip-flops of the top and
-the tiles) and from the timing models.
+The port budgets count from the clock arrival at the register nearest the
+mean over the top's own registers, not from the pin. The chip's flip-flops
+that drive and receive the streams must therefore be clocked that much later
+than the macro's ``clk`` pin, and for clock tree synthesis the pin is a sink
+with that insertion. The clock figures of the following table come from the
+sign-off run, from the flat clock check (``make flat-clock``, all 78,006
+flip-flops of the top and the tiles) and from the timing models.
 
 ====================================================== ============= ============= =============
 Figure (ps)                                            SS            TT            FF
 ====================================================== ============= ============= =============
-Mean arrival at the port registers (sign-off)          559.9         440.0         372.6
-Port register skew (sign-off, limit 50)                98.4          88.0          85.0
-Insertion over all flip-flops, flat (limit 600)        698.8         not run       502.8
-Skew over all flip-flops, flat (limit 100)             198.1         not run       176.8
-Clock tree path in the Liberty, rise, min and max      482.6, 518.4  376.7, 433.1  317.0, 384.4
+Mean arrival at the top's registers (sign-off)         513.0         396.5         331.8
+Port register skew (sign-off, limit 50)                55.3          55.0          54.4
+Insertion over all flip-flops, flat (limit 600)        596.4         not run       414.7
+Skew over all flip-flops, flat (limit 100)             109.0         not run       104.9
+Clock tree path in the Liberty, min, rise and fall     471.7, 495.7  365.4, 383.5  303.5, 317.6
+Clock tree path in the Liberty, max, rise and fall     417.1, 624.3  339.9, 363.4  296.4, 321.0
 ====================================================== ============= ============= =============
 
 The sign-off's arrivals include the BUFx4 driver on ``clk`` and the 5%
-derates. The Liberty's clock tree path figures are smaller than the arrival
-at the port registers (up to 658.3 ps at SS), so they are not the insertion
-to balance to. The requirements ask for the insertion and skew of the
-neighbouring engines, at most 600 ps and 100 ps over all flip-flops. This
-macro misses both at SS and its skew at FF, so the chip's tree must be
-balanced to the arrivals of the table and not to those targets.
+derates. The Liberty's clock tree path arcs are not ordered (the maximum
+rise lies below the minimum rise), so they are not the insertion to balance
+to. The requirements ask for the insertion and skew of the neighbouring
+engines, at most 600 ps and 100 ps over all flip-flops. This macro meets
+the insertion but misses the skew at SS and at FF, so the chip's tree must
+be balanced to the arrivals of the table.
 
 5. Port timing
 ==============
@@ -139,26 +145,27 @@ is the smallest.
 ================================== ========== ========== ==========
 Figure (ps)                        SS         TT         FF
 ================================== ========== ========== ==========
-``vox_*`` inputs, setup            -181.1     -185.7     -190.5
-``vox_*`` inputs, hold             409.1      331.9      294.3
-``wgt_*`` inputs, setup            -243.9     -207.0     -178.2
-``wgt_*`` inputs, hold             453.5      348.3      297.8
-``drain_ready``, setup             -328.7     -282.7     -255.2
-``drain_ready``, hold              462.5      379.3      333.8
-``vox_ready``, clock to output     843.0      628.8      509.1
-``wgt_ready``, clock to output     829.7      640.1      529.6
-``drain_*``, clock to output       881.8      685.1      573.2
-``vox_ready``, early (STA only)    792.0      598.6      484.6
-``wgt_ready``, early (STA only)    792.4      606.9      501.6
-``drain_*``, early (STA only)      697.0      548.7      463.5
+``vox_*`` inputs, setup            -218.6     -190.6     -176.2
+``vox_*`` inputs, hold             425.6      325.1      272.2
+``wgt_*`` inputs, setup            -213.0     -165.6     -136.9
+``wgt_*`` inputs, hold             437.4      335.4      283.6
+``drain_ready``, setup             -211.7     -174.9     -153.2
+``drain_ready``, hold              350.4      278.1      239.7
+``vox_ready``, clock to output     873.3      648.7      526.0
+``wgt_ready``, clock to output     846.6      644.1      527.9
+``drain_*``, clock to output       743.3      556.7      456.6
+``vox_ready``, early (STA only)    817.1      619.4      500.9
+``wgt_ready``, early (STA only)    804.0      609.4      498.8
+``drain_*``, early (STA only)      588.3      450.1      370.4
 ================================== ========== ========== ==========
 
 The models carry only the late clock-to-output, which OpenSTA's
 ``write_timing_model`` also uses as the early one. Hold at the chip's
-receivers is therefore optimistic with the models alone, on one pin by up to
-40.5 ps at SS (``vox_ready``) and 33.9 ps on ``drain_*``, and must be checked
-against the early figures of the table. The large hold constraints and the
-negative setup constraints follow from the insertion of section 4.
+receivers is therefore optimistic with the models alone. At SS the early
+clock-to-output of ``vox_ready`` lies 56.2 ps below its late one, and the
+earliest ``drain_*`` output 155.0 ps below the latest, so hold must be
+checked against the early figures of the table. The large hold constraints
+and the negative setup constraints follow from the insertion of section 4.
 
 Every other input (``rst_n``, ``scan_en``, ``scan_in``) has setup and hold
 arcs, and ``scan_out`` has clock-to-output arcs. The models list ``VDD`` and
@@ -169,11 +176,16 @@ the top in an STA session on the routed database with the corner's
 parasitics, under the same conditions, and passes when every setup, hold
 and late clock-to-output figure of every ``vox_*``, ``wgt_*`` and
 ``drain_*`` pin and edge lies within 5 ps of the model's, half the hold
-uncertainty. In run rel-1 setup and hold agreed within 0.01 ps and
-clock-to-output within 2.52 ps at every corner. The same check compares the
-LEF's outline and every pin's name, use, direction, layer and shape with the
-routed database, and passed for all 1,215 pins. It also found the outline
-covered on M1 to M9 by the obstructions and the supply pins. Both parts were
+uncertainty. On top-t6 setup and hold agree within 0.05 ps and the
+clock-to-output of ``vox_ready`` and ``wgt_ready`` within 0.6 ps, but the
+check **fails** on ``drain_*``: the model's clock-to-output of
+``drain_data[99]`` differs from the top's by 5.9 ps at SS, 7.1 ps at TT and
+7.8 ps at FF (run rel-1 agreed within 2.52 ps). The cause is not yet
+known, so the drain outputs' clock-to-output in the models is good to about
+8 ps. The same check compares the LEF's outline and every pin's name, use,
+direction, layer and shape with the routed database, and passed for all
+1,215 pins. It also found the outline covered on M1 to M9 by the
+obstructions and the supply pins. Both parts were
 seen to fail on a deliberately broken copy, a LEF with ``drain_valid`` moved
 1.08 um and an SS model shifted as a 7.3 ps clock driver would shift it.
 
@@ -190,34 +202,35 @@ first ``VDD`` strap at x 8.48 um. The M8 straps below them are internal.
 The macro is meant to be fed from a bump array in which each rail has a bump
 every 40 um in x and y, the rails offset by 20 um in both, each bump on the
 nearest M9 strap of its rail. The sign-off's IR-drop analysis feeds 520
-``VDD`` and 432 ``VSS`` points under 130 and 108 bumps, four points 4 um
-apart under each 16 um pad. The results are listed in the following table,
+points of each rail under 130 bumps each, four points 4 um apart under
+each 16 um pad. The results are listed in the following table,
 at the sustained workload of the testbench (98,755 ns at TT, functional
 mode).
 
 ============================================ =================== ===========
 Figure                                       Value               Limit
 ============================================ =================== ===========
-Power, whole macro                           314.7 mW
-Power, top's clock network                   10.1 mW
-Power, top's sequential cells                7.8 mW
-Power, top's combinational cells             10.7 mW
-Power, 16 tiles (14.46 mW each, tile's run)  231.4 mW
-Power, SRAMs                                 54.6 mW
-Static drop on ``VDD``                       4.63% (32.4 mV)     2.2%
-Static drop on ``VSS``                       7.71% (54.0 mV)     2.2%
+Power, whole macro                           314.4 mW
+Power, top's clock network                   9.3 mW
+Power, top's sequential cells                7.9 mW
+Power, top's combinational cells             11.2 mW
+Power, 16 tiles (14.45 mW each, tile's run)  231.2 mW
+Power, SRAMs                                 54.7 mW
+Static drop on ``VDD``                       3.98% (27.9 mV)     2.2%
+Static drop on ``VSS``                       3.91% (27.4 mV)     2.2%
 ============================================ =================== ===========
 
-The worst drop lies at the root buffers of the weight distribution's gated
-clocks near the west edge (17.7, 206.0 um). The 3% static drop of the
+The worst drop lies at the array region's clock buffers in the channel
+between tile rows 1 and 2 (230.7, 212.5 um on ``VDD`` and 224.3, 215.5 um
+on ``VSS``). The 3% static drop of the
 requirements is shared as 0.8% in the tile and 2.2% at the top, and counts
 from the bumps. The drop in the chip's bumps and package comes on top of it.
 
 The SRAMs have no power data of their own beyond their Liberty. The
 requirements assume 6 mW for each 256x256 SRAM and 2 mW for each 256x32
 SRAM, 32 mW for the eight. The SRAM figure of the table is that 32 mW plus
-the 22.6 mW that their typical Liberty gives, so the SRAM power appears to
-be counted twice and the total may be high by up to 22.6 mW.
+the 22.7 mW that their typical Liberty gives, so the SRAM power appears to
+be counted twice and the total may be high by up to 22.7 mW.
 
 7. Reset
 ========
@@ -249,13 +262,11 @@ Tile chains         ``[191:0]``, 12 a tile   341 to 394   112 of 192
 Top's own chains    ``[215:192]``            365 to 366   10 of 24
 =================== ======================== ============ ==================
 
-The scan shift simulation (``make scan-sim``) passed all 216 chains on the
-routed netlist. ``scan_en`` must be held low in functional operation. The RTL
-now ANDs the tile chain outputs ``scan_out[191:0]`` with ``scan_en``, so they
-are low in functional mode (Hoya-SCT interface document, section 2). Run
-rel-1 predates that change, so in its netlist and views these outputs follow
-the tile chain ends in both modes, and its sign-off found 58 scan outputs over
-the 400 ps output budget in functional mode (worst -162.7 ps at SS).
+The scan shift simulation (``make scan-sim``) passed all 216 chains and
+78,006 flip-flops on the routed netlist. ``scan_en`` must be held low in
+functional operation. The tile chain outputs ``scan_out[191:0]`` are ANDed
+with ``scan_en``, so they are low in functional mode (Hoya-SCT interface
+document, section 2), and no output misses its budget there.
 
 9. Estimates and open items
 ===========================
@@ -271,13 +282,21 @@ No port path of the timing models passes through an SRAM, so the port timing
 of section 5 does not rest on the SRAM model.
 
 The views were not checked beyond section 5. The GDS is the flow's stream,
-which the sign-off's DRC and LVS read (with the LVS short above), and was not
-compared with the LEF. The tile's views are those that the top's sign-off
-read. The timing models hold no power data, and the flat clock check was not
-run at TT.
+which the sign-off's DRC and LVS read, and was not compared with the LEF.
+The tile's views are those that the top's sign-off read. They carry no
+transition limit on the tile's inputs, so neither the top's repair nor its
+sign-off saw the 828 tile input pins whose edge is over the kit's 320 ps
+(worst 1,519.6 ps), and the tile's setup checks at those pins are
+optimistic (by 97 ps at an 864 ps edge). A later tile model carries the limit.
+The macro's own models have the same gap at their inputs and outputs. The
+timing models hold no power data, and the flat clock check was not run at
+TT.
 
-The open items of run rel-1 that reach the integrator are the LVS short and
-the router markers in the layout, hold misses at every corner inside the top
-(worst -77.5 ps at FF), setup misses on the feature broadcast (-65.6 ps at
-SS), the static drop of section 6 and the clock figures of section 4. Until
-they are closed, the views describe a macro that has not passed sign-off.
+The open items of top-t6 that reach the integrator are the router markers
+in the layout (168 at the wide clock wires' pin stubs and 10 shorts at tile
+input pins) and the DRC markers of the wide clock wires, hold misses at
+every corner inside the top (worst -47.1 ps at FF), setup misses on the
+feature broadcast (-15.4 ps at SS) and on the scan inputs into the tiles
+(-19.6 ps, and -127.5 ps in flat timing), the slew at the tile inputs above,
+the static drop of section 6 and the clock skew of section 4. Until they are
+closed, the views describe a macro that has not passed sign-off.

@@ -45,3 +45,8 @@ top-t2,none,hoya_sct,global route (overflow 354),,,,354,,,top_t5.rst
 top-t4,none,hoya_sct,global route (overflow 198),,,,198,,,top_t5.rst
 top-t5,4076931,hoya_sct,global route (second route overflow 454),5.2,,,454,,,top_t5.rst
 top-t6,c73a356,hoya_sct,sign-off (development build),-19.6,-54.8,-47.1,0,178,,top_t6.rst
+top-e3,0e771ff,hoya_sct,hold ECO (stopped in detailed route),-15.4,-38.9,-47.1,,,,top_e3.rst
+top-h1,fe02557,hoya_sct,global route (GRT-0232 in repair),,,,,,,top_rel2.rst
+rel-2,4adf5ff,sct_tile,sign-off (release bars),152.7,0.0,5.1,,0,6826.1,top_rel2.rst
+rel-2,4adf5ff,hoya_sct,global route (stopped in repair),,,,,,,top_rel2.rst
+top-h2,none,hoya_sct,global route,-13.4,-644.4,0.0,0,,,top_rel2.rst

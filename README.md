@@ -12,23 +12,27 @@ every 8 cycles (512 multiply-accumulates a cycle).
 
 ![Placed top (run top-p7): feature SRAMs in the west column, coordinate SRAMs and control in the band, the 4 x 4 tile array in the east, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
 
-The design is **not signed off**. Run rel-1 (`make signoff` on a clean
-checkout of commit 950f553) rebuilt both levels to GDS and ran both whole
-sign-off runs and every own check; the tile passes (`SIGNOFF PASS
-sct_tile`). The latest routed top is run top-t6, a development build of
-commit c73a356 on rel-1's tile, routed to GDS and run through the whole
-sign-off: it fails slack (hold at every corner, worst -47.1 ps at FF, and
-setup -19.6 ps on scan inputs in functional mode), clocks (port skew
-55.3 ps against 50), electrical (16 slew pins), static IR drop (3.98%
-against 2.2%), DRC (wide clock wires) and routing; levels fails because
-the tile's sign-off predates the scan gate, and record on the moved
-figures. The rest passes, LVS included. Its clock reads 596.4 ps insertion and 109.0 ps skew at SS,
-flat, against 600 ps and 100 ps (rel-1: 698.8 ps and 198.1 ps). The RTL is
-frozen at commit 1164a8e (latency 9 cycles), with one change since: the
-tile chains' scan outputs are gated by `scan_en` (5e456a8), so they no
-longer switch in functional mode. Commit fe02557 narrows the clock's wide
-rule to M6 and M7 after top-t6's markers, and is not yet routed. The open
-items stand in `signoff/pending`.
+This is **release 1.0**, and the design is **not signed off**. The
+release run rel-2 (`make signoff` on a clean checkout, continued at commit
+4adf5ff after a revert; record `runs/top_rel2.rst`) rebuilt the tile to GDS
+and signed it off (`SIGNOFF PASS sct_tile`, also under `signoff run
+--release`), but the top's global route did not end: the repair's
+incremental route was still clearing overflow after 42 minutes, so the run
+routed no top. The release therefore goes out from the best routed top, run
+top-t6 (a development build of commit c73a356 on rel-1's tile), whose views
+`make macro-views` builds and `doc/integration.rst` describes. Top-t6's
+sign-off fails slack (hold at every corner, worst -47.1 ps at FF, and setup
+-19.6 ps on scan inputs in functional mode), clocks (port skew 55.3 ps
+against 50), electrical (16 slew pins), static IR drop (3.98% against
+2.2%), DRC (wide clock wires) and routing (178 markers); LVS passes. Its
+clock reads 596.4 ps insertion and 109.0 ps skew at SS, flat, against
+600 ps and 100 ps. Its tile views carried no transition limit at the tile
+inputs, so 828 tile input pins over 320 ps went unseen by the repair and
+the sign-off; the tile model of commit 01292bb carries a 300 ps limit and
+takes effect at the next top run. The RTL is frozen at commit 1164a8e
+(latency 9 cycles), with one change since: the tile chains' scan outputs
+are gated by `scan_en` (5e456a8). The open items stand in
+`signoff/pending`.
 
 ![Routed top (run top-t6): signal layers M2 to M7; the drain runs south over the tile array on M7](runs/hoya_sct_routed.png)
 
@@ -43,32 +47,33 @@ keeps the table of runs and `runs/*.rst` the records.
 | Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top 30 of 30, 20 of 20 | 5e456a8, CI (`make test`) | closed |
 | RTL line and branch coverage | 90% | tile 100% (91 lines), 100% (12 branches); top 100% (766), 100% (306); after 2 and 3 excluded points, each with its reason | 5e456a8, CI (`make test`) | closed |
 | Gate-level runs | every run passes | 24 of 24 on the tile's netlist; 24 of 24 on the top's final netlist | 950f553, rel-1 | closed |
-| Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run; runs/mission_rel1.rst) | d3e3c7b, CI (`make test`) | closed |
-| Throughput over whole blocks, load included | recorded | 8.4453 | d3e3c7b, CI (`make test`) | recorded |
-| Sparse throughput | recorded | 53.76 cycles a pair | d3e3c7b, CI (`make test`) | recorded |
+| Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run; runs/mission_rel2.rst) | 4adf5ff, rel-2 (tile sign-off) | closed |
+| Throughput over whole blocks, load included | recorded | 8.4453 | 4adf5ff, rel-2 (tile sign-off) | recorded |
+| Sparse throughput | recorded | 53.76 cycles a pair | 4adf5ff, rel-2 (tile sign-off) | recorded |
 | Latency, SRAM address to accumulator | 11 cycles | 9 (held by assertions) | fda4b58 | closed |
 | Tile size | about 25,000 cells | 25,700 synthesized | 735e912, tile-r3 | closed |
 | Top's own size | about 17,000 cells (limit 34,000) | 33,226 standard cells and 24 macros synthesized; by unit in the specification, section 12 | 950f553, rel-1 | over the estimate |
-| Tile setup and hold, routed | 0 | +150.9 ps SS, +5.2 ps hold FF; hold 1.8 ps at FF on the same path flat (`make flat-timing`) | 735e912, tile-r3; 950f553, rel-1 | closed |
+| Tile setup and hold, routed | 0 | +152.7 ps SS, +5.1 ps hold FF; hold 1.8 ps at FF on the same path flat (`make flat-timing`, rel-1 tile in top-t6) | 4adf5ff, rel-2; c73a356, top-t6 | closed |
 | Top setup slack at placement, SS | -50 ps | +14.6 ps (TNS 0) | 0879ac0, top-p7 | closed |
-| Top global-route overflow | 0 before detailed routing | 0 (first route, repair and delay cells routed incrementally) | c73a356, top-t6 | closed |
-| Stage balance, multiply to accumulate | within 60 ps | 51.9 ps routed (`make stage-balance`; runs/mission_rel1.rst) | 950f553, rel-1 | closed |
-| Clone list | each clone with fanout and slack before and after | 73 registers into 304 flip-flops, worst slack through them 175.6 ps before and 224.8 ps after, at SS on placement (runs/rel1_clone_list.txt) | 950f553, rel-1 | delivered |
-| Chains | at most 400 flip-flops | tile 394, top's own 366 | 735e912, tile-r3; 0879ac0, top-p7 | closed |
-| Scan shift through every chain | every chain passes | tile 12 of 12 routed (rel-1); top 216 of 216 routed, 78,006 flip-flops | 950f553, rel-1; c73a356, top-t6 (`make scan-sim`) | closed |
-| Four-state reset simulation | no control output unknown | pass | 1164a8e, `make reset-sim` | closed |
+| Top global-route overflow | 0 before detailed routing | 0 in top-t6 (first route, repair and delay cells routed incrementally); in rel-2, on a new placement of the same flow, the repair's incremental route had not cleared its overflow after 42 minutes and the run was stopped | c73a356, top-t6; 4adf5ff, rel-2 | open (no margin) |
+| Stage balance, multiply to accumulate | within 60 ps | 51.8 ps routed (`make stage-balance`; runs/mission_rel2.rst) | 4adf5ff, rel-2 | closed |
+| Clone list | each clone with fanout and slack before and after | 73 registers into 304 flip-flops, worst slack through them 175.6 ps before and 224.8 ps after, at SS on placement (runs/rel2_clone_list.txt) | 4adf5ff, rel-2 | delivered |
+| Chains | at most 400 flip-flops | tile 394, top's own 366 | 4adf5ff, rel-2; c73a356, top-t6 | closed |
+| Scan shift through every chain | every chain passes | tile 12 of 12 routed; top 216 of 216 routed, 78,006 flip-flops | 4adf5ff, rel-2; c73a356, top-t6 (`make scan-sim`) | closed |
+| Four-state reset simulation | no control output unknown | pass | 4adf5ff, rel-2 (`make reset-sim`) | closed |
 | Tile clock | 200 ps plan, 100 ps skew | 178.0 ps, 52.2 ps at SS | 735e912, tile-r3 | closed in the tile |
 | Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 596.4 ps, 109.0 ps at SS; 414.7 ps, 104.9 ps at FF (`make flat-clock`); the top's earliest flip-flops at 487.4 ps set the skew | c73a356, top-t6 | open (skew) |
 | Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 392.7 to 415.8 ps, 23.1 ps apart, routed and extracted (rel-1: 459.5 to 519.0 ps) | c73a356, top-t6 | open |
 | SLVT share | at most 25% of cells | 11.81% of 544,684 cells (routed tile and top) | c73a356, top-t6 (`make vt-mix`) | closed |
 | Static IR drop | 0.8% tile, 2.2% top | tile 0.31%; top 3.98% VDD, 3.91% VSS, at the array region's clock buffers in the channel between tile rows 1 and 2 (rel-1: 4.63%, 7.71%) | 735e912, tile-r3; c73a356, top-t6 | open at the top |
-| DRC, routing, LVS of the tile | no marker | 0, 0, pass | 735e912, tile-r3 | closed |
+| DRC, routing, LVS of the tile | no marker | 0, 0, pass | 4adf5ff, rel-2 | closed |
 | Top routed | no router marker | 178 markers after 30 rounds (168 Rect_Only at the wide clock wires' pin stubs, 10 shorts at tile input pins); sign-off: the same 178, LVS passes, DRC 114 markers (wide clock wires) | c73a356, top-t6 | open |
-| Top timing, extracted | 0 | hold -47.1 ps at FF (267 endpoints), -40.6 ps at TT, -32.1 ps at SS; setup -19.6 ps at SS (scan inputs in func mode); every output within its budget; flat: setup -181.0 ps, hold -47.1 ps (`make flat-timing`); no hold ECO run | c73a356, top-t6 | open |
+| Top timing, extracted | 0 | hold -47.1 ps at FF (267 endpoints), -40.6 ps at TT, -32.1 ps at SS; setup -19.6 ps at SS (scan inputs in func mode); every output within its budget; flat, with the budgets counted from the top's registers as in sign-off: setup -127.5 ps at SS (41 scan inputs into the tiles) and +45.0 ps at FF, hold -32.1 ps at SS and -47.1 ps at FF (112 top-to-top and 455 top-to-tile endpoints at FF) (`make flat-timing` at db63b7f; -181.0 ps setup before); the hold ECO (top-e3) was stopped before its route ended | c73a356, top-t6 | open |
+| Slew at tile inputs | 320 ps, the kit's limit | 828 of 1,936 tile input pins over 320 ps, worst 1,519.6 ps, unseen by the repair and the sign-off because the tile views carried no input limit; the tile model of 01292bb gives a 300 ps limit (880 pins over it on top-t6) | c73a356, top-t6; 01292bb | open |
 | RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; scan outputs of the tile chains gated by `scan_en` since, from rel-1's -162.7 ps on them | 1164a8e; 5e456a8 | closed |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from rel-1's routed top; `make check-macro-views` passes (LEF equal to the database, Liberty within 5 ps of the routed top's timing) | 5e456a8, on rel-1's database | built, top not signed off |
-| Clean rebuild of both levels | `make signoff` from a clean checkout | both levels to GDS and both sign-off runs in 4 h 39 min; failed steps: signoff-top, flat-clock, flat-timing | 950f553, rel-1 | done, misses open |
-| Sign-off | SIGNOFF PASS, both levels | tile PASS (rel-1); top SIGNOFF FAIL in top-t6: routing, ir, slack, clocks, electrical open (each in `signoff/pending`); drc failed; levels failed, since the tile's sign-off predates the scan gate in rtl/hoya_sct.sv; lvs and record failed on a void pending row and the moved figures | 950f553, rel-1; c73a356, top-t6 | open |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from top-t6's routed top; `make check-macro-views` fails: the drain outputs' clock-to-output differs from the routed top by up to 7.8 ps at FF against 5 ps; LEF equal to the database, setup and hold within 0.05 ps | 01292bb, on top-t6's database | built, check open |
+| Clean rebuild of both levels | `make signoff` from a clean checkout | tile to GDS, its sign-off and own checks passed; top stopped in its global route (2 h 25 min into the run) | 0e771ff then 4adf5ff, rel-2 | open at the top |
+| Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS, also under `--release`; top not signed off: `--release` on top-t6 failed slack, drc and clocks and had not ended when its machine was stopped (runs/top_rel2.rst) | 4adf5ff, rel-2; c73a356, top-t6 | open at the top |
 
 ## Building
 
@@ -96,6 +101,9 @@ sign-off run (`build/checks/signoff_checks.log`). Every step runs even when
 an earlier one fails, and the target ends with the list of failed steps.
 In run rel-1 it took 4 h 39 min, and the machine's memory in use peaked
 at 36.3 GB, while the top's sign-off and its own checks ran side by side.
+In run rel-2 the tile was built to GDS in 39 minutes, and its sign-off and
+checks took 33 minutes beside the top's flow. The top's global route takes
+about 70 minutes, its detailed route about 105 and its sign-off about 90.
 
 The project's own checks, for what the sign-off command does not measure:
 
