@@ -28,8 +28,12 @@ against 50), electrical (16 slew pins), static IR drop (3.98% against
 clock reads 596.4 ps insertion and 109.0 ps skew at SS, flat, against
 600 ps and 100 ps. Its tile views carried no transition limit at the tile
 inputs, so 828 tile input pins over 320 ps went unseen by the repair and
-the sign-off; the tile model of commit 01292bb carries a 300 ps limit and
-takes effect at the next top run. The RTL is frozen at commit 1164a8e
+the sign-off; the tile model of commit 01292bb carries a 300 ps limit, and it
+took effect in release run rel-3 (commit 0a9a932, record
+`runs/top_rel3.rst`), which signed off the tile again but whose top global
+route overflowed in the channel between tile rows 1 and 2, where the
+placer had gathered the distribution registers of four tile rows; lane
+regions for those registers are under trial. The RTL is frozen at commit 1164a8e
 (latency 9 cycles), with one change since: the tile chains' scan outputs
 are gated by `scan_en` (5e456a8). The open items stand in
 `signoff/pending`.
@@ -55,7 +59,7 @@ keeps the table of runs and `runs/*.rst` the records.
 | Top's own size | about 17,000 cells (limit 34,000) | 33,226 standard cells and 24 macros synthesized; by unit in the specification, section 12 | 950f553, rel-1 | over the estimate |
 | Tile setup and hold, routed | 0 | +152.7 ps SS, +5.1 ps hold FF; hold 1.8 ps at FF on the same path flat (`make flat-timing`, rel-1 tile in top-t6) | 4adf5ff, rel-2; c73a356, top-t6 | closed |
 | Top setup slack at placement, SS | -50 ps | +14.6 ps (TNS 0) | 0879ac0, top-p7 | closed |
-| Top global-route overflow | 0 before detailed routing | 0 in top-t6 (first route, repair and delay cells routed incrementally); in rel-2, on a new placement of the same flow, the repair's incremental route had not cleared its overflow after 42 minutes and the run was stopped | c73a356, top-t6; 4adf5ff, rel-2 | open (no margin) |
+| Top global-route overflow | 0 before detailed routing | 0 in top-t6 (first route, repair and delay cells routed incrementally); in rel-2, on a new placement of the same flow, the repair's incremental route had not cleared its overflow after 42 minutes and the run was stopped; in rel-3, the first top on the new tile model, the first route stopped the stage with 366 gcells over after 60 rounds, at both ends of the channel between tile rows 1 and 2, which carried the distribution registers of four rows (runs/top_rel3.rst; trials of lane regions not yet converged) | c73a356, top-t6; 4adf5ff, rel-2; 0a9a932, rel-3 | open (no margin) |
 | Stage balance, multiply to accumulate | within 60 ps | 51.8 ps routed (`make stage-balance`; runs/mission_rel2.rst) | 4adf5ff, rel-2 | closed |
 | Clone list | each clone with fanout and slack before and after | 73 registers into 304 flip-flops, worst slack through them 175.6 ps before and 224.8 ps after, at SS on placement (runs/rel2_clone_list.txt) | 4adf5ff, rel-2 | delivered |
 | Chains | at most 400 flip-flops | tile 394, top's own 366 | 4adf5ff, rel-2; c73a356, top-t6 | closed |
@@ -72,8 +76,8 @@ keeps the table of runs and `runs/*.rst` the records.
 | Slew at tile inputs | 320 ps, the kit's limit | 828 of 1,936 tile input pins over 320 ps, worst 1,519.6 ps, unseen by the repair and the sign-off because the tile views carried no input limit; the tile model of 01292bb gives a 300 ps limit (880 pins over it on top-t6) | c73a356, top-t6; 01292bb | open |
 | RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; scan outputs of the tile chains gated by `scan_en` since, from rel-1's -162.7 ps on them | 1164a8e; 5e456a8 | closed |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from top-t6's routed top; `make check-macro-views` fails: the drain outputs' clock-to-output differs from the routed top by up to 7.8 ps at FF against 5 ps; LEF equal to the database, setup and hold within 0.05 ps | 01292bb, on top-t6's database | built, check open |
-| Clean rebuild of both levels | `make signoff` from a clean checkout | tile to GDS, its sign-off and own checks passed; top stopped in its global route (2 h 25 min into the run) | 0e771ff then 4adf5ff, rel-2 | open at the top |
-| Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS, also under `--release`; top not signed off: `--release` on top-t6 failed slack, drc and clocks and had not ended when its machine was stopped (runs/top_rel2.rst) | 4adf5ff, rel-2; c73a356, top-t6 | open at the top |
+| Clean rebuild of both levels | `make signoff` from a clean checkout | tile to GDS, its sign-off and own checks passed, in rel-2 and again in rel-3 on a new build machine with the same figures; top stopped in its global route in both (rel-3: overflow after 60 rounds, 3 h 12 min into the run) | 0e771ff then 4adf5ff, rel-2; 0a9a932, rel-3 | open at the top |
+| Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS, also under `--release`, and again in rel-3; top not signed off: `--release` on top-t6 failed slack, drc and clocks and had not ended when its machine was stopped (runs/top_rel2.rst) | 4adf5ff, rel-2; 0a9a932, rel-3; c73a356, top-t6 | open at the top |
 
 ## Building
 
@@ -104,6 +108,9 @@ at 36.3 GB, while the top's sign-off and its own checks ran side by side.
 In run rel-2 the tile was built to GDS in 39 minutes, and its sign-off and
 checks took 33 minutes beside the top's flow. The top's global route takes
 about 70 minutes, its detailed route about 105 and its sign-off about 90.
+In run rel-3, on another build machine, the tile took 65 minutes to GDS
+(50 of them in detailed route) and the top 47 minutes from synthesis to
+its clock tree.
 
 The project's own checks, for what the sign-off command does not measure:
 
