@@ -54,6 +54,6 @@ rel-3,0a9a932,sct_tile,sign-off,152.7,0.0,,,0,,top_rel3.rst
 rel-3,0a9a932,hoya_sct,global route (overflow 366),7.5,0.0,-2.6,366,,,top_rel3.rst
 top-gA,none,hoya_sct,global route (first route),,,,130,,,top_rel3.rst
 top-gB,none,hoya_sct,global route (first route),,,,130,,,top_rel3.rst
-top-gC,none,hoya_sct,global route (first route not ended),6.0,0.0,6.7,,,,top_rel3.rst
+top-gC,none,hoya_sct,global route (first route),6.0,0.0,6.7,510,,,top_rel3.rst
 top-gC2,none,hoya_sct,global route (first route),6.0,0.0,6.7,257,,,top_rel3.rst
 top-gD,none,hoya_sct,global route (first route not ended),-106.5,-122.6,6.6,,,,top_rel3.rst

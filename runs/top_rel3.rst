@@ -107,16 +107,16 @@ A                M6 reserve 0.15 to 0 (rel-3's clock tree)        130 gcells ove
 B                A, and the delay cells for hold placed after     the same first route as A, same overflow
                  the last slew repair, one pass an incremental
                  window, margin 40 ps
-C                the weight stages in a region in the band        first round set without clearing; the
-                                                                  router took the rule off
-                                                                  ``clknet_clk_tiles_south`` and ran
-                                                                  a second set (round 9 at 22:09)
+C                the weight stages in a region in the band        510 gcells over after 60 rounds
+                                                                  (M6 250, M7 236); after the first 30
+                                                                  the router took the rule off
+                                                                  ``clknet_clk_tiles_south``
                  (placement redone from the scan database)
 C2               C with A and B                                   257 gcells over after 30 rounds
                                                                   (M6 28, M7 224), now at both ends of
                                                                   the channel between rows 0 and 1
-D                C2, and each row's registers in its own lane     round 18 of 30 of the first route
-                                                                  after 39 minutes, not ended when
+D                C2, and each row's registers in its own lane     round 25 of 30 of the first route
+                                                                  after 78 minutes, not ended when
                                                                   this record was written
 ================ ================================================ =========================================
 
@@ -151,10 +151,10 @@ are kept, outside the flow, in ``top_rel3_trial_d.patch``.
   top are not measured on it. The release figures of the top remain those
   of top-t6 (record top_t6.rst).
 * The top's first global route has no margin: it overflowed in rel-3 and
-  in trials A, B and C2, and trials C and D had not converged within their
-  first 18 to 30 rounds. Where the overflow was, the channels between the
-  tile rows carried more than one row's bus; the lane regions of trial D
-  are the fix under test.
+  in trials A, B, C and C2, and trial D had not converged in its first
+  25 rounds. Where the overflow was, the channels between the tile rows
+  carried more than one row's bus; the lane regions of trial D are the fix
+  under test.
 * When the rip-up rounds run out, the router takes the non-default rule
   off a clock net (``clknet_clk_array_hop`` in rel-3,
   ``clknet_clk_tiles_south`` in trial C). The top's clock tree needs its
