@@ -656,4 +656,21 @@ global_connect
 estimate_parasitics -placement
 report_stage_timing "clock tree"
 
+# Routing rule of the tree
+# The double width on M3 to M5 stands in, in the placement estimates
+# above, for the wide M6 and M7 wires that the tree is routed on. The
+# router gets a rule on M6 and M7 alone, because the wide stubs down to the
+# buffers' pins broke the rectangle-only rule of M3 to M5 in 168 places
+# (run top-t6).
+suppress_message ODB 1003
+create_ndr -name clock_trunk_routed -width {M6:M7 *2} -spacing {M6:M7 *2}
+unsuppress_message ODB 1003
+set routed_rule [$block findNonDefaultRule clock_trunk_routed]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    $net setNonDefaultRule $routed_rule
+  }
+}
+
 write_db $::env(HOYA_SCT_OUTPUT)

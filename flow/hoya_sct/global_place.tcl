@@ -87,6 +87,44 @@ set fifo_x0  [expr {([[dict get $tile_boxes 0] xMin] + [[dict get $tile_boxes 0]
 set fifo_x1  [expr {([[dict get $tile_boxes 3] xMin] + [[dict get $tile_boxes 3] xMax]) / 2}]
 place_group drain {^u_drain\.} [list [list $fifo_x0 [$core yMin] $fifo_x1 $strip_ym]]
 
+# The weight distribution's three 512-bit stages stand in the band between
+# the coordinate SRAMs and the array, as the floorplan plans. Left free, the
+# placer drew them to the middle of the array: in run rel-3, 517 stage
+# flops, 622 hold buffers of the clock tree stage and 744 other cells stood
+# in the channel between tile rows 1 and 2 over column 0 (2,745 cells, against 702 and 151 in the
+# channels below and above), and the global route overflowed at both ends
+# of that channel. The row registers get lanes of their own below.
+set band_x0 0
+foreach inst [$block getInsts] {
+  if {[regexp {u_coord_ram_[ab][01][./]u_ram$} [$inst getName]]} {
+    set band_x0 [expr {max($band_x0, [[$inst getBBox] xMax])}]
+  }
+}
+if {$band_x0 == 0} {
+  error "global_place: no coordinate SRAM found for the band's west edge"
+}
+set band_x0 [expr {$band_x0 + 2 * $halo}]
+set band_x1 [expr {[[dict get $tile_boxes 0] xMin] - 2 * $halo}]
+place_group weight_stages {^u_weight_dist\.g_stage\\?\[[0-9]+\\?\]\.} \
+  [list [list $band_x0 $strip_y1 $band_x1 [$core yMax]]]
+
+# Each tile row's last registers, of the feature broadcast and of the weight
+# distribution, stand in that row's own lane: row 0's at the west end of the
+# drain strip, which carries its lane east, and row r's in the channel below
+# it. Left free, the placer put the broadcast registers of rows 0 and 1 and
+# the weight registers of row 2 and part of row 1 into the channel between
+# rows 1 and 2 (run rel-3's trial C), so that the channel carried four
+# rows' buses, where the overflow was.
+place_group lane_0 {^u_(broadcast|weight_dist)\.g_row\\?\[0\\?\]\.} \
+  [list [list $band_x0 [$core yMin] $band_x1 [expr {$strip_y1 - $halo}]]]
+foreach row {1 2 3} {
+  set below [dict get $tile_boxes [expr {4 * ($row - 1)}]]
+  set above [dict get $tile_boxes [expr {4 * $row}]]
+  set east  [dict get $tile_boxes [expr {4 * $row + 3}]]
+  place_group lane_$row [format {^u_(broadcast|weight_dist)\.g_row\\?\[%d\\?\]\.} $row] \
+    [list [list [expr {[$above xMin] - $halo}] [expr {[$below yMax] + $halo}] [$east xMax] [expr {[$above yMin] - $halo}]]]
+}
+
 # ============================================================================
 # Placement without pins
 # ============================================================================
@@ -163,29 +201,76 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Each chain takes one slice, by x, of the flops north of the drain strip
+# and one slice of the flops in the strip. It runs south through the west
+# half of its north slice, east through its strip slice and back north
+# through the east half of its north slice. In trial D of run rel-3 the
+# chains were slices of all flops together, and the eastern ones held only
+# strip flops: the chain of scan_out[215] ended on a drain collector about
+# 600 um from its pin on the north edge, and its func-mode output missed
+# setup by 106.5 ps after the clock tree's repair.
+set north_flops {}
+set strip_flops {}
+foreach flop $flops {
+  if {[lindex $flop 2] < $strip_y1} {
+    lappend strip_flops $flop
+  } else {
+    lappend north_flops $flop
+  }
+}
+set north_flops [lsort -integer -index 1 $north_flops]
+set strip_flops [lsort -integer -index 1 $strip_flops]
 set chain_count [llength $chains]
 set flop_count  [llength $flops]
-set chain_limit [expr {($flop_count + $chain_count - 1) / $chain_count}]
+set north_count [llength $north_flops]
+set strip_count [llength $strip_flops]
+set chain_limit [expr {($north_count + $chain_count - 1) / $chain_count +
+                       ($strip_count + $chain_count - 1) / $chain_count}]
 if {$chain_limit > 400} {
-  error "global_place: $flop_count flops in $chain_count chains need $chain_limit a chain, over 400"
+  error "global_place: $flop_count flops in $chain_count chains need up to $chain_limit a chain, over 400"
 }
 
-set flops [lsort -integer -index 1 $flops]
 set report [open $::env(HOYA_SCT_BUILD)/reports/scan_chains.rpt w]
-puts $report [format "%-14s %6s %10s %10s" port flops "x min um" "x max um"]
+puts $report [format "%-14s %6s %6s %10s %10s %10s %10s" port flops north \
+  "x min um" "x max um" "y in um" "y out um"]
 
-set first     0
-set remaining $chain_count
+set north_first 0
+set strip_first 0
+set remaining   $chain_count
 foreach chain $chains {
-  set length [expr {($flop_count - $first + $remaining - 1) / $remaining}]
-  set slice  [lrange $flops $first [expr {$first + $length - 1}]]
-  incr first $length
+  set north_length [expr {($north_count - $north_first + $remaining - 1) / $remaining}]
+  set strip_length [expr {($strip_count - $strip_first + $remaining - 1) / $remaining}]
+  set north [lrange $north_flops $north_first [expr {$north_first + $north_length - 1}]]
+  set strip [lrange $strip_flops $strip_first [expr {$strip_first + $strip_length - 1}]]
+  incr north_first $north_length
+  incr strip_first $strip_length
   incr remaining -1
+  set length [expr {$north_length + $strip_length}]
 
-  set half  [expr {$length / 2}]
+  set half  [expr {$north_length / 2}]
   set order [concat \
-    [lsort -integer -decreasing -index 2 [lrange $slice 0 [expr {$half - 1}]]] \
-    [lsort -integer -increasing -index 2 [lrange $slice $half end]]]
+    [lsort -integer -decreasing -index 2 [lrange $north 0 [expr {$half - 1}]]] \
+    $strip \
+    [lsort -integer -increasing -index 2 [lrange $north $half end]]]
+
+  # The order is a loop through both slices. It is cut between the two
+  # neighbours that stand furthest north, so that both ends of the chain lie
+  # as near the scan pins as its flops allow.
+  set cut  0
+  set best -1
+  for {set i 0} {$i < $length} {incr i} {
+    set y [expr {min([lindex $order $i 2], [lindex $order [expr {($i + 1) % $length}] 2])}]
+    if {$y > $best} {
+      set best $y
+      set cut  $i
+    }
+  }
+  set order [concat [lrange $order [expr {$cut + 1}] end] [lrange $order 0 $cut]]
+  if {[llength $north]} {
+    set x_range [list [lindex $north 0 1] [lindex $north end 1]]
+  } else {
+    set x_range [list [lindex $strip 0 1] [lindex $strip end 1]]
+  }
 
   set input [dict get $chain_inputs $chain]
   set net   [$input getNet]
@@ -224,8 +309,9 @@ foreach chain $chains {
     odb::dbInst_destroy $cell
   }
 
-  puts $report [format "%-14s %6d %10.2f %10.2f" [$output getName] $length \
-    [ord::dbu_to_microns [lindex $slice 0 1]] [ord::dbu_to_microns [lindex $slice end 1]]]
+  puts $report [format "%-14s %6d %6d %10.2f %10.2f %10.2f %10.2f" [$output getName] $length \
+    $north_length [ord::dbu_to_microns [lindex $x_range 0]] [ord::dbu_to_microns [lindex $x_range 1]] \
+    [ord::dbu_to_microns [lindex $order 0 2]] [ord::dbu_to_microns [lindex $order end 2]]]
 }
 close $report
 puts "global_place: $flop_count flops in $chain_count chains of at most $chain_limit"

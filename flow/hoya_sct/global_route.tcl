@@ -53,14 +53,34 @@ file delete {*}$congestion_reports
 # to 8 minutes a round), while the judgment route of top-j1 left 5 after
 # 10 rounds that were short.
 set failed_db [file rootname $::env(HOYA_SCT_OUTPUT)]-failed.odb
-mark_register_trees SIGNAL
-if {[catch {global_route -congestion_iterations 30 -congestion_report_file [lindex $congestion_reports 0] \
-              -verbose} message]} {
+
+# Every route of the stage goes through route_held. When its rip-up rounds
+# leave overflow, the router takes the non-default rule off nets to make
+# room (GRT-0273) and goes on: in run rel-3 it did so to the array
+# region's hop net after 30 rounds. A clock net routed without its wide
+# rule is not the tree that was built, so that also stops the stage, with
+# the database kept. The router's messages are caught with tee.
+proc route_held {options} {
+  mark_register_trees SIGNAL
+  set failed [catch {tee -variable ::route_messages "global_route $options"} message]
   mark_register_trees CLOCK
-  write_db $failed_db
-  error "global_route: $message"
+  set dropped {}
+  foreach {line net} [regexp -all -inline {GRT-0273\][^\n]*net: *(\S+)} $::route_messages] {
+    lappend dropped $net
+  }
+  if {$failed || [llength $dropped]} {
+    write_db $::failed_db
+  }
+  if {[llength $dropped]} {
+    error "global_route: the router took the non-default rule off [llength $dropped] nets:\
+           [join $dropped {, }]"
+  }
+  if {$failed} {
+    error "global_route: $message"
+  }
 }
-mark_register_trees CLOCK
+
+route_held "-congestion_iterations 30 -congestion_report_file [lindex $congestion_reports 0] -verbose"
 
 estimate_parasitics -global_routing
 report_stage_timing "global route, before repair"
@@ -82,21 +102,6 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 
 # ============================================================================
-# Hold
-# ============================================================================
-# Delay cells go in front of the endpoints below the hold margin, from the
-# timing on routed estimates, with no routing in between (hold_cells.tcl).
-# The route that follows then carries them.
-
-# The changed nets get placement estimates meanwhile: on routed estimates
-# each inserted cell routes the changed nets globally again before the next
-# (run top-g4, stopped after 10 minutes in its first pass).
-source [file dirname [info script]]/hold_cells.tcl
-est::set_parasitics_src placement
-insert_delay_cells hold_grt
-puts "global_route: $hold_cell_count delay cells for hold"
-
-# ============================================================================
 # Route the changes
 # ============================================================================
 # The repair, the delay cells and their legalization fall inside one
@@ -107,9 +112,7 @@ puts "global_route: $hold_cell_count delay cells for hold"
 # incremental route of the same database left none (run top-t6).
 
 detailed_placement
-mark_register_trees SIGNAL
-global_route -end_incremental -congestion_report_file [lindex $congestion_reports 1]
-mark_register_trees CLOCK
+route_held "-end_incremental -congestion_report_file [lindex $congestion_reports 1]"
 estimate_parasitics -global_routing
 
 # Slew on the final routes
@@ -120,10 +123,31 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
-mark_register_trees SIGNAL
-global_route -end_incremental -congestion_report_file [lindex $congestion_reports 1]
-mark_register_trees CLOCK
+route_held "-end_incremental -congestion_report_file [lindex $congestion_reports 1]"
 estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
+
+# ============================================================================
+# Hold
+# ============================================================================
+# Delay cells go in after the last slew repair, each pass read on the
+# routes of the one before: one pass of hold_cells.tcl in an incremental
+# window, the cells legalized and their nets routed before the next read.
+source [file dirname [info script]]/hold_cells.tcl
+set hold_margin 40.0
+set hold_passes 1
+for {set window 1} {$window <= 4} {incr window} {
+  global_route -start_incremental
+  set added [insert_delay_cells hold_grt]
+  detailed_placement
+  route_held "-end_incremental -congestion_report_file [lindex $congestion_reports 1]"
+  estimate_parasitics -global_routing
+  puts "global_route: hold window $window: $added delay cells"
+  if {$added == 0} {
+    break
+  }
+}
+puts "global_route: $hold_cell_count delay cells for hold"
 report_check_types -max_slew -max_capacitance -violators
 
 foreach report $congestion_reports {

@@ -18,6 +18,6 @@ set_routing_layers -signal M2-M8 -clock M6-M7
 # held back, M7 over row 0 was full and the drain of column 0 went west
 # through the lane mouth instead (runs top-g1 and top-j1).
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6    0.15
+set_global_routing_layer_adjustment M6    0.0
 set_global_routing_layer_adjustment M7    0.0
 set_global_routing_layer_adjustment M8    1.0
