@@ -108,21 +108,123 @@ set band_x1 [expr {[[dict get $tile_boxes 0] xMin] - 2 * $halo}]
 place_group weight_stages {^u_weight_dist\.g_stage\\?\[[0-9]+\\?\]\.} \
   [list [list $band_x0 $strip_y1 $band_x1 [$core yMax]]]
 
-# Each tile row's last registers, of the feature broadcast and of the weight
-# distribution, stand in that row's own lane: row 0's at the west end of the
-# drain strip, which carries its lane east, and row r's in the channel below
-# it. Left free, the placer put the broadcast registers of rows 0 and 1 and
-# the weight registers of row 2 and part of row 1 into the channel between
-# rows 1 and 2 (run rel-3's trial C), so that the channel carried four
-# rows' buses, where the overflow was.
-place_group lane_0 {^u_(broadcast|weight_dist)\.g_row\\?\[0\\?\]\.} \
+# Each tile row's last registers stand beside the half of the tiles' west
+# edge that their pins are on: the weight pins lie between 14 and 40 um up
+# the edge and the feature pins between 42 and 81 um. Row r's weight
+# registers therefore stand in the channel below the row (row 0's at the
+# west end of the drain strip), and its feature broadcast registers in the
+# channel above it (row 3's in the north margin), so that each channel
+# carries one row's weights and the row below's features. Left free, the
+# placer put the broadcast registers of rows 0 and 1 and the weight
+# registers of row 2 and part of row 1 into the channel between rows 1 and
+# 2 (rel-3 trial C). With both of a row's buses in the channel below it
+# (run top-t7), the repair buffers of the feature nets went to the channel
+# above, next to the pins, and the global route crossed the tiles of
+# columns 0 and 2 between the feature pins of neighbouring tiles, where no
+# horizontal layer is free: 10,895 of 13,578 gcells over after three
+# rounds had no capacity.
+place_group lane_0 {^u_weight_dist\.g_row\\?\[0\\?\]\.} \
   [list [list $band_x0 [$core yMin] $band_x1 [expr {$strip_y1 - $halo}]]]
 foreach row {1 2 3} {
   set below [dict get $tile_boxes [expr {4 * ($row - 1)}]]
   set above [dict get $tile_boxes [expr {4 * $row}]]
   set east  [dict get $tile_boxes [expr {4 * $row + 3}]]
-  place_group lane_$row [format {^u_(broadcast|weight_dist)\.g_row\\?\[%d\\?\]\.} $row] \
+  place_group lane_$row [format {^(u_weight_dist\.g_row\\?\[%d\\?\]|u_broadcast\.g_row\\?\[%d\\?\])\.} \
+      $row [expr {$row - 1}]] \
     [list [list [expr {[$above xMin] - $halo}] [expr {[$below yMax] + $halo}] [$east xMax] [expr {[$above yMin] - $halo}]]]
+}
+set top_west [dict get $tile_boxes 12]
+set top_east [dict get $tile_boxes 15]
+place_group lane_4 {^u_broadcast\.g_row\\?\[3\\?\]\.} \
+  [list [list [expr {[$top_west xMin] - $halo}] [expr {[$top_west yMax] + $halo}] [$top_east xMax] [$core yMax]]]
+
+# ASAP7's scan flop has only an inverted output, so each row register
+# drives the tiles through an inverter, which joins no region by the
+# fan-in rule above. In run top-t8 the placer pushed those inverters out
+# of the full channels and past the weight stages' region, to x = 97 um in
+# the band, and the row buses then ran from there across tile column 0 at
+# the height of their pins, where no horizontal layer is free (11,455 of
+# 14,826 gcells over after three rounds had no capacity). The inverters and
+# buffers that a lane's flops drive join the lane.
+foreach group [$block getGroups] {
+  if {![string match lane_* [$group getName]]} {
+    continue
+  }
+  set added 0
+  foreach inst [$group getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [$load getGroup] eq "NULL" &&
+          [regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+        $group addInst $load
+        incr added
+      }
+    }
+  }
+  puts "global_place: region [$group getName] takes $added output cells of its flops"
+}
+
+# An inclusive region keeps the other cells out in global placement: in
+# run top-t8 the band-wide region of the weight stages and the full-length
+# lanes pushed the port buffers of scan_in and the row registers' output
+# inverters to the band west of the stages (x = 4 to 97 um), and
+# scan_in[32] reached tile[2] through 700 um of wire (setup -416.6 ps after
+# the clock tree's repair). Each of these regions is therefore cut down to
+# twice its cells' area, against the array's west edge and, for the lanes,
+# at the west end of their channel.
+proc group_area {group} {
+  set area 0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  return $area
+}
+
+proc refit_group {name box} {
+  set block  [ord::get_db_block]
+  set group  [$block findGroup $name]
+  set insts  [$group getInsts]
+  foreach inst $insts {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy [$block findRegion $name]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "global_place: region %s cut to %.1f %.1f %.1f %.1f um" $name \
+    {*}[lmap value $box {ord::dbu_to_microns $value}]]
+}
+
+proc fitted_length {name height minimum} {
+  set area [group_area [[ord::get_db_block] findGroup $name]]
+  return [expr {max($minimum, round(2.0 * $area / $height))}]
+}
+
+set band_width   [expr {min($band_x1 - $band_x0, round(32 * $dbu))}]
+set middle_y     [expr {([[dict get $tile_boxes 4] yMax] + [[dict get $tile_boxes 8] yMin]) / 2}]
+set stage_height [fitted_length weight_stages $band_width 0]
+refit_group weight_stages [list [expr {$band_x1 - $band_width}] [expr {$middle_y - $stage_height / 2}] \
+  $band_x1 [expr {$middle_y + $stage_height / 2}]]
+set lane_0_height [expr {$strip_y1 - $halo - [$core yMin]}]
+refit_group lane_0 [list [expr {$band_x1 - [fitted_length lane_0 $lane_0_height [expr {10 * $dbu}]]}] \
+  [$core yMin] $band_x1 [expr {$strip_y1 - $halo}]]
+foreach lane {lane_1 lane_2 lane_3 lane_4} {
+  set box    [lindex [[$block findRegion $lane] getBoundaries] 0]
+  set length [fitted_length $lane [expr {[$box yMax] - [$box yMin]}] [expr {30 * $dbu}]]
+  refit_group $lane [list [$box xMin] [$box yMin] [expr {[$box xMin] + $length}] [$box yMax]]
 }
 
 # ============================================================================
