@@ -57,3 +57,7 @@ top-gB,none,hoya_sct,global route (first route),,,,130,,,top_rel3.rst
 top-gC,none,hoya_sct,global route (first route),6.0,0.0,6.7,510,,,top_rel3.rst
 top-gC2,none,hoya_sct,global route (first route),6.0,0.0,6.7,257,,,top_rel3.rst
 top-gD,none,hoya_sct,global route (first route not ended),-106.5,-122.6,6.6,,,,top_rel3.rst
+top-t7a,none,hoya_sct,clock tree (stopped: chain of scan_out[215] ended in the drain strip),-104.3,-166.4,4.4,,,,top_t7.rst
+top-t7,2670a15,hoya_sct,global route (first route stopped in round 25; judgment route 13894 after 3 rounds),-37.3,-115.4,4.1,,,,top_t7.rst
+top-g10,none,hoya_sct,global route (first route; wide rule taken off clknet_clk_tiles_south after 30 rounds; stopped),,,,,,,top_t7.rst
+top-t8,none,hoya_sct,clock tree (judgment route 15066 after 3 rounds),-416.6,-11335.6,6.2,,,,top_t7.rst
