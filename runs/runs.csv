@@ -61,3 +61,5 @@ top-t7a,none,hoya_sct,clock tree (stopped: chain of scan_out[215] ended in the d
 top-t7,2670a15,hoya_sct,global route (first route stopped in round 25; judgment route 13894 after 3 rounds),-37.3,-115.4,4.1,,,,top_t7.rst
 top-g10,none,hoya_sct,global route (first route; wide rule taken off clknet_clk_tiles_south after 30 rounds; stopped),,,,,,,top_t7.rst
 top-t8,none,hoya_sct,clock tree (judgment route 15066 after 3 rounds),-416.6,-11335.6,6.2,,,,top_t7.rst
+top-t9,14b205f,hoya_sct,global route (first route: overflow after 30 rounds and wide rule taken off clknet_clk_tiles_south_west; stopped; judgment route 6674 after 3 rounds),10.5,0.0,5.4,,,,top_t7.rst
+top-fb,none,hoya_sct,global route (judgment route 5685 after 3 rounds; trial buffers did not split the feature nets),,,,,,,top_t7.rst

@@ -193,8 +193,20 @@ tree net ``clknet_clk_tiles_south_west``:
 
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_clk_tiles_south_west
 
-and began 30 more rounds, after which the stage stops on the dropped
-rule, with its database kept as ``5_1_grt-failed.odb``.
+and began 30 more rounds, after which the stage would stop on the dropped
+rule and keep its database as ``5_1_grt-failed.odb``. The run was stopped
+in the ninth of those rounds, 32 minutes into the stage, to free the CPUs,
+so the stage's own stop on the dropped rule was not seen on this run (it
+was seen to fail on a stub router that issues GRT-0273).
+
+A trial on top-t9's clock tree database (trial fb, scratch script) called
+``insert_buffer -load_pins`` with a BUFx4 for each tile feature pin of the
+278 feature nets that reached two or more tiles (556 calls; without
+``-buffer_name`` the command crashed in ``makeNewInstName``), legalized,
+and ran the three-round judgment route: 5,685 gcells over (M2 5,210), still
+across tile column 2. Afterwards 265 nets still reached two or more tiles,
+so the calls did not split the nets as meant, and the trial does not test
+the idea of a buffer a tile.
 
 6. Open
 =======
