@@ -228,6 +228,207 @@ foreach lane {lane_1 lane_2 lane_3 lane_4} {
 }
 
 # ============================================================================
+# A driver of its own for each tile's inputs
+# ============================================================================
+# A row's feature bits each drive the same pin on the four tiles of the
+# row, and the row and bank controls drive all sixteen tiles. With one net
+# for all of them, the route ran from a shared buffer in the channel
+# crossing east of tile column 2 straight west across the tiles of column
+# 2 at the height of their pins, where no horizontal layer is free: in the
+# three-round judgment route of run top-t9, 6,006 of 6,674 gcells over were
+# on about 40 such nets. Each tile outside column 0 therefore gets a copy
+# of the net's driving inverter or buffer, fed from the driver's input, in
+# the channel crossing at its north-west corner (pins in the tile's upper
+# half, the feature pins) or its south-west corner (lower half). The
+# original driver keeps the tiles of column 0, which face the band. Every
+# net from the driver's input then joins the crossings along the channels,
+# and each tile's net runs only down or up its own west edge.
+
+proc tile_pin_side {iterm} {
+  set box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+  set height [[[$iterm getInst] getMaster] getHeight]
+  return [expr {([$box yMin] + [$box yMax]) / 2 > $height / 2 ? "north" : "south"}]
+}
+
+set tile_index {}
+foreach {index box} $tile_boxes {
+  set tile [$block findInst [format {tile\[%d\].u_tile} $index]]
+  if {$tile eq "NULL"} {
+    set tile [$block findInst [format {tile[%d].u_tile} $index]]
+  }
+  if {$tile eq "NULL"} {
+    error "global_place: tile $index not found by name"
+  }
+  dict set tile_index [$tile getName] $index
+}
+
+# Crossing box west of column c (1 to 3) on channel boundary b (0 below
+# row 0, the drain strip's top, to 4 above row 3, the north margin).
+proc crossing_box {column boundary} {
+  global tile_boxes halo strip_y1 core
+  set x0 [expr {[[dict get $tile_boxes [expr {$column - 1}]] xMax] + $halo}]
+  set x1 [expr {[[dict get $tile_boxes $column] xMin] - $halo}]
+  if {$boundary == 0} {
+    set y1 $strip_y1
+    set y0 [expr {$y1 - ([[dict get $tile_boxes 4] yMin] - [[dict get $tile_boxes 0] yMax] - 2 * $halo)}]
+  } elseif {$boundary == 4} {
+    set y0 [expr {[[dict get $tile_boxes 12] yMax] + $halo}]
+    set y1 [$core yMax]
+  } else {
+    set y0 [expr {[[dict get $tile_boxes [expr {4 * ($boundary - 1)}]] yMax] + $halo}]
+    set y1 [expr {[[dict get $tile_boxes [expr {4 * $boundary}]] yMin] - $halo}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# The crossing group of a tile pin outside column 0, made when first asked
+set split_groups {}
+proc crossing_group {iterm} {
+  global split_groups tile_index block
+  set index    [dict get $tile_index [[$iterm getInst] getName]]
+  set column   [expr {$index % 4}]
+  set tile_row [expr {$index / 4}]
+  set side     [tile_pin_side $iterm]
+  set boundary [expr {$side eq "north" ? $tile_row + 1 : $tile_row}]
+  set name     split_c${column}_b${boundary}_${side}
+  if {![dict exists $split_groups $name]} {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[crossing_box $column $boundary]
+    dict set split_groups $name [odb::dbGroup_create $region $name]
+  }
+  return [dict get $split_groups $name]
+}
+
+proc tile_column {iterm} {
+  return [expr {[dict get $::tile_index [[$iterm getInst] getName]] % 4}]
+}
+
+set split_nets {}
+set own_nets   {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  set tile_pins {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$iterm isInputSignal] && [dict exists $tile_index [$inst getName]]} {
+      lappend tile_pins $iterm
+    } else {
+      incr others
+    }
+  }
+  if {![llength $tile_pins]} {
+    continue
+  }
+  if {$driver eq "" || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+    error "global_place: net [$net getName] reaches [llength $tile_pins] tiles from a driver that\
+           is not an inverter or buffer"
+  }
+  if {[llength $tile_pins] > 1} {
+    lappend split_nets [list $net $driver $tile_pins]
+  } elseif {!$others && [tile_column [lindex $tile_pins 0]]} {
+    lappend own_nets [list $driver [lindex $tile_pins 0]]
+  }
+}
+
+# A tile's weight bits each have a net of their own, driven by the row
+# register's output inverter, which the lane took in above. Placed in the
+# lane, that inverter left the net's whole length to the tile pin: in the
+# judgment route of run top-t10 the placement's repair buffers of the
+# weight nets of tiles 1, 2, 9 and 10 stood at the band's edge at the height of
+# their pins, and 60 of the 66 nets whose route crossed a tile were those.
+# The inverter moves to the tile's crossing, and the register's output
+# runs along the channel to it.
+foreach entry $own_nets {
+  lassign $entry driver iterm
+  set group [$driver getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $driver
+  }
+  [crossing_group $iterm] addInst $driver
+}
+
+set split_count  0
+foreach entry $split_nets {
+  lassign $entry net driver tile_pins
+  set input ""
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  foreach iterm $tile_pins {
+    if {![tile_column $iterm]} {
+      continue
+    }
+    set index [dict get $tile_index [[$iterm getInst] getName]]
+    set copy [odb::dbInst_create $block [$driver getMaster] tile_in_${index}_${split_count}]
+    set copy_net [odb::dbNet_create $block tile_in_${index}_${split_count}]
+    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    $iterm disconnect
+    $iterm connect $copy_net
+    [crossing_group $iterm] addInst $copy
+    incr split_count
+  }
+  if {[llength [$net getITerms]] == 1} {
+    error "global_place: driver [$driver getName] of [$net getName] is left without loads"
+  }
+}
+global_connect
+
+# Each crossing region is cut to four times its cells' area, against the
+# row whose pins its cells drive, across the whole width of the channel
+# between the columns.
+set site_height [expr {round(0.27 * $dbu)}]
+dict for {name group} $split_groups {
+  set box [lindex [[$block findRegion $name] getBoundaries] 0]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set height [expr {max(4 * $site_height,
+    round(4.0 * [group_area $group] / ($x1 - $x0) / $site_height + 1) * $site_height)}]
+  if {[string match *_north $name]} {
+    set y0 [$box yMin]
+    set y1 [expr {$y0 + $height}]
+  } else {
+    set y1 [$box yMax]
+    set y0 [expr {$y1 - $height}]
+  }
+  refit_group $name [list $x0 $y0 $x1 $y1]
+}
+
+# No net may now reach a tile outside column 0 together with another tile
+set shared 0
+foreach net [$block getNets] {
+  set tiles {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [dict exists $tile_index $name]} {
+      lappend tiles [dict get $tile_index $name]
+    }
+  }
+  if {[llength $tiles] > 1 && [llength [lsearch -all -inline -not -exact [lmap t $tiles {expr {$t % 4}}] 0]]} {
+    if {[$net getSigType] eq "SIGNAL" && ![llength [$net getBTerms]]} {
+      incr shared
+    }
+  }
+}
+if {$shared} {
+  error "global_place: $shared nets still reach a tile outside column 0 and another tile"
+}
+puts "global_place: [llength $split_nets] nets on several tiles, $split_count drivers copied and\
+      [llength $own_nets] moved into [dict size $split_groups] crossings"
+
+# ============================================================================
 # Placement without pins
 # ============================================================================
 # Gives each flop a location to stitch by. Pins are placed afterwards from
