@@ -178,7 +178,8 @@ foreach group [$block getGroups] {
 # scan_in[32] reached tile[2] through 700 um of wire (setup -416.6 ps after
 # the clock tree's repair). Each of these regions is therefore cut down to
 # twice its cells' area, against the array's west edge and, for the lanes,
-# at the west end of their channel.
+# at the west end of their channel (lanes 1 to 4 no shorter than tile
+# column 0 is wide, below).
 proc group_area {group} {
   set area 0
   foreach inst [$group getInsts] {
@@ -221,9 +222,15 @@ refit_group weight_stages [list [expr {$band_x1 - $band_width}] [expr {$middle_y
 set lane_0_height [expr {$strip_y1 - $halo - [$core yMin]}]
 refit_group lane_0 [list [expr {$band_x1 - [fitted_length lane_0 $lane_0_height [expr {10 * $dbu}]]}] \
   [$core yMin] $band_x1 [expr {$strip_y1 - $halo}]]
+# Lanes 1 to 4 run the width of tile column 0. At 30 um (run top-t11)
+# the lane's cells and pins stood packed in the mouth of the channel,
+# where the first route of the global-route stage ended with 271 gcells
+# over after 58 rounds; at column 0's width (run top-t12) it ended with
+# 163 after 60 rounds, one of them in its congestion report.
 foreach lane {lane_1 lane_2 lane_3 lane_4} {
   set box    [lindex [[$block findRegion $lane] getBoundaries] 0]
-  set length [fitted_length $lane [expr {[$box yMax] - [$box yMin]}] [expr {30 * $dbu}]]
+  set length [fitted_length $lane [expr {[$box yMax] - [$box yMin]}] \
+    [expr {[[dict get $tile_boxes 0] xMax] - [$box xMin]}]]
   refit_group $lane [list [$box xMin] [$box yMin] [expr {[$box xMin] + $length}] [$box yMax]]
 }
 
@@ -341,8 +348,10 @@ foreach net [$block getNets] {
 # register's output inverter, which the lane took in above. Placed in the
 # lane, that inverter left the net's whole length to the tile pin: in the
 # judgment route of run top-t10 the placement's repair buffers of the
-# weight nets of tiles 1, 2, 9 and 10 stood at the band's edge at the height of
-# their pins, and 60 of the 66 nets whose route crossed a tile were those.
+# weight nets of tiles 1, 2, 9 and 10 stood at the band's edge at the
+# height of their pins, 38 of the 66 nets whose route crossed a tile ended
+# on a weight pin, and the six longest crossings (93 to 186 um) were weight
+# nets of those tiles.
 # The inverter moves to the tile's crossing, and the register's output
 # runs along the channel to it.
 foreach entry $own_nets {

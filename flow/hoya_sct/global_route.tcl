@@ -48,10 +48,15 @@ set congestion_reports [list $reports/5_1_congestion.rpt $reports/5_1_congestion
 file delete {*}$congestion_reports
 
 # A route with overflow stops the stage. Its database is kept beside the
-# output for the congestion map. The rip-up rounds are capped at 30. A
-# congested top diverged (159,000 after 10 rounds, 608,000 after 20, at up
-# to 8 minutes a round), while the judgment route of top-j1 left 5 after
-# 10 rounds that were short.
+# output for the congestion map. A congested top diverged (159,000 after
+# 10 rounds, 608,000 after 20, at up to 8 minutes a round), while the
+# judgment route of top-j1 left 5 after 10 rounds that were short. The
+# first route's rounds are capped at 60: top-t6 converged after 57, and
+# top-t11 (8b36628) went from 649 gcells over after 3 rounds to 501 after
+# 12, at one to two minutes a round, all of it at the mouth of the channel
+# between tile rows 0 and 1, and still had overflow after 30. With 60 it
+# stopped itself after 58 (GRT-0230) with 271 left; top-t12 ended its 60
+# with 163.
 set failed_db [file rootname $::env(HOYA_SCT_OUTPUT)]-failed.odb
 
 # Every route of the stage goes through route_held. When its rip-up rounds
@@ -80,7 +85,7 @@ proc route_held {options} {
   }
 }
 
-route_held "-congestion_iterations 30 -congestion_report_file [lindex $congestion_reports 0] -verbose"
+route_held "-congestion_iterations 60 -congestion_report_file [lindex $congestion_reports 0] -verbose"
 
 estimate_parasitics -global_routing
 report_stage_timing "global route, before repair"
