@@ -63,3 +63,7 @@ top-g10,none,hoya_sct,global route (first route; wide rule taken off clknet_clk_
 top-t8,none,hoya_sct,clock tree (judgment route 15066 after 3 rounds),-416.6,-11335.6,6.2,,,,top_t7.rst
 top-t9,14b205f,hoya_sct,global route (first route: overflow after 30 rounds and wide rule taken off clknet_clk_tiles_south_west; stopped; judgment route 6674 after 3 rounds),10.5,0.0,5.4,,,,top_t7.rst
 top-fb,none,hoya_sct,global route (judgment route 5685 after 3 rounds; trial buffers did not split the feature nets),,,,,,,top_t7.rst
+top-t10,none,hoya_sct,clock tree (judgment route 2275 after 3 rounds),1.7,0.0,5.2,,,6310.3,top_t10.rst
+top-t11,8b36628,hoya_sct,global route (first route of 60 rounds ended after 58 with 271 over; judgment route 649 after 3 rounds and 501 after 12),-11.7,-11.7,6.0,271,,6305.4,top_t10.rst
+top-t12,none,hoya_sct,global route (first route ended 60 rounds with 163 over; judgment route 362 after 24 rounds),5.5,0.0,0.0,163,,6362.2,top_t10.rst
+top-t13,none,hoya_sct,clock tree (judgment route 629 after 24 rounds; lanes in the band not kept),-10.4,-10.4,7.7,,,6313.6,top_t10.rst

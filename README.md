@@ -10,7 +10,7 @@ arrive on a 128-bit stream, weights on a 512-bit stream, and results leave as
 128-bit beats. At full residency the engine completes one neighbour pair
 every 8 cycles (512 multiply-accumulates a cycle).
 
-![Placed top (run top-t9, commit 14b205f): feature SRAMs in the west column, coordinate SRAMs, control and the weight stages in the band, the 4 x 4 tile array in the east with a lane of row registers at the west end of each channel, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
+![Placed top (run top-t12, a development build of commit 8b36628 with the lanes of commit 672b174): feature SRAMs in the west column, coordinate SRAMs, control and the weight stages in the band, the 4 x 4 tile array in the east with a lane of row registers along tile column 0 in each channel and the tiles' input drivers in the channel crossings, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
 
 This is **release 1.0**, and the design is **not signed off**. The
 release run rel-2 (`make signoff` on a clean checkout, continued at commit
@@ -39,8 +39,16 @@ cells' size: at its clock tree top-t9 meets setup (+10.5 ps) and hold
 (+8.5 ps SS, +5.4 ps FF) on placement estimates, and a three-round
 judgment route leaves 6,674 gcells over against 13,894 (what is left
 crosses tile column 2), but its first global route still had overflow
-after 30 rounds, and the router took the wide rule off a tile tree net,
-so no top is routed on the new tile model yet. The RTL is frozen at commit 1164a8e
+after 30 rounds, and the router took the wide rule off a tile tree net.
+Runs top-t10 to top-t13 (record `runs/top_t10.rst`) give each tile outside
+column 0 the driver of its inputs in the channel crossing at its west
+corner, so that no route crosses a tile at the height of its pins, and
+run lanes 1 to 4 the width of tile column 0: the three-round judgment
+route fell to 649 gcells over (top-t11), and top-t12's first route ended
+its 60 rounds with 163 left (one of them in the congestion report, at the
+corner of tile 0, the rest in the assignment to layers, mostly M7), with
+setup +5.5 ps and hold met after its clock tree. No top is routed on the
+new tile model yet. The RTL is frozen at commit 1164a8e
 (latency 9 cycles), with one change since: the tile chains' scan outputs
 are gated by `scan_en` (5e456a8). The open items stand in
 `signoff/pending`.
@@ -65,8 +73,8 @@ keeps the table of runs and `runs/*.rst` the records.
 | Tile size | about 25,000 cells | 25,700 synthesized | 735e912, tile-r3 | closed |
 | Top's own size | about 17,000 cells (limit 34,000) | 33,226 standard cells and 24 macros synthesized; by unit in the specification, section 12 | 950f553, rel-1 | over the estimate |
 | Tile setup and hold, routed | 0 | +152.7 ps SS, +5.1 ps hold FF; hold 1.8 ps at FF on the same path flat (`make flat-timing`, rel-1 tile in top-t6) | 4adf5ff, rel-2; c73a356, top-t6 | closed |
-| Top setup slack at placement, SS | -50 ps | +14.0 ps (TNS 0); after the clock tree's repair +10.5 ps | 14b205f, top-t9 | closed |
-| Top global-route overflow | 0 before detailed routing | 0 in top-t6 (first route, repair and delay cells routed incrementally); in rel-2, on a new placement of the same flow, the repair's incremental route had not cleared its overflow after 42 minutes and the run was stopped; in rel-3, the first top on the new tile model, the first route stopped the stage with 366 gcells over after 60 rounds, at both ends of the channel between tile rows 1 and 2, which carried the distribution registers of four rows (runs/top_rel3.rst); in top-t9, with lanes beside the tile pins and fitted regions, a three-round judgment route leaves 6,674 gcells over (top-t7 13,894), about 40 feature nets across tile column 2, and the first route ends 30 rounds with overflow, after which the router took the wide rule off `clknet_clk_tiles_south_west`; the run was stopped in the rounds that followed (runs/top_t7.rst) | c73a356, top-t6; 4adf5ff, rel-2; 0a9a932, rel-3; 14b205f, top-t9 | open |
+| Top setup slack at placement | -50 ps | +16.0 ps (TNS 0); after the clock tree's repair +5.5 ps, hold +5.6 ps SS and 0.0 ps FF | 672b174 (lanes; placement otherwise 8b36628), top-t12 | closed |
+| Top global-route overflow | 0 before detailed routing | 0 in top-t6 (first route, repair and delay cells routed incrementally); in rel-2, on a new placement of the same flow, the repair's incremental route had not cleared its overflow after 42 minutes and the run was stopped; in rel-3, the first top on the new tile model, the first route stopped the stage with 366 gcells over after 60 rounds, at both ends of the channel between tile rows 1 and 2, which carried the distribution registers of four rows (runs/top_rel3.rst); in top-t9, with lanes beside the tile pins and fitted regions, a three-round judgment route leaves 6,674 gcells over (top-t7 13,894), about 40 feature nets across tile column 2, and the first route ends 30 rounds with overflow, after which the router took the wide rule off `clknet_clk_tiles_south_west`; the run was stopped in the rounds that followed (runs/top_t7.rst); with each tile's input drivers in its own channel crossing the judgment route leaves 649 (top-t11), and with lanes the width of tile column 0 the first route, capped at 60 rounds, ends with 163 gcells over, one in the congestion report at the corner of tile 0 and the rest in the assignment to layers, mostly M7 (top-t12, runs/top_t10.rst) | c73a356, top-t6; 4adf5ff, rel-2; 0a9a932, rel-3; 14b205f, top-t9; 8b36628, top-t11 and top-t12 | open |
 | Stage balance, multiply to accumulate | within 60 ps | 51.8 ps routed (`make stage-balance`; runs/mission_rel2.rst) | 4adf5ff, rel-2 | closed |
 | Clone list | each clone with fanout and slack before and after | 73 registers into 304 flip-flops, worst slack through them 175.6 ps before and 224.8 ps after, at SS on placement (runs/rel2_clone_list.txt) | 4adf5ff, rel-2 | delivered |
 | Chains | at most 400 flip-flops | tile 394, top's own 366 | 4adf5ff, rel-2; c73a356, top-t6 | closed |
@@ -74,7 +82,7 @@ keeps the table of runs and `runs/*.rst` the records.
 | Four-state reset simulation | no control output unknown | pass | 4adf5ff, rel-2 (`make reset-sim`) | closed |
 | Tile clock | 200 ps plan, 100 ps skew | 178.0 ps, 52.2 ps at SS | 735e912, tile-r3 | closed in the tile |
 | Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 596.4 ps, 109.0 ps at SS; 414.7 ps, 104.9 ps at FF (`make flat-clock`); the top's earliest flip-flops at 487.4 ps set the skew | c73a356, top-t6 | open (skew) |
-| Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 392.7 to 415.8 ps, 23.1 ps apart, routed and extracted (rel-1: 459.5 to 519.0 ps); top-t9 after its clock tree, on placement estimates: 383.3 to 383.6 ps | c73a356, top-t6; 14b205f, top-t9 | open |
+| Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 392.7 to 415.8 ps, 23.1 ps apart, routed and extracted (rel-1: 459.5 to 519.0 ps); top-t12 after its clock tree, on placement estimates: 383.2 to 383.5 ps | c73a356, top-t6; 8b36628, top-t12 | open |
 | SLVT share | at most 25% of cells | 11.81% of 544,684 cells (routed tile and top) | c73a356, top-t6 (`make vt-mix`) | closed |
 | Static IR drop | 0.8% tile, 2.2% top | tile 0.31%; top 3.98% VDD, 3.91% VSS, at the array region's clock buffers in the channel between tile rows 1 and 2 (rel-1: 4.63%, 7.71%) | 735e912, tile-r3; c73a356, top-t6 | open at the top |
 | DRC, routing, LVS of the tile | no marker | 0, 0, pass | 4adf5ff, rel-2 | closed |
