@@ -225,6 +225,13 @@ y = 107.73 um, the corner of tile 0). The 163 are left in the assignment
 to layers, mostly M7, and the report does not place them. Where they lie
 was not found in this run.
 
+A judgment route of top-t12's clock tree database with the wide rule
+taken off the three ``clknet_clk_tiles_south_west`` nets before routing
+(scratch script, 7 threads on CPUs 0 to 6) read 346 after twelve rounds
+(M2 53, M4 39, M6 105, M7 149), with 185 in its report at the same mouth
+(x = 160 to 170 um, y = 100 to 130 um). The wide rule of the tile tree's
+branch there is therefore not what fills the mouth.
+
 7. Top-t13: lanes in the band
 =============================
 
@@ -253,7 +260,13 @@ therefore not the cause, and the change was not kept.
 * Every judgment route of top-t11 to top-t13 that ran twelve rounds took
   the wide rule off ``clknet_clk_tiles_south_west``, whose branch buffer
   for tiles 0 and 4 stands at the mouth of the channel between rows 0 and
-  1 (x = 163.4 um), inside the place where the overflow gathers.
+  1 (x = 163.4 um), inside the place where the overflow gathers; without
+  the rule the mouth overflows all the same (section 6).
+* Only the mouth of the channel between tile rows 0 and 1 overflows, not
+  the mouths of the channels above, which hold lanes of the same kind.
+  What else passes there (the 128 weight nets from the weight stages down
+  the band's edge to lane_0 in the drain strip, and drain wires of column
+  0 that leave the tiles for the band's edge) has not been measured.
 * The reset pins of tiles 2 and 3, and of 10 and 11, are fed by one net
   each again after the placement's repair removed the reset's copies.
 * Top-t12's hold after the tree's repair is 0.0 ps at FF, with no margin.
