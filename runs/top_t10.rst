@@ -264,9 +264,15 @@ therefore not the cause, and the change was not kept.
   the rule the mouth overflows all the same (section 6).
 * Only the mouth of the channel between tile rows 0 and 1 overflows, not
   the mouths of the channels above, which hold lanes of the same kind.
-  What else passes there (the 128 weight nets from the weight stages down
-  the band's edge to lane_0 in the drain strip, and drain wires of column
-  0 that leave the tiles for the band's edge) has not been measured.
+  In top-t12's judgment route (24 rounds), 947 nets have guides in the box
+  x = 160 to 170 um, y = 100 to 135 um. Traced through their buffers:
+  193 feature nets into the tiles, 137 nets from the broadcast's shared
+  registers to the row registers (more than lane_1's 64 feature bits, so
+  nets to other rows' lanes pass there too), 54 lane to tile weight nets,
+  42 weight stage to lane nets and 27 scan inputs into the tiles. Where
+  the broadcast's shared registers stand, and whether a region for them
+  in the band away from the array's edge clears the mouth, is the next
+  trial.
 * The reset pins of tiles 2 and 3, and of 10 and 11, are fed by one net
   each again after the placement's repair removed the reset's copies.
 * Top-t12's hold after the tree's repair is 0.0 ps at FF, with no margin.
