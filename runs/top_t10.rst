@@ -51,7 +51,12 @@ several tiles in all.
   its cells' area in height, against the row whose pins it drives.
 
 Top-t11's placement: 268 nets on several tiles, 912 drivers copied and
-384 moved into 24 crossings. A first try kept the copies from removal
+384 moved into 24 crossings. The stage's check that no net reaches a tile
+outside column 0 together with another tile passed there and in
+top-t12; run alone (a scratch script that sources the check's lines) on
+the scan database, before any copy, it failed as it should:
+``global_place: 268 nets still reach a tile outside column 0 and another
+tile``. A first try kept the copies from removal
 with ``setDoNotTouch``; the timing-driven placement's repair then stopped
 on them (``RSZ-3006 Failed to insert buffer before loads``, since a
 do-not-touch pin takes no buffer), so the copies are left free. The
