@@ -67,3 +67,4 @@ top-t10,none,hoya_sct,clock tree (judgment route 2275 after 3 rounds),1.7,0.0,5.
 top-t11,8b36628,hoya_sct,global route (first route of 60 rounds ended after 58 with 271 over; judgment route 649 after 3 rounds and 501 after 12),-11.7,-11.7,6.0,271,,6305.4,top_t10.rst
 top-t12,none,hoya_sct,global route (first route ended 60 rounds with 163 over; judgment route 362 after 24 rounds),5.5,0.0,0.0,163,,6362.2,top_t10.rst
 top-t13,none,hoya_sct,clock tree (judgment route 629 after 24 rounds; lanes in the band not kept),-10.4,-10.4,7.7,,,6313.6,top_t10.rst
+top-t14,none,hoya_sct,clock tree (judgment route 540 after 3 rounds; broadcast registers at mid-height in the band not kept),-0.5,-0.5,-5.1,,,,top_t10.rst

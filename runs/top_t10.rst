@@ -2,9 +2,9 @@
 .. top_t10.rst: a driver of its own for each tile's inputs
 .. ============================================================================
 
-=======================================================================
-Runs top-t10 to top-t13: each tile's inputs driven from its own crossing
-=======================================================================
+========================================================================
+Runs top-t10 to top-t14: each tile's inputs driven from its own crossing
+========================================================================
 
 Top-t10 and top-t11 are development builds on the tile of release run
 rel-3 (0a9a932; the tile flow and views are unchanged since), taken from
@@ -253,7 +253,25 @@ at the same place, x = 160 to 170 um and y = 100 to 140 um, now on lane to
 tile weight nets (86) and feature nets (53). The lanes' position is
 therefore not the cause, and the change was not kept.
 
-8. Open
+8. Top-t14: the broadcast's shared registers in the band
+========================================================
+
+Top-t14 (not committed; the working tree of 03e37bb with a region for the
+broadcast's registers outside the row lanes, 20 um wide at the band's
+west edge, x = 98.9 to 118.9 um, at the middle of the array's height,
+y = 199.3 to 223.3 um; with their input cones it holds 2,543 cells)
+tested whether the feature bus's arrival at the height of the channel
+between rows 0 and 1 fills that channel's mouth. Placement: setup
++14.6 ps, hold +21.5 ps. After the tree's repair: setup -0.5 ps, hold
++7.0 ps at SS and -5.1 ps at FF (TNS -67.8 ps), 6,346 delay cells, tile
+pins 384.5 to 384.9 ps, all flip-flops 568.1 ps and 71.7 ps skew. Its
+three-round judgment route read 540 (M2 178, M4 53, M6 137, M7 170)
+against top-t11's 649, with 361 in its report: 201 still at the mouth
+(x = 160 to 170 um, y = 110 to 130 um) and a new row of crossings over
+tile 4 at y = 150 um (166). It does not clear the mouth and misses hold
+at FF, so it was not kept.
+
+9. Open
 =======
 
 * No top is routed on the 300 ps tile model; the top's routed figures
@@ -274,10 +292,10 @@ therefore not the cause, and the change was not kept.
   193 feature nets into the tiles, 137 nets from the broadcast's shared
   registers to the row registers (more than lane_1's 64 feature bits, so
   nets to other rows' lanes pass there too), 54 lane to tile weight nets,
-  42 weight stage to lane nets and 27 scan inputs into the tiles. Where
-  the broadcast's shared registers stand, and whether a region for them
-  in the band away from the array's edge clears the mouth, is the next
-  trial.
+  42 weight stage to lane nets and 27 scan inputs into the tiles. The
+  broadcast's shared registers stood at x = 40 to 60 um, y = 120 to
+  160 um; a region for them at mid-height in the band (top-t14) did not
+  clear the mouth.
 * The reset pins of tiles 2 and 3, and of 10 and 11, are fed by one net
   each again after the placement's repair removed the reset's copies.
 * Top-t12's hold after the tree's repair is 0.0 ps at FF, with no margin.

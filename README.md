@@ -40,7 +40,7 @@ cells' size: at its clock tree top-t9 meets setup (+10.5 ps) and hold
 judgment route leaves 6,674 gcells over against 13,894 (what is left
 crosses tile column 2), but its first global route still had overflow
 after 30 rounds, and the router took the wide rule off a tile tree net.
-Runs top-t10 to top-t13 (record `runs/top_t10.rst`) give each tile outside
+Runs top-t10 to top-t14 (record `runs/top_t10.rst`) give each tile outside
 column 0 the driver of its inputs in the channel crossing at its west
 corner, so that no route crosses a tile at the height of its pins, and
 run lanes 1 to 4 the width of tile column 0: the three-round judgment
