@@ -11,8 +11,6 @@ set block [ord::get_db_block]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-read_sdc constraints/hoya_sct.func.sdc
-unset_case_analysis [get_ports scan_en]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # ============================================================================
@@ -23,10 +21,17 @@ source [file dirname [info script]]/routing_layers.tcl
 
 # The clock layers hold the trunk, the tile tree and the hops to the
 # register regions. The register trees below the region roots route on the
-# signal layers: the router holds a net to the clock layers by its signal
-# type alone, and with every inner net of the register trees on M6 and M7
+# signal layers: with every inner net of the register trees on M6 and M7
 # the route of run top-t2 overflowed around the array region's root. Their
 # nets are marked as signals for each route and as clocks again after it.
+# The router holds a clock net that drives no register to the clock
+# layers, and at each route it first marks every net of the timer's clock
+# network as a clock (GRT-0019), which undoes the marking. The first route
+# therefore runs before the constraints are read, when the timer knows no
+# clock ('Found 0 clock nets'). In run top-t12 the constraints were read
+# first: the inner nets of the register trees stayed on M6 and M7, and
+# the 132 gcells that the first route left over on M7 after 60 rounds
+# were strap columns in the band, each on the path of one of those nets.
 set register_tree_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getName] ne "clk" &&
@@ -86,6 +91,12 @@ proc route_held {options} {
 }
 
 route_held "-congestion_iterations 60 -congestion_report_file [lindex $congestion_reports 0] -verbose"
+if {![regexp {GRT-0019\] Found 0 clock nets} $::route_messages]} {
+  error "global_route: the first route saw clock nets in the timer"
+}
+
+read_sdc constraints/hoya_sct.func.sdc
+unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -global_routing
 report_stage_timing "global route, before repair"
