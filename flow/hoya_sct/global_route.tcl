@@ -20,26 +20,53 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 source [file dirname [info script]]/routing_layers.tcl
 
 # The clock layers hold the trunk, the tile tree and the hops to the
-# register regions. The register trees below the region roots route on the
-# signal layers: with every inner net of the register trees on M6 and M7
-# the route of run top-t2 overflowed around the array region's root. Their
-# nets are marked as signals for each route and as clocks again after it.
-# The router holds a clock net that drives no register to the clock
-# layers, and at each route it first marks every net of the timer's clock
-# network as a clock (GRT-0019), which undoes the marking. The first route
+# register regions. The router holds every clock net that drives no
+# register to the clock layers, and at each route it first marks every net
+# of the timer's clock network as a clock (GRT-0019). The first route
 # therefore runs before the constraints are read, when the timer knows no
-# clock ('Found 0 clock nets'). In run top-t12 the constraints were read
-# first: the inner nets of the register trees stayed on M6 and M7, and
-# the 132 gcells that the first route left over on M7 after 60 rounds
-# were strap columns in the band, each on the path of one of those nets.
+# clock ('Found 0 clock nets') and the signal type set here holds.
+#
+# The register trees' inner nets up to 50 um long (half perimeter of their
+# pins) are marked as signals for each route and as clocks again after
+# it; the longer ones stay on M6 and M7 with the trunk. Runs that decided
+# it, all from top-t12's clock tree database:
+# - top-t12, constraints read first: every inner net on M6 and M7; the 132
+#   gcells that the first route left over on M7 after 60 rounds were
+#   strap columns in the band, each on the path of such a net.
+# - top-t15, every inner net on the signal layers: no overflow after 40
+#   rounds, but the latest top flip-flop's clock at 998.1 ps at SS against
+#   563.0 ps after the tree, and 470.6 ps of skew: the region trees' long
+#   nets on M2 and M3, at 36 to 46 ohm/um against 12 on M6 and M7.
+# The platform's layer values give a net of 50 um on M3 about 7 ps of
+# wire delay against about 3 on M6, and one of 100 um 28 against 10.
 set register_tree_nets {}
+set long_tree_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getName] ne "clk" &&
-      ![regexp {^clknet_clk_(trunk|tiles|band_hop|strip_hop|array_hop)} [$net getName]]} {
+  if {[$net getSigType] ne "CLOCK" || [$net getName] eq "clk" ||
+      [regexp {^clknet_clk_(trunk|tiles|band_hop|strip_hop|array_hop)} [$net getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set half_perimeter 0.0
+  if {[llength $xs] > 1} {
+    set half_perimeter [ord::dbu_to_microns [expr {
+      [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  }
+  if {$half_perimeter <= 50.0} {
     lappend register_tree_nets $net
+  } else {
+    incr long_tree_nets
   }
 }
-puts "global_route: [llength $register_tree_nets] register tree nets on the signal layers"
+puts "global_route: [llength $register_tree_nets] register tree nets on the signal layers,\
+      $long_tree_nets longer than 50 um on the clock layers"
 
 proc mark_register_trees {type} {
   foreach net $::register_tree_nets {
