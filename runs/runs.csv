@@ -68,3 +68,6 @@ top-t11,8b36628,hoya_sct,global route (first route of 60 rounds ended after 58 w
 top-t12,none,hoya_sct,global route (first route ended 60 rounds with 163 over; judgment route 362 after 24 rounds),5.5,0.0,0.0,163,,6362.2,top_t10.rst
 top-t13,none,hoya_sct,clock tree (judgment route 629 after 24 rounds; lanes in the band not kept),-10.4,-10.4,7.7,,,6313.6,top_t10.rst
 top-t14,none,hoya_sct,clock tree (judgment route 540 after 3 rounds; broadcast registers at mid-height in the band not kept),-0.5,-0.5,-5.1,,,,top_t10.rst
+top-t15,3506c87,hoya_sct,global route (first route ended without overflow after 40 rounds; top flip-flops' clock 527.5 to 998.1 ps on its estimates; stopped as the repair began),-529.6,-49194.3,-383.1,0,,6362.2,top_t15.rst
+top-t16,32c48ea,hoya_sct,global route (first route ended 60 rounds with 28 over; slacks from its 15-round judgment route: 160 over and top flip-flops' clock 497.1 to 604.2 ps),-77.8,-4587.8,-24.8,28,,6362.2,top_t15.rst
+top-t17,none,hoya_sct,global route (stopped in round 25; its judgment route left 139 after 30 rounds with the wide rule taken off clknet_clk_tiles_south_west and top flip-flops' clock 526.2 to 737.5 ps),-91.9,-8633.7,-140.7,,,6362.2,top_t15.rst
