@@ -158,8 +158,8 @@ The overflow of the band's strap columns thus fell from 120 gcells on
 many nets to 16 on one, and the channel mouths, where top-t11 and
 top-t12 had left most of their overflow, hold three.
 
-5. Top-t17 and the other tries on the residue
-=============================================
+5. Top-t17 and other tries on the residue
+=========================================
 
 * Top-t17 (working tree, not committed): every inner net on the signal
   layers again, with the first route's layers assigned by resistance
@@ -183,6 +183,30 @@ top-t12 had left most of their overflow, hold three.
   and 365.5 to 370.1 ps at the tile pins: the rounds' detours move the
   clock, as the M4 to M7 route showed.
 
+Judgment routes of 60 rounds, as the stage's first route (scratch
+scripts, 7 threads), with the threshold at 50 um (commit 32c48ea) and at
+60 um:
+
+========================================== ================ ================
+Figure (SS unless named)                   50 um            60 um
+========================================== ================ ================
+Inner nets on the signal layers            2,193            2,198
+Gcells over after 60 rounds                28 (M6 7, M7 21) 20 (M6 4, M7 16)
+Top flip-flops' clock                      497.1 to 664.2   497.0 to 650.7
+Tile pins                                  408.2 to 423.2   407.1 to 426.4
+Setup SS / FF                              -904.2 / -453.1  -909.0 / -508.1
+Hold SS / FF                               -58.2 / -98.5    -43.5 / -82.4
+========================================== ================ ================
+
+The 50 um route repeats top-t16's layer table exactly. At 60 um the
+strip's net (``clknet_3_3_0_clknet_clk_strip_regs``, 51.7 um) leaves the
+clock layers and its five gcells go; the band's 16 stay. After 60 rounds
+the worst setup path runs from ``u_broadcast.g_row[0].row_q[11]`` to
+tile 0's ``feat_data[11]`` through column 0's inverter, which drives
+58.5 fF and reaches the pin with 1,537.5 ps of slew: the rounds detour
+signal nets as well as clock nets, and the stage's repair, which has not
+run on such a route, would have to buffer them.
+
 6. Open
 =======
 
@@ -196,7 +220,8 @@ top-t12 had left most of their overflow, hold three.
   construction, so that all of them can route on the signal layers; or
   the trunk, tile tree and hops routed and fixed before the rest.
 * The clock at global-route estimates depends on the rounds: the top's
-  flip-flops read 497 to 582 ps after five rounds and up to 604 ps after
-  15 (commit 32c48ea), against 504 to 563 ps after the tree.
+  flip-flops read 497 to 582 ps after five rounds, up to 604 ps after 15
+  and up to 664 ps after 60 (commit 32c48ea), against 504 to 563 ps after
+  the tree.
 * Neither the hold repair of the stage nor its setup repair has run on
   a route of the new tile model.
