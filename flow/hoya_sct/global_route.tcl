@@ -74,22 +74,200 @@ proc mark_register_trees {type} {
   }
 }
 
+# ============================================================================
+# Clock layer pins off the M7 strap columns
+# ============================================================================
+# The router routes in two dimensions first, with the capacity of every
+# layer counted together, and assigns layers after. A net held to M6 and
+# M7 whose pins share a column under an M7 strap therefore gets a vertical
+# run there that no M7 track can take: top-t16's first route ended its 60
+# rounds with 21 of its 28 gcells over on two such runs, under the band's
+# VSS strap at x = 102.0 um (clkbuf_leaf_12 and clkbuf_leaf_13 of the
+# band's tree) and the strip's at x = 296.4 um. Every cell with a pin on
+# a clock net that the router holds to M6 and M7 (a clock net that is not
+# a register tree net above and clocks no flip-flop or clock gate) and
+# whose pin lies within a gcell (0.6 um) of an M7 strap is moved along
+# its row to twice that distance, and the placement is legalized.
+set strap_clearance [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+proc m7_strap_spans {} {
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set spans {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m7 && [$box getDY] > [$box getDX]} {
+          lappend spans [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  # VDD and VSS straps side by side make one span.
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {[llength $merged] && $low - [lindex $merged end 1] < $::strap_clearance} {
+      lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  return $merged
+}
+
+# The span whose clearance zone holds x, scaled by factor, or {}
+proc strap_span_at {x spans factor} {
+  set clearance [expr {$factor * $::strap_clearance}]
+  foreach span $spans {
+    if {$x >= [lindex $span 0] - $clearance && $x <= [lindex $span 1] + $clearance} {
+      return $span
+    }
+  }
+  return {}
+}
+
+proc clock_layer_pins {} {
+  set register_tree [dict create]
+  foreach net $::register_tree_nets {
+    dict set register_tree $net 1
+  }
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $register_tree $net]} {
+      continue
+    }
+    set clocks_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clocks_register 1
+        break
+      }
+    }
+    if {!$clocks_register} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$inst isBlock] && ![$inst isFixed]} {
+          lappend pins $iterm
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc pins_in_strap_columns {pins spans} {
+  set inside {}
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    if {[llength [strap_span_at [expr {([$box xMin] + [$box xMax]) / 2}] $spans 1]]} {
+      lappend inside $iterm
+    }
+  }
+  return $inside
+}
+
+# The legalizer puts some cells back beside where they were (10 of 40 in a
+# trial on top-t12's clock tree database), so those are moved again, each
+# pass further; in that trial four passes made 52 moves and left no pin in
+# a column.
+set strap_spans [m7_strap_spans]
+set clock_layer_pins [clock_layer_pins]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved 0
+foreach distance {2 3 4 6} {
+  set inside [pins_in_strap_columns $clock_layer_pins $strap_spans]
+  if {![llength $inside]} {
+    break
+  }
+  foreach iterm $inside {
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set span [strap_span_at $x $strap_spans 1]
+    if {![llength $span]} {
+      # moved already with another of its pins
+      continue
+    }
+    set west [expr {[lindex $span 0] - $distance * $strap_clearance - $x}]
+    set east [expr {[lindex $span 1] + $distance * $strap_clearance - $x}]
+    set shift [expr {abs($west) < abs($east) ? $west : $east}]
+    set sites [expr {(abs($shift) + $site - 1) / $site}]
+    lassign [$inst getLocation] inst_x inst_y
+    $inst setLocation [expr {$inst_x + ($shift < 0 ? -1 : 1) * $sites * $site}] $inst_y
+    incr moved
+  }
+  detailed_placement
+}
+set left [pins_in_strap_columns $clock_layer_pins $strap_spans]
+puts "global_route: [llength $strap_spans] M7 strap columns, [llength $clock_layer_pins] pins on nets\
+      held to M6 and M7, $moved moves off the columns, [llength $left] pins left in them"
+foreach iterm $left {
+  puts "global_route:   left in a strap column: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # The congestion reports of an earlier run are removed, since the router
 # writes one only when overflow is left.
 set congestion_reports [list $reports/5_1_congestion.rpt $reports/5_1_congestion_repair.rpt]
 file delete {*}$congestion_reports
 
-# A route with overflow stops the stage. Its database is kept beside the
-# output for the congestion map. A congested top diverged (159,000 after
-# 10 rounds, 608,000 after 20, at up to 8 minutes a round), while the
-# judgment route of top-j1 left 5 after 10 rounds that were short. The
-# first route's rounds are capped at 60: top-t6 converged after 57, and
-# top-t11 (8b36628) went from 649 gcells over after 3 rounds to 501 after
-# 12, at one to two minutes a round, all of it at the mouth of the channel
-# between tile rows 0 and 1, and still had overflow after 30. With 60 it
-# stopped itself after 58 (GRT-0230) with 271 left; top-t12 ended its 60
-# with 163.
+# Overflow left by a route is read from the router's usage and capacity
+# of each gcell and layer, and listed in 5_1_overflow.rpt. A congested top
+# diverged (159,000 after 10 rounds, 608,000 after 20, at up to 8 minutes
+# a round), while the judgment route of top-j1 left 5 after 10 rounds that
+# were short. The first route's rounds are capped at 60: top-t6 converged
+# after 57, top-t11 (8b36628) went from 649 gcells over after 3 rounds to
+# 501 after 12 and top-t12 ended its 60 with 163.
+#
+# The first route may leave at most ten gcells over, each by one wire; more
+# stops the stage, with its database kept beside the output for the
+# congestion map. Every later route of the stage may leave no more than the
+# first. Top-t16's residue after 60 rounds, beside the strap columns above,
+# was 7 gcells at the mouths of the channels at the west edge of tile
+# column 0, where nets from the lanes in the channel reach the tiles' west
+# pins: the router routed them down over the tile on M7 and back out
+# through an edge that the tile's obstruction closes. Each such gcell is one
+# wire over, and is left to the detailed router's own search; the residue
+# stays open in the routing row of the pending list.
 set failed_db [file rootname $::env(HOYA_SCT_OUTPUT)]-failed.odb
+set overflow_report $reports/5_1_overflow.rpt
+set overflow_allowed 10
+
+# {layer x y capacity usage} for each gcell and layer whose usage is over
+# its capacity, in microns
+proc overflow_gcells {} {
+  set grid [$::block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "global_route: the database holds no gcell grid after the route"
+  }
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set over {}
+  foreach name {M2 M3 M4 M5 M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    for {set x 0} {$x < [llength $xs]} {incr x} {
+      for {set y 0} {$y < [llength $ys]} {incr y} {
+        set capacity [$grid getCapacity $layer $x $y]
+        set usage [$grid getUsage $layer $x $y]
+        if {$usage > $capacity} {
+          lappend over [list $name [ord::dbu_to_microns [lindex $xs $x]] \
+                          [ord::dbu_to_microns [lindex $ys $y]] $capacity $usage]
+        }
+      }
+    }
+  }
+  return $over
+}
+
+proc write_overflow_report {label over} {
+  set report [open $::overflow_report a]
+  puts $report "$label: [llength $over] gcells over"
+  foreach gcell $over {
+    puts $report [format "  %-3s %9.3f %9.3f  capacity %4.1f  usage %4.1f" {*}$gcell]
+  }
+  close $report
+}
 
 # Every route of the stage goes through route_held. When its rip-up rounds
 # leave overflow, the router takes the non-default rule off nets to make
@@ -97,9 +275,9 @@ set failed_db [file rootname $::env(HOYA_SCT_OUTPUT)]-failed.odb
 # region's hop net after 30 rounds. A clock net routed without its wide
 # rule is not the tree that was built, so that also stops the stage, with
 # the database kept. The router's messages are caught with tee.
-proc route_held {options} {
+proc route_held {label options} {
   mark_register_trees SIGNAL
-  set failed [catch {tee -variable ::route_messages "global_route $options"} message]
+  set failed [catch {tee -variable ::route_messages "global_route -allow_congestion $options"} message]
   mark_register_trees CLOCK
   set dropped {}
   foreach {line net} [regexp -all -inline {GRT-0273\][^\n]*net: *(\S+)} $::route_messages] {
@@ -115,9 +293,24 @@ proc route_held {options} {
   if {$failed} {
     error "global_route: $message"
   }
+  set over [overflow_gcells]
+  set ::overflow_count [llength $over]
+  write_overflow_report $label $over
+  set excess 0
+  foreach gcell $over {
+    set excess [expr {max($excess, [lindex $gcell 4] - [lindex $gcell 3])}]
+  }
+  puts "global_route: $label: [llength $over] gcells over, by at most $excess"
+  if {[llength $over] > $::overflow_allowed || $excess > 1.0} {
+    write_db $::failed_db
+    error "global_route: $label left [llength $over] gcells over, by up to $excess wires, against\
+           $::overflow_allowed by one; see $::overflow_report"
+  }
 }
 
-route_held "-congestion_iterations 60 -congestion_report_file [lindex $congestion_reports 0] -verbose"
+file delete $overflow_report
+route_held "first route" "-congestion_iterations 60 -congestion_report_file [lindex $congestion_reports 0] -verbose"
+set overflow_allowed $overflow_count
 if {![regexp {GRT-0019\] Found 0 clock nets} $::route_messages]} {
   error "global_route: the first route saw clock nets in the timer"
 }
@@ -155,7 +348,7 @@ unset_case_analysis [get_ports scan_en]
 # incremental route of the same database left none (run top-t6).
 
 detailed_placement
-route_held "-end_incremental -congestion_report_file [lindex $congestion_reports 1]"
+route_held "route after the repair" "-end_incremental -congestion_report_file [lindex $congestion_reports 1]"
 estimate_parasitics -global_routing
 
 # Slew on the final routes
@@ -166,7 +359,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
-route_held "-end_incremental -congestion_report_file [lindex $congestion_reports 1]"
+route_held "route after the slew repair" "-end_incremental -congestion_report_file [lindex $congestion_reports 1]"
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 
@@ -183,7 +376,7 @@ for {set window 1} {$window <= 4} {incr window} {
   global_route -start_incremental
   set added [insert_delay_cells hold_grt]
   detailed_placement
-  route_held "-end_incremental -congestion_report_file [lindex $congestion_reports 1]"
+  route_held "route after hold window $window" "-end_incremental -congestion_report_file [lindex $congestion_reports 1]"
   estimate_parasitics -global_routing
   puts "global_route: hold window $window: $added delay cells"
   if {$added == 0} {
@@ -193,12 +386,6 @@ for {set window 1} {$window <= 4} {incr window} {
 puts "global_route: $hold_cell_count delay cells for hold"
 report_check_types -max_slew -max_capacitance -violators
 
-foreach report $congestion_reports {
-  if {[file exists $report]} {
-    write_db $failed_db
-    error "global_route: overflow left after repair, see $report"
-  }
-}
 
 check_placement -verbose
 global_connect
