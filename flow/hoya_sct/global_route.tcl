@@ -220,19 +220,15 @@ file delete {*}$congestion_reports
 # after 57, top-t11 (8b36628) went from 649 gcells over after 3 rounds to
 # 501 after 12 and top-t12 ended its 60 with 163.
 #
-# The first route may leave at most ten gcells over, each by one wire; more
-# stops the stage, with its database kept beside the output for the
-# congestion map. Every later route of the stage may leave no more than the
-# first. Top-t16's residue after 60 rounds, beside the strap columns above,
-# was 7 gcells at the mouths of the channels at the west edge of tile
-# column 0, where nets from the lanes in the channel reach the tiles' west
-# pins: the router routed them down over the tile on M7 and back out
-# through an edge that the tile's obstruction closes. Each such gcell is one
-# wire over, and is left to the detailed router's own search; the residue
-# stays open in the routing row of the pending list.
+# Any gcell over stops the stage, with its database kept beside the output
+# for the congestion map, since detailed routing starts only from a route
+# without overflow. Top-t18 (commit 76eb74d, which let the first route
+# leave ten gcells over by one wire) ended its first route without any
+# after 46 rounds, the cells off the strap columns as above; top-t16's
+# 60 rounds had left 28, 7 of them at the channel mouths by tile column 0.
 set failed_db [file rootname $::env(HOYA_SCT_OUTPUT)]-failed.odb
 set overflow_report $reports/5_1_overflow.rpt
-set overflow_allowed 10
+set overflow_allowed 0
 
 # {layer x y capacity usage} for each gcell and layer whose usage is over
 # its capacity, in microns
@@ -294,23 +290,21 @@ proc route_held {label options} {
     error "global_route: $message"
   }
   set over [overflow_gcells]
-  set ::overflow_count [llength $over]
   write_overflow_report $label $over
   set excess 0
   foreach gcell $over {
     set excess [expr {max($excess, [lindex $gcell 4] - [lindex $gcell 3])}]
   }
   puts "global_route: $label: [llength $over] gcells over, by at most $excess"
-  if {[llength $over] > $::overflow_allowed || $excess > 1.0} {
+  if {[llength $over] > $::overflow_allowed} {
     write_db $::failed_db
-    error "global_route: $label left [llength $over] gcells over, by up to $excess wires, against\
-           $::overflow_allowed by one; see $::overflow_report"
+    error "global_route: $label left [llength $over] gcells over, by up to $excess wires; see\
+           $::overflow_report"
   }
 }
 
 file delete $overflow_report
 route_held "first route" "-congestion_iterations 60 -congestion_report_file [lindex $congestion_reports 0] -verbose"
-set overflow_allowed $overflow_count
 if {![regexp {GRT-0019\] Found 0 clock nets} $::route_messages]} {
   error "global_route: the first route saw clock nets in the timer"
 }
