@@ -366,8 +366,16 @@ report_check_types -max_slew -max_capacitance -violators
 source [file dirname [info script]]/hold_cells.tcl
 set hold_margin 40.0
 set hold_passes 1
+# The misses of a pass are read once, on the routes. While the cells go
+# in, each new net takes the placement's estimate: with the global route's
+# parasitics in force, every insert_buffer routed its changed nets again
+# through the whole grid (FastRouteCore::run under updateDirtyRoutes, seen
+# by a backtrace of top-t18), and the first window had placed about 250
+# cells in an hour when top-t18 was stopped. The window's route and the
+# estimate after it then time every new net on its route.
 for {set window 1} {$window <= 4} {incr window} {
   global_route -start_incremental
+  est::set_parasitics_src placement
   set added [insert_delay_cells hold_grt]
   detailed_placement
   route_held "route after hold window $window" "-end_incremental -congestion_report_file [lindex $congestion_reports 1]"
