@@ -57,8 +57,15 @@ signal layers and the longer ones on M6 and M7 (commit 32c48ea), the
 first route of top-t16 ended its 60 rounds with 28 gcells over, each by
 one wire, 26 of them on three long clock nets; with every inner net on
 the signal layers (top-t15) it ended without overflow, but long clock
-nets on M2 and M3 put the latest top flip-flop at 998 ps. No top is
-routed on the new tile model yet. The RTL is frozen at commit 1164a8e
+nets on M2 and M3 put the latest top flip-flop at 998 ps. Top-t18
+(commit 76eb74d; record `runs/top_t18.rst`) found those runs under M7
+strap pairs, where the router's two-dimensional pass counts M3 and M5
+but a net held to M6 and M7 has no track: with the cells of such nets
+moved off the strap columns before the first route, it ended without
+overflow after 46 rounds, and so did the routes after the repair; the
+stage then stalled in its hold window, where each delay cell rerouted
+through the whole grid, which commit f692ea2 removes. No top is routed
+on the new tile model yet. The RTL is frozen at commit 1164a8e
 (latency 9 cycles), with one change since: the tile chains' scan outputs
 are gated by `scan_en` (5e456a8). The open items stand in
 `signoff/pending`.
@@ -84,7 +91,7 @@ keeps the table of runs and `runs/*.rst` the records.
 | Top's own size | about 17,000 cells (limit 34,000) | 33,226 standard cells and 24 macros synthesized; by unit in the specification, section 12 | 950f553, rel-1 | over the estimate |
 | Tile setup and hold, routed | 0 | +152.7 ps SS, +5.1 ps hold FF; hold 1.8 ps at FF on the same path flat (`make flat-timing`, rel-1 tile in top-t6) | 4adf5ff, rel-2; c73a356, top-t6 | closed |
 | Top setup slack at placement | -50 ps | +16.0 ps (TNS 0); after the clock tree's repair +5.5 ps, hold +5.6 ps SS and 0.0 ps FF | 672b174 (lanes; placement otherwise 8b36628), top-t12 | closed |
-| Top global-route overflow | 0 before detailed routing | 0 in top-t6 (first route, repair and delay cells routed incrementally); in rel-2, on a new placement of the same flow, the repair's incremental route had not cleared its overflow after 42 minutes and the run was stopped; in rel-3, the first top on the new tile model, the first route stopped the stage with 366 gcells over after 60 rounds, at both ends of the channel between tile rows 1 and 2, which carried the distribution registers of four rows (runs/top_rel3.rst); in top-t9, with lanes beside the tile pins and fitted regions, a three-round judgment route leaves 6,674 gcells over (top-t7 13,894), about 40 feature nets across tile column 2, and the first route ends 30 rounds with overflow, after which the router took the wide rule off `clknet_clk_tiles_south_west`; the run was stopped in the rounds that followed (runs/top_t7.rst); with each tile's input drivers in its own channel crossing the judgment route leaves 649 (top-t11), and with lanes the width of tile column 0 the first route, capped at 60 rounds, ends with 163 gcells over, one in the congestion report at the corner of tile 0 and the rest in the assignment to layers, mostly M7 (top-t12, runs/top_t10.rst); that M7 overflow lay in strap columns of the band on the register trees' inner nets, which the router held to M6 and M7; with the inner nets up to 50 um on the signal layers the first route ends its 60 rounds with 28 gcells over, each by one wire, 26 of them on three long clock nets held to M6 and M7 (top-t16), and with every inner net on the signal layers it ends with none but puts the latest top flip-flop's clock at 998 ps on the route's estimates (top-t15; runs/top_t15.rst) | c73a356, top-t6; 4adf5ff, rel-2; 0a9a932, rel-3; 14b205f, top-t9; 8b36628, top-t11 and top-t12; 3506c87, top-t15; 32c48ea, top-t16 | open |
+| Top global-route overflow | 0 before detailed routing | 0 in top-t6 (first route, repair and delay cells routed incrementally); in rel-2, on a new placement of the same flow, the repair's incremental route had not cleared its overflow after 42 minutes and the run was stopped; in rel-3, the first top on the new tile model, the first route stopped the stage with 366 gcells over after 60 rounds, at both ends of the channel between tile rows 1 and 2, which carried the distribution registers of four rows (runs/top_rel3.rst); in top-t9, with lanes beside the tile pins and fitted regions, a three-round judgment route leaves 6,674 gcells over (top-t7 13,894), about 40 feature nets across tile column 2, and the first route ends 30 rounds with overflow, after which the router took the wide rule off `clknet_clk_tiles_south_west`; the run was stopped in the rounds that followed (runs/top_t7.rst); with each tile's input drivers in its own channel crossing the judgment route leaves 649 (top-t11), and with lanes the width of tile column 0 the first route, capped at 60 rounds, ends with 163 gcells over, one in the congestion report at the corner of tile 0 and the rest in the assignment to layers, mostly M7 (top-t12, runs/top_t10.rst); that M7 overflow lay in strap columns of the band on the register trees' inner nets, which the router held to M6 and M7; with the inner nets up to 50 um on the signal layers the first route ends its 60 rounds with 28 gcells over, each by one wire, 26 of them on three long clock nets held to M6 and M7 (top-t16), and with every inner net on the signal layers it ends with none but puts the latest top flip-flop's clock at 998 ps on the route's estimates (top-t15; runs/top_t15.rst); with the cells of the nets held to M6 and M7 moved off the M7 strap columns, 0 after 46 rounds of the first route and 0 after the repair's two routes (top-t18; runs/top_t18.rst), whose hold window was stopped before its route | c73a356, top-t6; 4adf5ff, rel-2; 0a9a932, rel-3; 14b205f, top-t9; 8b36628, top-t11 and top-t12; 3506c87, top-t15; 32c48ea, top-t16; 76eb74d, top-t18 | met in top-t18's first route and repair routes; the stage has not ended |
 | Stage balance, multiply to accumulate | within 60 ps | 51.8 ps routed (`make stage-balance`; runs/mission_rel2.rst) | 4adf5ff, rel-2 | closed |
 | Clone list | each clone with fanout and slack before and after | 73 registers into 304 flip-flops, worst slack through them 175.6 ps before and 224.8 ps after, at SS on placement (runs/rel2_clone_list.txt) | 4adf5ff, rel-2 | delivered |
 | Chains | at most 400 flip-flops | tile 394, top's own 366 | 4adf5ff, rel-2; c73a356, top-t6 | closed |
