@@ -138,11 +138,14 @@ its guides) ran one window:
    hold  FF: worst -17.4 ps, tns -51.0 ps
 
 That database had no repair, so its setup (-555.7 ps at SS) says
-nothing of the stage. Its clock, read in a new session from the routes
-read back from the guides, came out at 508.5 to 580.9 ps at the top's
-flip-flops and 388.9 to 393.1 ps at the tile pins at SS, against 497.0
-to 664.2 ps and 408.2 to 423.2 ps read in the session that routed it;
-why the two estimates of the same routes differ was not found.
+nothing of the stage. Its clock after the window's incremental route
+read 508.5 to 580.9 ps at the top's flip-flops and 388.9 to 393.1 ps at
+the tile pins at SS. Read in a new session from the same database before
+any change (the reading behind the lanes' clock in section 5), the latest top flip-flop was at
+650.7 ps, as in the session that routed it (664.2 ps, tile pins 408.2 to
+423.2 ps). The window's incremental route thus changed the clock nets'
+estimates as well; which nets it routed again was not traced, since the
+route printed no counts.
 
 Top-t19 is the stage of commit f692ea2 on the same clock tree database.
 
