@@ -126,8 +126,8 @@ while the cells go in, the parasitics source is the placement
 (``est::set_parasitics_src placement``), so each new net takes the
 placement's estimate, and the window's incremental route and the
 estimate after it time every new net on its route. A scratch script on
-the 60-round judgment database of top-t16's stage (routes read back from
-its guides) ran one window:
+the database of the 60-round judgment route with the threshold at 60 um
+(``runs/top_t15.rst``; routes read back from its guides) ran one window:
 
 .. code-block:: text
 
@@ -142,8 +142,8 @@ nothing of the stage. Its clock after the window's incremental route
 read 508.5 to 580.9 ps at the top's flip-flops and 388.9 to 393.1 ps at
 the tile pins at SS. Read in a new session from the same database before
 any change (the reading behind the lanes' clock in section 5), the latest top flip-flop was at
-650.7 ps, as in the session that routed it (664.2 ps, tile pins 408.2 to
-423.2 ps). The window's incremental route thus changed the clock nets'
+650.7 ps, as in the session that routed it (497.0 to 650.7 ps, tile
+pins 407.1 to 426.4 ps). The window's incremental route thus changed the clock nets'
 estimates as well; which nets it routed again was not traced, since the
 route printed no counts.
 
@@ -154,7 +154,7 @@ Top-t19 is the stage of commit f692ea2 on the same clock tree database.
 
 * Top-t19's stage and the detailed route, sign-off and flat checks that
   follow it: see the runs table.
-* The lanes' clock: in top-t16's judgment route the latest top
+* The lanes' clock: in the 60-round judgment route at 60 um the latest top
   flip-flops (up to 650.7 ps at SS) were the row registers of the lanes
   in the channels, behind the array region's root net
   ``clknet_0_clknet_clk_array``, which the tree builder placed at the
