@@ -144,8 +144,14 @@ the tile pins at SS. Read in a new session from the same database before
 any change (the reading behind the lanes' clock in section 5), the latest top flip-flop was at
 650.7 ps, as in the session that routed it (497.0 to 650.7 ps, tile
 pins 407.1 to 426.4 ps). The window's incremental route thus changed the clock nets'
-estimates as well; which nets it routed again was not traced, since the
-route printed no counts.
+estimates as well. Two more scratch reads of the same database: an
+empty incremental window (no change between its start and end) left
+every clock figure as it was, and setting the parasitics source to the
+placement and estimating on the routes again also left 650.7 ps. The
+change is therefore in the nets that the window changed: its cells'
+nets and those of the cells that their legalization moved, whose nets
+the window routes again. Which clock nets were among them was not
+traced.
 
 Top-t19 is the stage of commit f692ea2 on the same clock tree database.
 
