@@ -364,10 +364,17 @@ register regions are routed on M6 and M7 only, with double width and
 spacing. The router holds a net to these layers only when it is marked as a
 clock and drives no clock pin, so the port net is marked as a clock, and
 the nets from the leaf buffers to the tile pins route on the signal layers.
-The inner nets of the register trees route on the signal layers too, since
-on M6 and M7 they overflowed the global route around the array region's
-root (run top-t2). The detailed route reports the wire length of each tree
-net by layer.
+The inner nets of the register trees whose pins lie within 50 um (half
+perimeter) route on the signal layers too, since on M6 and M7 they
+overflowed the global route around the array region's root (run top-t2)
+and in the band's M7 strap columns (run top-t12); the longer ones stay on
+M6 and M7, since on the signal layers their resistance put the latest
+top flip-flop at 998 ps (run top-t15). Before the first route, every cell
+with a pin on a net held to M6 and M7 stands clear of the M7 strap
+columns by at least a gcell, since the router's two-dimensional pass
+counts M3 and M5 there: run top-t16 left 21 gcells over on such runs
+under straps, and run top-t18, with the cells moved, none. The detailed
+route reports the wire length of each tree net by layer.
 
 The tree builder then clocks the top's own registers and clock gates in
 three regions (the west band, the drain strip and the channels), with the
