@@ -3,10 +3,10 @@
 .. ============================================================================
 
 ==========================================================================
-Runs top-t18 and top-t19: a first route without overflow
+Runs top-t18 to top-t20: a first route without overflow
 ==========================================================================
 
-Both runs are development builds of the global-route stage on top-t12's
+Top-t18 and top-t19 are development builds of the global-route stage on top-t12's
 clock tree database (``runs/top_t10.rst``, commit 8b36628 with the lanes
 of 672b174), whose earlier stages' stamps matched, at 8 threads on CPUs
 0 to 7. Scratch scripts ran at 1 to 7 threads on CPUs 8 to 14.
@@ -155,7 +155,38 @@ traced.
 
 Top-t19 is the stage of commit f692ea2 on the same clock tree database.
 
-5. Open
+5. Trial top-t20: the array region's tree at the band's edge
+=============================================================
+
+A working-tree change of the clock tree stage (not committed) built the
+array region's tree by hand instead of with the tree builder: a BUFx12f
+at the band's edge (2 um west of tile column 0) level with each of the
+four channels' clock gates, two branch buffers between the pairs of
+channels and the root between them, all on the band's edge. Run on
+top-t12's detailed placement at 7 threads on CPUs 8 to 14:
+
+========================================== ================ ================
+Figure (SS, placement estimates)           top-t12          top-t20
+========================================== ================ ================
+Array region before staging (pins)         447.3 to 496.9   471.6 to 511.6
+Top flip-flops after the tree              503.8 to 563.0   511.0 to 563.0
+Tile pins                                  383.2 to 383.5   383.2 to 383.5
+All flip-flops, insertion and skew         563.0, 67.9      563.0, 67.9
+Trim buffers, root stages                  930, 13          677, 13
+Setup SS / hold FF after the repair        +5.5 / 0.0       +8.9 / +2.2
+========================================== ================ ================
+
+``u_feat_ram3``'s clock buffer was then fed beside the north channel's
+buffer (121.1 um away) instead of the band's tree (196.6 um). Judgment
+routes of 15 rounds with the stage's first lines (the cells off the strap
+columns) on both databases did not end within their rounds, and the
+router took the wide rule off ``clknet_clk_tiles_south_west`` and
+``clknet_clk_tiles_south_west_0`` (GRT-0273) and started its rounds
+again, on both alike; they were stopped, so the trial decided nothing on
+the route. A judgment route on this placement has to run to convergence,
+as the stage's did in 46 rounds.
+
+6. Open
 =======
 
 * Top-t19's stage and the detailed route, sign-off and flat checks that
