@@ -154,6 +154,17 @@ the window routes again. Which clock nets were among them was not
 traced.
 
 Top-t19 is the stage of commit f692ea2 on the same clock tree database.
+Its first route, its timing before the repair and the repair's first
+pass came out the same as top-t18's, figure for figure (46 rounds,
+1,386,982 um, setup -1170.8 ps at SS, 1,315 buffers). It was still in
+the second slew repair 2 h 5 min into the stage when this record was
+written: a backtrace showed ``repair_design`` routing the whole grid
+again for each repeater it made (``FastRouteCore::run`` under
+``updateDirtyRoutes``, called from ``ensureWireParasitic`` in
+``resizeToTargetSlew``), the same cost as the hold window's; the
+repairs took top-t18 about an hour after its first route. Its hold
+windows and the detailed route had not started.
+
 
 5. Trial top-t20: the array region's tree at the band's edge
 =============================================================
@@ -189,8 +200,12 @@ as the stage's did in 46 rounds.
 6. Open
 =======
 
-* Top-t19's stage and the detailed route, sign-off and flat checks that
-  follow it: see the runs table.
+* Top-t19's hold windows, and the detailed route, sign-off and flat
+  checks that follow the stage: not run in this record.
+* The repair passes of the stage: each repeater of ``repair_design``
+  reroutes the whole grid while the route's parasitics are in force
+  (section 4); the placement estimate for the new nets, as in the hold
+  windows, has not been tried there.
 * The lanes' clock: in the 60-round judgment route at 60 um the latest top
   flip-flops (up to 650.7 ps at SS) were the row registers of the lanes
   in the channels, behind the array region's root net

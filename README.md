@@ -64,8 +64,10 @@ but a net held to M6 and M7 has no track: with the cells of such nets
 moved off the strap columns before the first route, it ended without
 overflow after 46 rounds, and so did the routes after the repair; the
 stage then stalled in its hold window, where each delay cell rerouted
-through the whole grid, which commit f692ea2 removes. No top is routed
-on the new tile model yet. The RTL is frozen at commit 1164a8e
+through the whole grid, which commit f692ea2 removes; top-t19 repeated
+top-t18 figure for figure and was still in its repair, whose repeaters
+reroute the grid in the same way, when this was written. No top is
+routed on the new tile model yet. The RTL is frozen at commit 1164a8e
 (latency 9 cycles), with one change since: the tile chains' scan outputs
 are gated by `scan_en` (5e456a8). The open items stand in
 `signoff/pending`.
