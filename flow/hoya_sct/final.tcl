@@ -34,6 +34,28 @@ check_placement -verbose
 global_connect
 
 # ============================================================================
+# Names
+# ============================================================================
+# A Verilog module holds its nets and instances in one namespace. The
+# placement stage names each tile input driver and its output net alike
+# (tile_in_<tile>_<n>), and the sign-off run's netlist reader stopped on
+# the first of them ("Failed to detect width for identifier", run top-t19).
+# Such a net takes the suffix _net before any view is written.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from the instances of the same name"
+
+# ============================================================================
 # Views
 # ============================================================================
 
