@@ -78,31 +78,26 @@ while {$grown} {
     }
   }
 }
-set guides_before 0
-foreach net [$block getNets] {
-  incr guides_before [llength [$net getGuides]]
+# Guides of the nets outside the tree
+proc other_guides {tile_tree} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $tile_tree [$net getName]]} {
+      incr count [llength [$net getGuides]]
+    }
+  }
+  return $count
 }
-set tree_guides_before 0
-dict for {name net} $tile_tree {
-  incr tree_guides_before [llength [$net getGuides]]
-}
+set guides_before [other_guides $tile_tree]
 set_nets_to_route [dict keys $tile_tree]
 global_route -allow_congestion
-set guides_after 0
-foreach net [$block getNets] {
-  incr guides_after [llength [$net getGuides]]
-}
-set tree_guides_after 0
-dict for {name net} $tile_tree {
-  incr tree_guides_after [llength [$net getGuides]]
-}
-if {$guides_before - $tree_guides_before != $guides_after - $tree_guides_after} {
+set guides_after [other_guides $tile_tree]
+if {$guides_before != $guides_after} {
   error "detail_route: the tree's own route changed other nets' guides\
-         ([expr {$guides_before - $tree_guides_before}] before,\
-         [expr {$guides_after - $tree_guides_after}] after)"
+         ($guides_before before, $guides_after after)"
 }
 puts "detail_route: [dict size $tile_tree] trunk and tile tree nets routed alone,\
-      [expr {$guides_after - $tree_guides_after}] other guides kept"
+      $guides_after other guides kept"
 
 # ============================================================================
 # Route
