@@ -73,4 +73,5 @@ top-t16,32c48ea,hoya_sct,global route (first route ended 60 rounds with 28 over;
 top-t17,none,hoya_sct,global route (stopped in round 25; its judgment route left 139 after 30 rounds with the wide rule taken off clknet_clk_tiles_south_west and top flip-flops' clock 526.2 to 737.5 ps),-91.9,-8633.7,-140.7,,,6362.2,top_t15.rst
 top-t18,76eb74d,hoya_sct,global route (first route ended without overflow after 46 rounds and the repair routes left none; slacks before the repair; stopped in the first hold window after an hour),-1170.8,-14076.3,-70.3,0,,,top_t18.rst
 top-t20,none,hoya_sct,clock tree (array region tree built by hand at the band's edge; top flip-flops 511.0 to 563.0 ps; its 15-round judgment route met the router's removal of the wide rule as did the baseline's; not kept),8.9,0.0,2.2,,,,top_t18.rst
-top-t19,f692ea2,hoya_sct,global route (first route and first repair the same as top-t18; still in the second slew repair when recorded),-1170.8,-14076.3,-70.3,0,,,top_t18.rst
+top-t19,8916261,hoya_sct,final (global route at f692ea2 with no overflow in its seven routes and 678 delay cells; detailed route at 1f33ca6 with 8 router markers; final at 8916261; slacks from the final stage on its extraction; tile pins 415.0 to 551.1 ps and all flip-flops 727.8 ps insertion and 253.6 ps skew at SS),-70.0,-2610.6,-105.3,0,8,,top_t19.rst
+top-t21,none,hoya_sct,global route (array tree of top-t20 on the clock tree; no overflow; 194 delay cells; top flip-flops 511.3 to 606.5 ps on the route; not committed),-65.3,-95.5,-11.7,0,,,top_t19.rst

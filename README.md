@@ -64,10 +64,22 @@ but a net held to M6 and M7 has no track: with the cells of such nets
 moved off the strap columns before the first route, it ended without
 overflow after 46 rounds, and so did the routes after the repair; the
 stage then stalled in its hold window, where each delay cell rerouted
-through the whole grid, which commit f692ea2 removes; top-t19 repeated
-top-t18 figure for figure and was still in its repair, whose repeaters
-reroute the grid in the same way, when this was written. No top is
-routed on the new tile model yet. The RTL is frozen at commit 1164a8e
+through the whole grid, which commit f692ea2 removes. Top-t19 (commit
+f692ea2 to its global route, detailed route and final at 1f33ca6 and
+8916261; record `runs/top_t19.rst`) is the first top routed on the new
+tile model: its global route stage ended with no gcell over in any of its
+seven routes and 678 delay cells, its detailed route left 8 markers (M6
+shorts and spacing at the west edges of tiles 2, 4, 6 and 10), and its
+sign-off passes LVS. Once extracted its clock reads 727.8 ps insertion
+and 253.6 ps skew at SS, and hold misses by up to 105.3 ps at FF: the
+eight north tiles' clock pins lie within 6.1 ps (415.0 to 421.1 ps), but
+in the south half the root net ran 90 um on M5 and the south-west branch
+314 um for 93, down to the drain strip and back, so tiles 0 and 4 are
+clocked at 539 and 551 ps. The router's two-dimensional stage counts all
+layers of a gcell edge together and took those nets, held to M6 and M7,
+round edges where M2 and M4 were full. Commit 8fa0cac routes the trunk
+and tile tree alone before the detailed route and gives them those
+guides; its detailed route (top-t22) had not ended when this was written. The RTL is frozen at commit 1164a8e
 (latency 9 cycles), with one change since: the tile chains' scan outputs
 are gated by `scan_en` (5e456a8). The open items stand in
 `signoff/pending`.
@@ -93,20 +105,20 @@ keeps the table of runs and `runs/*.rst` the records.
 | Top's own size | about 17,000 cells (limit 34,000) | 33,226 standard cells and 24 macros synthesized; by unit in the specification, section 12 | 950f553, rel-1 | over the estimate |
 | Tile setup and hold, routed | 0 | +152.7 ps SS, +5.1 ps hold FF; hold 1.8 ps at FF on the same path flat (`make flat-timing`, rel-1 tile in top-t6) | 4adf5ff, rel-2; c73a356, top-t6 | closed |
 | Top setup slack at placement | -50 ps | +16.0 ps (TNS 0); after the clock tree's repair +5.5 ps, hold +5.6 ps SS and 0.0 ps FF | 672b174 (lanes; placement otherwise 8b36628), top-t12 | closed |
-| Top global-route overflow | 0 before detailed routing | 0 in top-t6 (first route, repair and delay cells routed incrementally); in rel-2, on a new placement of the same flow, the repair's incremental route had not cleared its overflow after 42 minutes and the run was stopped; in rel-3, the first top on the new tile model, the first route stopped the stage with 366 gcells over after 60 rounds, at both ends of the channel between tile rows 1 and 2, which carried the distribution registers of four rows (runs/top_rel3.rst); in top-t9, with lanes beside the tile pins and fitted regions, a three-round judgment route leaves 6,674 gcells over (top-t7 13,894), about 40 feature nets across tile column 2, and the first route ends 30 rounds with overflow, after which the router took the wide rule off `clknet_clk_tiles_south_west`; the run was stopped in the rounds that followed (runs/top_t7.rst); with each tile's input drivers in its own channel crossing the judgment route leaves 649 (top-t11), and with lanes the width of tile column 0 the first route, capped at 60 rounds, ends with 163 gcells over, one in the congestion report at the corner of tile 0 and the rest in the assignment to layers, mostly M7 (top-t12, runs/top_t10.rst); that M7 overflow lay in strap columns of the band on the register trees' inner nets, which the router held to M6 and M7; with the inner nets up to 50 um on the signal layers the first route ends its 60 rounds with 28 gcells over, each by one wire, 26 of them on three long clock nets held to M6 and M7 (top-t16), and with every inner net on the signal layers it ends with none but puts the latest top flip-flop's clock at 998 ps on the route's estimates (top-t15; runs/top_t15.rst); with the cells of the nets held to M6 and M7 moved off the M7 strap columns, 0 after 46 rounds of the first route and 0 after the repair's two routes (top-t18; runs/top_t18.rst), whose hold window was stopped before its route | c73a356, top-t6; 4adf5ff, rel-2; 0a9a932, rel-3; 14b205f, top-t9; 8b36628, top-t11 and top-t12; 3506c87, top-t15; 32c48ea, top-t16; 76eb74d, top-t18 | met in top-t18's first route and repair routes; the stage has not ended |
+| Top global-route overflow | 0 before detailed routing | 0 in top-t6 (first route, repair and delay cells routed incrementally); in rel-2, on a new placement of the same flow, the repair's incremental route had not cleared its overflow after 42 minutes and the run was stopped; in rel-3, the first top on the new tile model, the first route stopped the stage with 366 gcells over after 60 rounds, at both ends of the channel between tile rows 1 and 2, which carried the distribution registers of four rows (runs/top_rel3.rst); in top-t9, with lanes beside the tile pins and fitted regions, a three-round judgment route leaves 6,674 gcells over (top-t7 13,894), about 40 feature nets across tile column 2, and the first route ends 30 rounds with overflow, after which the router took the wide rule off `clknet_clk_tiles_south_west`; the run was stopped in the rounds that followed (runs/top_t7.rst); with each tile's input drivers in its own channel crossing the judgment route leaves 649 (top-t11), and with lanes the width of tile column 0 the first route, capped at 60 rounds, ends with 163 gcells over, one in the congestion report at the corner of tile 0 and the rest in the assignment to layers, mostly M7 (top-t12, runs/top_t10.rst); that M7 overflow lay in strap columns of the band on the register trees' inner nets, which the router held to M6 and M7; with the inner nets up to 50 um on the signal layers the first route ends its 60 rounds with 28 gcells over, each by one wire, 26 of them on three long clock nets held to M6 and M7 (top-t16), and with every inner net on the signal layers it ends with none but puts the latest top flip-flop's clock at 998 ps on the route's estimates (top-t15; runs/top_t15.rst); with the cells of the nets held to M6 and M7 moved off the M7 strap columns, 0 after 46 rounds of the first route and 0 after the repair's two routes (top-t18; runs/top_t18.rst), whose hold window was stopped before its route; top-t19 ended the stage with none in all seven of its routes (first route, two repair routes, four hold windows; runs/top_t19.rst) | c73a356, top-t6; 4adf5ff, rel-2; 0a9a932, rel-3; 14b205f, top-t9; 8b36628, top-t11 and top-t12; 3506c87, top-t15; 32c48ea, top-t16; 76eb74d, top-t18; f692ea2, top-t19 | met in top-t19 |
 | Stage balance, multiply to accumulate | within 60 ps | 51.8 ps routed (`make stage-balance`; runs/mission_rel2.rst) | 4adf5ff, rel-2 | closed |
 | Clone list | each clone with fanout and slack before and after | 73 registers into 304 flip-flops, worst slack through them 175.6 ps before and 224.8 ps after, at SS on placement (runs/rel2_clone_list.txt) | 4adf5ff, rel-2 | delivered |
 | Chains | at most 400 flip-flops | tile 394, top's own 366 | 4adf5ff, rel-2; c73a356, top-t6 | closed |
 | Scan shift through every chain | every chain passes | tile 12 of 12 routed; top 216 of 216 routed, 78,006 flip-flops | 4adf5ff, rel-2; c73a356, top-t6 (`make scan-sim`) | closed |
 | Four-state reset simulation | no control output unknown | pass | 4adf5ff, rel-2 (`make reset-sim`) | closed |
 | Tile clock | 200 ps plan, 100 ps skew | 178.0 ps, 52.2 ps at SS | 735e912, tile-r3 | closed in the tile |
-| Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 596.4 ps, 109.0 ps at SS; 414.7 ps, 104.9 ps at FF (`make flat-clock`); the top's earliest flip-flops at 487.4 ps set the skew | c73a356, top-t6 | open (skew) |
-| Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 392.7 to 415.8 ps, 23.1 ps apart, routed and extracted (rel-1: 459.5 to 519.0 ps); top-t12 after its clock tree, on placement estimates: 383.2 to 383.5 ps | c73a356, top-t6; 8b36628, top-t12 | open |
+| Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 596.4 ps, 109.0 ps at SS; 414.7 ps, 104.9 ps at FF (`make flat-clock`); the top's earliest flip-flops at 487.4 ps set the skew; top-t19, flow's final report on its extraction (not `make flat-clock`): 727.8 ps, 253.6 ps at SS | c73a356, top-t6; 8916261, top-t19 | open (skew) |
+| Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 392.7 to 415.8 ps, 23.1 ps apart, routed and extracted (rel-1: 459.5 to 519.0 ps); top-t12 after its clock tree, on placement estimates: 383.2 to 383.5 ps; top-t19 routed and extracted (flow's final report): 415.0 to 551.1 ps, the eight north tiles within 6.1 ps, tiles 0 and 4 at 539.1 and 551.1 ps behind a south-west branch routed 314 um for 93 (runs/top_t19.rst) | c73a356, top-t6; 8b36628, top-t12; f692ea2 and 1f33ca6, top-t19 | open |
 | SLVT share | at most 25% of cells | 11.81% of 544,684 cells (routed tile and top) | c73a356, top-t6 (`make vt-mix`) | closed |
 | Static IR drop | 0.8% tile, 2.2% top | tile 0.31%; top 3.98% VDD, 3.91% VSS, at the array region's clock buffers in the channel between tile rows 1 and 2 (rel-1: 4.63%, 7.71%) | 735e912, tile-r3; c73a356, top-t6 | open at the top |
 | DRC, routing, LVS of the tile | no marker | 0, 0, pass | 4adf5ff, rel-2 | closed |
-| Top routed | no router marker | 178 markers after 30 rounds (168 Rect_Only at the wide clock wires' pin stubs, 10 shorts at tile input pins); sign-off: the same 178, LVS passes, DRC 114 markers (wide clock wires) | c73a356, top-t6 | open |
-| Top timing, extracted | 0 | hold -47.1 ps at FF (267 endpoints), -40.6 ps at TT, -32.1 ps at SS; setup -19.6 ps at SS (scan inputs in func mode); every output within its budget; flat, with the budgets counted from the top's registers as in sign-off: setup -127.5 ps at SS (41 scan inputs into the tiles) and +45.0 ps at FF, hold -32.1 ps at SS and -47.1 ps at FF (112 top-to-top and 455 top-to-tile endpoints at FF) (`make flat-timing` at db63b7f; -181.0 ps setup before); the hold ECO (top-e3) was stopped before its route ended | c73a356, top-t6 | open |
+| Top routed | no router marker | 178 markers after 30 rounds (168 Rect_Only at the wide clock wires' pin stubs, 10 shorts at tile input pins); sign-off: the same 178, LVS passes, DRC 114 markers (wide clock wires); top-t19: 8 markers after 30 rounds (5 M6 shorts, 3 spacing, at the west edges of tiles 2, 4, 6 and 10 where nets enter the tile's M6 obstruction), LVS passes in its sign-off | c73a356, top-t6; 1f33ca6, top-t19 | open |
+| Top timing, extracted | 0 | hold -47.1 ps at FF (267 endpoints), -40.6 ps at TT, -32.1 ps at SS; setup -19.6 ps at SS (scan inputs in func mode); every output within its budget; flat, with the budgets counted from the top's registers as in sign-off: setup -127.5 ps at SS (41 scan inputs into the tiles) and +45.0 ps at FF, hold -32.1 ps at SS and -47.1 ps at FF (112 top-to-top and 455 top-to-tile endpoints at FF) (`make flat-timing` at db63b7f; -181.0 ps setup before); the hold ECO (top-e3) was stopped before its route ended; top-t19, flow's final report on its extraction: setup -70.0 ps at SS (band, `u_broadcast.lane_1_q` to `feat_q`, clocks 606.2 and 439.9 ps), hold -105.3 ps at FF (weight rows into tile 0, whose clock pin is 136 ps late) | c73a356, top-t6; 8916261, top-t19 | open |
 | Slew at tile inputs | 320 ps, the kit's limit | 828 of 1,936 tile input pins over 320 ps, worst 1,519.6 ps, unseen by the repair and the sign-off because the tile views carried no input limit; the tile model of 01292bb gives a 300 ps limit (880 pins over it on top-t6) | c73a356, top-t6; 01292bb | open |
 | RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; scan outputs of the tile chains gated by `scan_en` since, from rel-1's -162.7 ps on them | 1164a8e; 5e456a8 | closed |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from top-t6's routed top; `make check-macro-views` fails: the drain outputs' clock-to-output differs from the routed top by up to 7.8 ps at FF against 5 ps; LEF equal to the database, setup and hold within 0.05 ps | 01292bb, on top-t6's database | built, check open |
