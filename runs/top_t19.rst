@@ -111,7 +111,40 @@ one namespace. Commit 8916261 gives each such net the suffix ``_net`` in
 the final stage before any view is written: 900 nets on top-t19. The
 final stage was run again at 8916261 on the same routed database.
 
-4. The tile clock pins
+4. Sign-off of top-t19
+======================
+
+``make signoff-top`` on the final database of 8916261 (``signoff`` 1.6d,
+8 jobs on CPUs 0 to 7, about 2 h 15 min):
+
+.. code-block:: text
+
+   SIGNOFF FAIL hoya_sct (not signed off): 22 passed; failed: levels, record;
+     open: routing, ir, drc, slack, clocks, electrical
+   PASS  lvs, equiv, gatesim (24 of 24), crossings, placement, macros, grid, power, sdc
+   ir          drop/VDD 3.529 % (at most 2.2), 24.7 mV at clkbuf_3_3_0_clknet_clk_band_regs (87.642, 192.51)
+               drop/VSS 3.1479 % (at most 2.2), 22 mV at hold28155 (161.487, 217.62)
+   electrical  slew/func/SS: 65 pins over; worst place25311/A 0.485 ns (at most 0.32); TT 42, FF 36
+   slack       setup/func/SS: -0.069991 ns, 65 of 20870 endpoints
+               hold/func/FF: -0.10526 ns, u_weight_dist.g_row[0].row_q[0] to tile[0].u_tile/wgt_data[0]; 647 endpoints
+               hold/func/TT: -0.069794 ns (289); hold/func/SS: -0.038718 ns (39)
+   drc         M6.W.3: 14, M7.W.3: 13 (435 of the die's 2173 windows)
+   clocks      port_skew SS 0.051584 ns (2 of 800 over), TT 0.057321, FF 0.059547 (at most 0.05)
+               slew/func/TT: 104.46 ps (at most 60) at u_drain.g_column[3].row_q[0], 7 of 8774 pins
+   routing     5 Short/M6, 1 Lef58SpacingEndOfLine/M6, 1 Metal_Spacing/M6, 1 Metal_Spacing/M2
+   levels      sct_tile: no run of its own has judged this GDS
+   record      figures differ from runs/signoff.csv, which holds the release run's
+
+``levels`` fails because the tile in this development build folder has
+had no sign-off run of its own there;
+``record`` compares with the release record. The M6 and M7 width markers
+lie on the south-west branch's buffer at 162.5, 118.4 um and along its
+detour and the trunk (245.1, 28.5 um; 298.1, 19.6 um). The flat checks
+(``make flat-inputs``, ``flat-clock``, ``flat-timing``), ``make
+macro-views`` and the top's own floorplan, scan and Vt checks were not
+run on this top.
+
+5. The tile clock pins
 ======================
 
 Read with each tile pin's buffer chain, on the route's estimates at the
@@ -168,7 +201,7 @@ and M4 nearly so (10 to 12 of 12) while M6 had 3 to 7 of 9 in use; a net
 held to M6 and M7 is therefore negotiated round such edges although its
 own layers are free there.
 
-5. Scratch trials on the tree's guides
+6. Scratch trials on the tree's guides
 =======================================
 
 Each on top-t19's global route database, at 2 or 3 threads:
@@ -208,7 +241,7 @@ copy of the step, it ended with "the tree's own route changed other
 nets' guides (513274 before, 513273 after)". The timing that the global route stage repaired against
 still saw the detoured tree.
 
-6. Trial top-t21: the array region's tree at the band's edge
+7. Trial top-t21: the array region's tree at the band's edge
 =============================================================
 
 Top-t20's working-tree change (``runs/top_t18.rst``, section 5) run
@@ -234,7 +267,7 @@ launching clock (585.3 ps) into a flip-flop clocked at 489.3 ps. The
 south-west tile branch detoured in this route as in top-t19's. It was
 not routed further, and the change is not committed.
 
-7. Top-t22: the detailed route on the tree's own guides
+8. Top-t22: the detailed route on the tree's own guides
 ========================================================
 
 Commit 8fa0cac's first step on top-t19's global route database routed 15
@@ -243,13 +276,15 @@ estimates read in that session (the other nets then hold no route in the
 router, so the leaf nets and the register trees are estimated from the
 placement and the figures sit below those of section 1), the 16 tile
 pins came out at 344.8 to 346.7 ps at SS, 1.9 ps apart. The detailed
-route of top-t22 ran beside top-t19's sign-off run; the machine's memory
-limit ended its first attempt 34 minutes in (the kernel chose the router,
-whose score had been raised for that purpose), and the second attempt had
-not ended when this record was written, so no routed figure stands for
-it.
+route of top-t22 ran beside top-t19's sign-off run, and the machine's
+memory limit ended both attempts, 34 and 47 minutes into the first of the
+router's rounds (the kernel chose the router, whose score had been raised
+for that purpose, at about 25 GB beside the sign-off run's processes).
+Top-t22 is therefore not routed, and no routed figure stands for the
+change; it needs the machine to itself, about 2 h 45 min for the
+detailed route.
 
-8. Open
+9. Open
 =======
 
 * Tile clock pins: top-t22's routed and extracted figures. Even with the

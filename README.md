@@ -70,7 +70,7 @@ f692ea2 to its global route, detailed route and final at 1f33ca6 and
 tile model: its global route stage ended with no gcell over in any of its
 seven routes and 678 delay cells, its detailed route left 8 markers (M6
 shorts and spacing at the west edges of tiles 2, 4, 6 and 10), and its
-sign-off passes LVS. Once extracted its clock reads 727.8 ps insertion
+sign-off (SIGNOFF FAIL) passes LVS, equivalence and the gate-level runs. Once extracted its clock reads 727.8 ps insertion
 and 253.6 ps skew at SS, and hold misses by up to 105.3 ps at FF: the
 eight north tiles' clock pins lie within 6.1 ps (415.0 to 421.1 ps), but
 in the south half the root net ran 90 um on M5 and the south-west branch
@@ -79,7 +79,9 @@ clocked at 539 and 551 ps. The router's two-dimensional stage counts all
 layers of a gcell edge together and took those nets, held to M6 and M7,
 round edges where M2 and M4 were full. Commit 8fa0cac routes the trunk
 and tile tree alone before the detailed route and gives them those
-guides; its detailed route (top-t22) had not ended when this was written. The RTL is frozen at commit 1164a8e
+guides; its detailed route (top-t22) was ended twice by the machine's
+memory limit beside top-t19's sign-off run, so the change has no routed
+figure yet. The RTL is frozen at commit 1164a8e
 (latency 9 cycles), with one change since: the tile chains' scan outputs
 are gated by `scan_en` (5e456a8). The open items stand in
 `signoff/pending`.
@@ -115,15 +117,15 @@ keeps the table of runs and `runs/*.rst` the records.
 | Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 596.4 ps, 109.0 ps at SS; 414.7 ps, 104.9 ps at FF (`make flat-clock`); the top's earliest flip-flops at 487.4 ps set the skew; top-t19, flow's final report on its extraction (not `make flat-clock`): 727.8 ps, 253.6 ps at SS | c73a356, top-t6; 8916261, top-t19 | open (skew) |
 | Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 392.7 to 415.8 ps, 23.1 ps apart, routed and extracted (rel-1: 459.5 to 519.0 ps); top-t12 after its clock tree, on placement estimates: 383.2 to 383.5 ps; top-t19 routed and extracted (flow's final report): 415.0 to 551.1 ps, the eight north tiles within 6.1 ps, tiles 0 and 4 at 539.1 and 551.1 ps behind a south-west branch routed 314 um for 93 (runs/top_t19.rst) | c73a356, top-t6; 8b36628, top-t12; f692ea2 and 1f33ca6, top-t19 | open |
 | SLVT share | at most 25% of cells | 11.81% of 544,684 cells (routed tile and top) | c73a356, top-t6 (`make vt-mix`) | closed |
-| Static IR drop | 0.8% tile, 2.2% top | tile 0.31%; top 3.98% VDD, 3.91% VSS, at the array region's clock buffers in the channel between tile rows 1 and 2 (rel-1: 4.63%, 7.71%) | 735e912, tile-r3; c73a356, top-t6 | open at the top |
+| Static IR drop | 0.8% tile, 2.2% top | tile 0.31%; top 3.98% VDD, 3.91% VSS, at the array region's clock buffers in the channel between tile rows 1 and 2 (rel-1: 4.63%, 7.71%); top-t19: 3.53% VDD at a band clock buffer, 3.15% VSS | 735e912, tile-r3; c73a356, top-t6; 8916261, top-t19 | open at the top |
 | DRC, routing, LVS of the tile | no marker | 0, 0, pass | 4adf5ff, rel-2 | closed |
-| Top routed | no router marker | 178 markers after 30 rounds (168 Rect_Only at the wide clock wires' pin stubs, 10 shorts at tile input pins); sign-off: the same 178, LVS passes, DRC 114 markers (wide clock wires); top-t19: 8 markers after 30 rounds (5 M6 shorts, 3 spacing, at the west edges of tiles 2, 4, 6 and 10 where nets enter the tile's M6 obstruction), LVS passes in its sign-off | c73a356, top-t6; 1f33ca6, top-t19 | open |
-| Top timing, extracted | 0 | hold -47.1 ps at FF (267 endpoints), -40.6 ps at TT, -32.1 ps at SS; setup -19.6 ps at SS (scan inputs in func mode); every output within its budget; flat, with the budgets counted from the top's registers as in sign-off: setup -127.5 ps at SS (41 scan inputs into the tiles) and +45.0 ps at FF, hold -32.1 ps at SS and -47.1 ps at FF (112 top-to-top and 455 top-to-tile endpoints at FF) (`make flat-timing` at db63b7f; -181.0 ps setup before); the hold ECO (top-e3) was stopped before its route ended; top-t19, flow's final report on its extraction: setup -70.0 ps at SS (band, `u_broadcast.lane_1_q` to `feat_q`, clocks 606.2 and 439.9 ps), hold -105.3 ps at FF (weight rows into tile 0, whose clock pin is 136 ps late) | c73a356, top-t6; 8916261, top-t19 | open |
-| Slew at tile inputs | 320 ps, the kit's limit | 828 of 1,936 tile input pins over 320 ps, worst 1,519.6 ps, unseen by the repair and the sign-off because the tile views carried no input limit; the tile model of 01292bb gives a 300 ps limit (880 pins over it on top-t6) | c73a356, top-t6; 01292bb | open |
+| Top routed | no router marker | 178 markers after 30 rounds (168 Rect_Only at the wide clock wires' pin stubs, 10 shorts at tile input pins); sign-off: the same 178, LVS passes, DRC 114 markers (wide clock wires); top-t19: 8 markers after 30 rounds (5 M6 shorts, 3 spacing, at the west edges of tiles 2, 4, 6 and 10 where nets enter the tile's M6 obstruction), LVS passes in its sign-off, DRC 27 wide-wire markers on M6 and M7 | c73a356, top-t6; 1f33ca6, top-t19 | open |
+| Top timing, extracted | 0 | hold -47.1 ps at FF (267 endpoints), -40.6 ps at TT, -32.1 ps at SS; setup -19.6 ps at SS (scan inputs in func mode); every output within its budget; flat, with the budgets counted from the top's registers as in sign-off: setup -127.5 ps at SS (41 scan inputs into the tiles) and +45.0 ps at FF, hold -32.1 ps at SS and -47.1 ps at FF (112 top-to-top and 455 top-to-tile endpoints at FF) (`make flat-timing` at db63b7f; -181.0 ps setup before); the hold ECO (top-e3) was stopped before its route ended; top-t19, sign-off: setup -70.0 ps at SS (65 endpoints) (band, `u_broadcast.lane_1_q` to `feat_q`, clocks 606.2 and 439.9 ps), hold -105.3 ps at FF on 647 endpoints (weight rows into tile 0, whose clock pin is 136 ps late) | c73a356, top-t6; 8916261, top-t19 | open |
+| Slew at tile inputs | 320 ps, the kit's limit | 828 of 1,936 tile input pins over 320 ps, worst 1,519.6 ps, unseen by the repair and the sign-off because the tile views carried no input limit; the tile model of 01292bb gives a 300 ps limit (880 pins over it on top-t6); top-t19, whose tile model carries the 300 ps limit: its sign-off counts 65 pins over their limit at SS, worst 485.0 ps at place25311/A, a repair buffer (not traced further) | c73a356, top-t6; 01292bb; 8916261, top-t19 | open |
 | RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; scan outputs of the tile chains gated by `scan_en` since, from rel-1's -162.7 ps on them | 1164a8e; 5e456a8 | closed |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from top-t6's routed top; `make check-macro-views` fails: the drain outputs' clock-to-output differs from the routed top by up to 7.8 ps at FF against 5 ps; LEF equal to the database, setup and hold within 0.05 ps | 01292bb, on top-t6's database | built, check open |
 | Clean rebuild of both levels | `make signoff` from a clean checkout | tile to GDS, its sign-off and own checks passed, in rel-2 and again in rel-3 on a new build machine with the same figures; top stopped in its global route in both (rel-3: overflow after 60 rounds, 3 h 12 min into the run) | 0e771ff then 4adf5ff, rel-2; 0a9a932, rel-3 | open at the top |
-| Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS, also under `--release`, and again in rel-3; top not signed off: `--release` on top-t6 failed slack, drc and clocks and had not ended when its machine was stopped (runs/top_rel2.rst) | 4adf5ff, rel-2; 0a9a932, rel-3; c73a356, top-t6 | open at the top |
+| Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS, also under `--release`, and again in rel-3; top not signed off: `--release` on top-t6 failed slack, drc and clocks and had not ended when its machine was stopped (runs/top_rel2.rst); top-t19 (`make signoff-top`, development build): SIGNOFF FAIL, open routing, ir, drc, slack, clocks and electrical, LVS, equivalence and gate-level runs pass (runs/top_t19.rst) | 4adf5ff, rel-2; 0a9a932, rel-3; c73a356, top-t6; 8916261, top-t19 | open at the top |
 
 ## Building
 
