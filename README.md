@@ -86,7 +86,7 @@ figure yet. The RTL is frozen at commit 1164a8e
 are gated by `scan_en` (5e456a8). The open items stand in
 `signoff/pending`.
 
-![Routed top (run top-t6): signal layers M2 to M7; the drain runs south over the tile array on M7](runs/hoya_sct_routed.png)
+![Routed top (run top-t19, final stage of commit 8916261): signal layers M2 to M7; the drain runs south over the tile array on M7 and the channels between tile rows carry the lanes](runs/hoya_sct_routed.png)
 
 ## Targets and measured results
 
