@@ -67,7 +67,8 @@ A voxel coordinate is packed into 32 bits as ``{z[7:0], y[11:0], x[11:0]}``,
 with x in bits 11:0. Coordinates are unsigned. The voxels of a block must
 arrive in strictly increasing order of the packed coordinate. A block whose
 coordinates are not strictly increasing gives undefined sums, but the engine
-still consumes exactly the beats that this document gives and never hangs.
+still consumes and drains exactly the beats that this document gives and
+never hangs.
 
 3.2 Kernel offsets
 ------------------
@@ -203,9 +204,10 @@ which they were computed, across blocks. While ``drain_valid`` is low,
 A status request is answered by one beat on the drain stream with
 ``drain_status`` and ``drain_last`` high. A status beat never falls between
 the first and the last beat of a window's results. Its place among whole
-windows is free, but status beats keep the order of their requests. The
-status word is taken when the request is accepted and has the following
-fields.
+windows is free, but status beats keep the order of their requests. A status
+request can wait at the port while the drain is stalled, and every packet
+behind it waits with it. The status word is taken when the request is accepted
+and has the following fields.
 
 ========== =====================================================================
 Bits       Field
@@ -240,10 +242,11 @@ e:
   If r is the first edge at which ``rst_n`` is sampled high again, they stay
   low after edge r+1, so no transfer completes from edge e+2 up to and
   including edge r+2. A transfer can still complete at edge e or e+1, and the
-  first transfer after the reset can complete at edge r+3.
-* Every transfer at edge e or later, every packet incomplete at edge e, and
-  every result or status answer not transferred by edge e+1 is lost. A status
-  request accepted before edge e may or may not be answered.
+  first transfer after the reset can complete at edge r+3. ``vox_ready`` is
+  high after edge r+2 when the engine is idle.
+* Every voxel or weight beat taken at edge e or later, every packet incomplete
+  at edge e, and every result or status answer not transferred by edge e+1 is
+  lost. A status request accepted before edge e may or may not be answered.
 * The configuration returns to its values after reset, the error bits and the
   block count are cleared, and the next voxel packet is the first of a block.
 
@@ -256,21 +259,23 @@ with the block's configuration, the whole block and its weights.
 8. Throughput
 =============
 
-With all eight slots of a window holding output voxels and every output
-voxel having a neighbour at every active offset, the engine takes one weight
-beat every cycle during a block's compute phase and completes one neighbour
-pair every 8 cycles (512 multiply-accumulates a cycle), as long as at least
-two offsets are active and ``drain_ready`` stays high. With one active offset
-a window is bound by its 16 x 8 = 128 drain beats, so the engine takes weights
-only as fast as the drain frees the tiles' drain buffers. The compute-phase
-figure of such a block leaves out its last window's drain and so lies below
-16 cycles a pair. Sparse windows take
-the same eight cycles for each weight set, so their rate falls toward one
-weight set per eight cycles.
+With all eight slots of a window holding output voxels and every output voxel
+having a neighbour at every active offset, the engine takes one weight beat
+every cycle from a block's first weight beat to its last and completes one
+neighbour pair every 8 cycles (512 multiply-accumulates a cycle), as long as
+at least two offsets are active and ``drain_ready`` stays high. With one
+active offset a window is bound by its 16 x 8 = 128 drain beats, so the engine
+takes weights only as fast as the drain frees the tiles' drain buffers. The
+weight-span figure of such a block leaves out its last window's drain and so
+lies below 16 cycles a pair. Sparse windows take at least the same eight
+cycles for each weight set, and longer where the neighbour search for the
+set's offset has not finished (each of the two merge engines passes two
+entries a cycle), so their rate falls toward one weight set per eight cycles,
+or below it where a window's outputs lie far apart in the list.
 
 The throughput figures are measured as follows:
 
-* Compute phase: the cycles from the first to the last weight beat of a block,
+* Weight span: the cycles from the first to the last weight beat of a block,
   both included, over the neighbour pairs of the block.
 * Whole block: the cycles from the acceptance of the block's first voxel beat
   to its last weight beat, both included, over the same pairs.

@@ -42,16 +42,16 @@ issued once. Tile t owns output channels 4t to 4t+3, so one issue performs
 A slot has at most one neighbour per offset, so a weight set has at most
 eight hits. A tile's share of a weight set is 4 x C x 8 = 256 bits, which is
 C beats of the 512-bit weight stream at 32 bits a tile. Every weight set
-therefore takes exactly C = 8 cycles, with eight hits or none. One neighbour
+therefore takes at least C = 8 cycles, with eight hits or none. One neighbour
 pair is 64 x 64 multiply-accumulates, so at full residency the engine
 completes a pair every 64 / C = 8 cycles.
 
-That rate holds over a block's compute phase when at least two offsets are
-active and ``drain_ready`` is high. A window drains 16 x 8 = 128 beats, so
-with one active offset (64 cycles of compute a window) the window is bound
-by its drain at 16 cycles a pair. The block load (five beats a voxel) does
-not overlap the compute phase, because every SRAM entry stays live until the
-block's last hit. For a 512-voxel block with a 6 x 6 x 6 output core this
+That rate holds from a block's first weight beat to its last when at least two
+offsets are active and ``drain_ready`` is high. A window drains 16 x 8 = 128
+beats, so with one active offset (64 cycles of compute a window) the window is
+bound by its drain at 16 cycles a pair. The block load (five beats a voxel)
+does not overlap the compute phase, because every SRAM entry stays live until
+the block's last hit. For a 512-voxel block with a 6 x 6 x 6 output core this
 gives about 8.4 cycles a pair over the whole block, load included.
 
 Accumulators are INT32. The largest sum (27 x 64 x 128 x 128 = 28,311,552)
