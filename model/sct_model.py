@@ -649,6 +649,54 @@ def case_errors():
     return case
 
 
+def case_drain_flags():
+    case = Case("drain_flags", 22)
+    case.mask(1 << CENTRE_OFFSET)
+    case.size(1)
+    case.block([(pack(600, 700, 80), 1)])
+    return case
+
+
+def case_drain_status():
+    case = Case("drain_status", 23)
+    case.mask(1 << CENTRE_OFFSET)
+    case.size(1)
+    case.block([(pack(601, 700, 80), 1)])
+    case.status()
+    return case
+
+
+# The 8 x 8 x 8 cube at (1000, 2000, 100) sits at address 64 dz + 8 dy + dx.
+RESIDENT_ORIGIN = (1000, 2000, 100)
+RESIDENT_SIZE   = (8, 8, 8)
+
+
+def case_cube_0_26():
+    case = Case("cube_0_26", 24)
+    case.mask((1 << 0) | (1 << 26))
+    case.block(cube(RESIDENT_ORIGIN, RESIDENT_SIZE, core(RESIDENT_SIZE, 1)))
+    case.status()
+    return case
+
+
+def case_cube_0_22():
+    case = Case("cube_0_22", 25)
+    case.mask((1 << 0) | (1 << 22))
+    case.block(cube(RESIDENT_ORIGIN, RESIDENT_SIZE, core(RESIDENT_SIZE, 1)))
+    case.status()
+    return case
+
+
+def case_cube_window():
+    # one window at addresses 393 to 398, 401 and 402
+    case = Case("cube_window", 26)
+    case.mask((1 << 4) | (1 << 5) | (1 << 11) | (1 << 18))
+    window = lambda x, y, z: z == 6 and ((y == 1 and 1 <= x <= 6) or (y == 2 and 1 <= x <= 2))
+    case.block(cube(RESIDENT_ORIGIN, RESIDENT_SIZE, window))
+    case.status()
+    return case
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -661,6 +709,11 @@ CASES = [
     case_stale,
     case_sizes,
     case_errors,
+    case_drain_flags,
+    case_drain_status,
+    case_cube_0_26,
+    case_cube_0_22,
+    case_cube_window,
 ]
 
 
