@@ -26,6 +26,7 @@ module hoya_sct_tb;
   localparam int          SWEEP_PASSES  = 8;
   localparam int          IDLE_CYCLES   = 64;
   localparam int          HANG_CYCLES   = 2000;
+  localparam int          MISS_LIMIT    = 16;
   localparam longint      RUN_CYCLES    = 1000000;
   localparam logic [31:0] NO_FLIP       = 32'hFFFF_FFFF;
 
@@ -119,6 +120,7 @@ module hoya_sct_tb;
   bit           armed;
   bit           case_active;
   int           hang_count;
+  int           misses;
 
   int           vox_sent;
   int           wgt_sent;
@@ -157,6 +159,11 @@ module hoya_sct_tb;
   logic         held_last;
   logic         held_status;
 
+  // drain at the last reset: case, beats before edge e, beats at e and e+1
+  string        reset_case;
+  int           reset_results;
+  int           reset_taken;
+
   // ==========================================================================
   // Random traffic
   // ==========================================================================
@@ -178,6 +185,15 @@ module hoya_sct_tb;
     $display("BENCH FAIL %s: %s (cycle %0d)", case_name, message, cycle);
     $error("%s", message);
     $finish;
+  endtask
+
+  // A miss is printed and the run goes on, so that one run lists every case
+  // that misses. The run still ends in a failure.
+  task automatic miss(input string message);
+    $display("BENCH FAIL %s: %s (cycle %0d)", case_name, message, cycle);
+    misses++;
+    if (misses >= MISS_LIMIT)
+      fail($sformatf("%0d misses", misses));
   endtask
 
   // ==========================================================================
@@ -321,6 +337,21 @@ module hoya_sct_tb;
     held_last   = drain_last;
     held_status = drain_status;
 
+    // Drain flags low while not valid, judged from edge e+1 of the first
+    // reset on, since the port's state is undefined before it.
+    if (armed && !drain_valid && (drain_last || drain_status)) begin
+      if (low_edges >= 2)
+        miss($sformatf("drain_last %0b, drain_status %0b, drain_valid low after edge e+%0d of a reset at %s result beat %0d",
+                       drain_last, drain_status, low_edges - 2, reset_case, reset_results));
+      else
+        miss($sformatf("drain_last %0b, drain_status %0b, drain_valid low (rst_n low for %0d edges, high for %0d)",
+                       drain_last, drain_status, low_edges, high_edges));
+    end
+    if (low_edges == 1) begin
+      reset_case    = case_name;
+      reset_results = result_seen;
+    end
+
     // voxel stream accounting
     if (vox_fire && !vox_reload && vox_sent < vox_count) begin
       if (vox_blocks_loaded > 0) begin
@@ -377,6 +408,8 @@ module hoya_sct_tb;
     end else if (drain_fire && armed) begin
       fail($sformatf("drain beat %032h with no case loaded", drain_data));
     end
+    if (low_edges == 2)
+      reset_taken = result_seen - reset_results;
 
     // progress watchdog
     if (case_active && !quiet && !case_done()) begin
@@ -690,6 +723,20 @@ module hoya_sct_tb;
     end
   endtask
 
+  // A one-voxel window drains its 16 beats back to back while drain_ready is
+  // high. The reset lands so that result beats point and point + 1 (from 0)
+  // transfer at edges e and e+1, and the output register then loads the
+  // beats or the status answer behind them while drain_valid falls.
+  task automatic drain_reset(input string interrupted, input string following, input int point);
+    start_case(interrupted);
+    wait_result(point);
+    start_case(following);
+    if (reset_case != interrupted || reset_results != point || reset_taken != 2)
+      fail($sformatf("reset meant for result beats %0d and %0d of %s took %0d beats from beat %0d of %s",
+                     point, point + 1, interrupted, reset_taken, reset_results, reset_case));
+    finish_case();
+  endtask
+
   // A window's start token leaves with the first beat of the window's second
   // weight set, and a block's end token about ten edges after the block's
   // last weight beat. Each copies the tiles' accumulators about ten edges
@@ -743,6 +790,7 @@ module hoya_sct_tb;
     armed           = 1'b0;
     case_active     = 1'b0;
     hang_count      = 0;
+    misses          = 0;
     case_name       = "none";
     vox_count       = 0;
     result_count    = 0;
@@ -771,6 +819,9 @@ module hoya_sct_tb;
     held_data       = '0;
     held_last       = 1'b0;
     held_status     = 1'b0;
+    reset_case      = "none";
+    reset_results   = 0;
+    reset_taken     = 0;
     clear_figures();
 
     test_name = "workload";
@@ -831,6 +882,9 @@ module hoya_sct_tb;
       token_sweep(1'b1, 9, 16);
 
     end else if (test_name == "reset_drain") begin
+      drain_reset("drain_flags", "drain_status", 12);
+      drain_reset("drain_flags", "drain_status", 13);
+      drain_reset("drain_status", "drain_flags", 14);
       reset_sweep("drain", 124, 6, 0);
       reset_sweep("drain", 64, 1, 3);
 
@@ -852,6 +906,8 @@ module hoya_sct_tb;
     end
 
     $display("FIGURE cycles %0d", cycle);
+    if (misses != 0)
+      fail($sformatf("%0d misses in this run", misses));
     $display("BENCH PASS");
     $finish;
   end
