@@ -660,6 +660,7 @@ module hoya_sct_tb;
   // ==========================================================================
   longint compute_cycles;
   longint block_cycles;
+  longint weight_beats;
   longint pairs;
 
   task automatic add_figures();
@@ -667,6 +668,7 @@ module hoya_sct_tb;
       if (block_wgt_beats[b] > 0) begin
         compute_cycles += last_wgt_cycle[b] - first_wgt_cycle[b] + 1;
         block_cycles   += last_wgt_cycle[b] - first_vox_cycle[b] + 1;
+        weight_beats   += longint'(block_wgt_beats[b]);
         pairs          += longint'(block_pairs[b]);
       end
   endtask
@@ -674,6 +676,7 @@ module hoya_sct_tb;
   task automatic clear_figures();
     compute_cycles = 0;
     block_cycles   = 0;
+    weight_beats   = 0;
     pairs          = 0;
   endtask
 
@@ -685,10 +688,22 @@ module hoya_sct_tb;
 
   // Full residency with two or more offsets and drain_ready high must take
   // exactly one weight beat every cycle of the compute phase.
-  task automatic check_full_rate(input string name);
-    if (compute_cycles > longint'(SET_BEATS) * pairs)
-      fail($sformatf("%s: %0d compute cycles for %0d pairs, over %0d cycles a pair",
-                     name, compute_cycles, pairs, SET_BEATS));
+  task automatic check_full_rate();
+    for (int b = 0; b < block_count; b++)
+      if (block_offsets[b] < 2)
+        fail($sformatf("block %0d has %0d active offset, too few for the full rate", b, block_offsets[b]));
+    if (weight_beats != longint'(SET_BEATS) * pairs)
+      fail($sformatf("case is not at full residency: %0d weight beats for %0d pairs", weight_beats, pairs));
+    if (compute_cycles != weight_beats)
+      miss($sformatf("full residency: %0d weight beats took %0d cycles from first to last, %0.4f cycles a pair",
+                     weight_beats, compute_cycles, real'(compute_cycles) / real'(pairs)));
+  endtask
+
+  task automatic run_full_rate(input string name);
+    clear_figures();
+    run_case(name);
+    add_figures();
+    check_full_rate();
   endtask
 
   // ==========================================================================
@@ -838,7 +853,7 @@ module hoya_sct_tb;
       run_case("workload");
       add_figures();
       print_figure("cycles_per_pair", compute_cycles);
-      check_full_rate("workload");
+      check_full_rate();
       print_figure("block_cycles_per_pair", block_cycles);
       $display("FIGURE channels_per_step %0d", SET_BEATS);
 
@@ -855,7 +870,10 @@ module hoya_sct_tb;
       run_case("two_offset");
       add_figures();
       print_figure("two_offset_cycles_per_pair", compute_cycles);
-      check_full_rate("two offsets");
+      check_full_rate();
+      run_full_rate("cube_0_26");
+      run_full_rate("cube_0_22");
+      run_full_rate("cube_window");
 
     end else if (test_name == "drain_stall") begin
       stall_near_end = 1'b1;
