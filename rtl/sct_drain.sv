@@ -252,10 +252,13 @@ module sct_drain
       read_wrap_q <= read_wrap_q ^ (read_ptr_q == PTR_BITS'(DEPTH - 1));
     end
 
-  // The register also loads while idle, from entries that no reset clears,
-  // so the control bits are forced low with the FIFO empty.
+  // The register also loads while idle and in reset, from entries that no
+  // reset clears. The read pointer still advances at the edge at which the
+  // port stage clears drain_valid, so the control bits are forced low under
+  // the same condition as drain_valid and not only with the FIFO empty.
   always_ff @(posedge out_clk) begin
-    {drain_status, drain_last} <= fifo_empty ? 2'b00 : entry[read_ptr_q][ENTRY_BITS-1 -: 2];
+    {drain_status, drain_last} <= rst_port_n && rst_core_n && !fifo_empty
+                                ? entry[read_ptr_q][ENTRY_BITS-1 -: 2] : 2'b00;
     drain_data                 <= entry[read_ptr_q][DRAIN_BITS-1:0];
   end
 
