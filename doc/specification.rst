@@ -98,6 +98,14 @@ passes one pair of entries, or settles one slot, every cycle. The SRAM data
 is registered before the compare, so the loop from the compare to the next
 SRAM address holds only a select of two registered addresses.
 
+Each list ends by saving its pointer, where the offset's list of the next
+window starts. In a block's first window no pointer has been saved. An
+engine's first list then starts at slot 0's own address when its offset is
+13 or above, and at entry 0 otherwise. Each later list of the engine starts
+at the entry where its previous list resolved slot 0. In sorted order no
+neighbour of the window's outputs at the list's offset lies before that
+entry.
+
 The window unit holds the 512 output flags, written in address order during
 the load, and finds the next window's output addresses by scanning 64-bit
 chunks. The eight output coordinates of a window are read in four cycles from

@@ -16,6 +16,7 @@ module sct_finder_engine
   input  logic [OFFSETS-1:0]               offset_mask,
   input  logic [COUNT_BITS-1:0]            active_count,
   input  logic [3:0]                       window_slots,
+  input  logic [ADDR_BITS-1:0]             first_addr,
   input  logic [SLOTS-1:0][COORD_BITS-1:0] out_coord,
   output logic                             ram_enable,
   output logic [7:0]                       ram_addr,
@@ -268,11 +269,12 @@ module sct_finder_engine
 
   // The engine's merge pointers are kept in list order. List j of a window
   // reads entry j, and its final pointer is written back one cycle after it
-  // ends. A clear bit per entry stands for the zero of a new block.
+  // ends. A set bit per entry marks a pointer not yet written in the block.
   logic [3:0]            list_index_q;
   logic [3:0]            write_index_q;
   logic [POINTERS-1:0]   fresh_q;
   logic [COUNT_BITS-1:0] saved [POINTERS];
+  logic [COUNT_BITS-1:0] fresh_start_q;
   logic [COUNT_BITS-1:0] start_pointer;
 
   always_ff @(posedge clk)
@@ -291,6 +293,15 @@ module sct_finder_engine
     else if (write_back_q)
       fresh_q[write_index_q] <= 1'b0;
 
+  // Fresh start pointer. In sorted order no neighbour of slot 0 lies before
+  // slot 0 itself at offsets from 13 up, nor before the entry at which the
+  // engine's previous, lower offset of the window resolved slot 0.
+  always_ff @(posedge clk)
+    if (state_q == IDLE)
+      fresh_start_q <= own_first[4:0] >= 5'd13 ? COUNT_BITS'(first_addr) : '0;
+    else if (run && resolve && slot_q == '0)
+      fresh_start_q <= pointer_next;
+
   for (genvar j = 0; j < POINTERS; j++) begin : g_pointer
     logic                  gated_clk;
     logic [COUNT_BITS-1:0] entry_q;
@@ -305,7 +316,7 @@ module sct_finder_engine
     always_ff @(posedge gated_clk)
       entry_q <= pointer_q;
 
-    assign saved[j] = fresh_q[j] ? '0 : entry_q;
+    assign saved[j] = fresh_q[j] ? fresh_start_q : entry_q;
   end
 
   assign start_pointer = saved[list_index_q];
