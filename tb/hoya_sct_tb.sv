@@ -687,7 +687,7 @@ module hoya_sct_tb;
   endtask
 
   // Full residency with two or more offsets and drain_ready high must take
-  // exactly one weight beat every cycle of the compute phase.
+  // one weight beat every cycle from a block's first weight beat to its last.
   task automatic check_full_rate();
     for (int b = 0; b < block_count; b++)
       if (block_offsets[b] < 2)
