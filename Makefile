@@ -295,7 +295,7 @@ ci-flow:
 # Stage balance, Vt mix and flat checks
 # ============================================================================
 
-.PHONY: stage-balance vt-mix flat-clock flat-timing
+.PHONY: stage-balance stage-balance-fault vt-mix flat-clock flat-timing
 
 CHECK_CPUS ?= 14
 CHECKS     ?= build/checks
@@ -311,6 +311,12 @@ FLAT_BLOCK ?= build/signoff/sct_tile_flat
 stage-balance:
 	@echo 'set argv {-db $(STAGE_DB) -spef $(STAGE_SPEF) -work $(CHECKS)/stage_balance}; source scripts/stage_balance.tcl' | \
 	  taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads 1 -exit
+
+# The balance stage on the routed tile with the hold read of its second
+# round forced under the floor, in build/faults, where its closing check
+# must pass
+stage-balance-fault:
+	taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads 1 -exit tests/cases/balance_round_hold.tcl
 
 vt-mix:
 	@echo 'set argv {-tile $(VT_TILE_DB) -top $(VT_TOP_DB)}; source scripts/vt_mix.tcl' | \

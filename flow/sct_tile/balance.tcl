@@ -42,6 +42,10 @@ proc hold_ff {} {
 # ============================================================================
 
 set block [ord::get_db_block]
+set first_masters {}
+foreach inst [$block getInsts] {
+  dict set first_masters [$inst getName] [[$inst getMaster] getName]
+}
 set swapped {}
 set hold_before [hold_ff]
 set slacks [stage_slacks]
@@ -105,7 +109,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # Report
 # ============================================================================
 
-set report [open build/sct_tile/reports/5_3_balance.rpt w]
+set report_file build/sct_tile/reports/5_3_balance.rpt
+set report [open $report_file w]
 puts $report [format "%-60s %-28s %s" cell from to]
 dict for {name masters} $swapped {
   puts $report [format "%-60s %-28s %s" $name {*}$masters]
@@ -114,8 +119,80 @@ close $report
 
 set values [dict values $slacks]
 set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+set hold_printed [hold_ff]
 puts [format "balance: %d cells swapped to SLVT, stage spread %.1f ps, hold at FF %.1f ps" \
-  [dict size $swapped] $spread [hold_ff]]
+  [dict size $swapped] $spread $hold_printed]
+
+# ============================================================================
+# Closing check
+# ============================================================================
+
+# The closing line's stage figures come from the loop. Timing is updated in
+# full and read again, and the report is read back against the masters that
+# will be written, so that a stale figure or a swap left out stops the
+# stage.
+sta::find_timing_cmd 1
+set misses {}
+set fresh [stage_slacks]
+dict for {stage value} $fresh {
+  set printed [dict get $slacks $stage]
+  if {abs($value - $printed) > 0.05} {
+    lappend misses [format "stage %d reads %.1f ps, printed %.1f ps" $stage $value $printed]
+  }
+}
+set values [dict values $fresh]
+set fresh_spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+if {abs($fresh_spread - $spread) > 0.05} {
+  lappend misses [format "stage spread reads %.1f ps, printed %.1f ps" $fresh_spread $spread]
+}
+set fresh_hold [hold_ff]
+if {abs($fresh_hold - $hold_printed) > 0.05} {
+  lappend misses [format "hold at FF reads %.1f ps, printed %.1f ps" $fresh_hold $hold_printed]
+}
+
+set listed {}
+set report [open $report_file]
+set lines [split [string trimright [read $report] \n] \n]
+close $report
+if {![regexp {^cell\s+from\s+to$} [lindex $lines 0]]} {
+  error "balance: $report_file has no header line"
+}
+foreach line [lrange $lines 1 end] {
+  if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $line -> name from to]} {
+    error "balance: unparsed line in $report_file: $line"
+  }
+  dict set listed $name [list $from $to]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $first_masters $name]} {
+    lappend misses "$name is listed but was not in the routed database"
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set first [dict get $first_masters $name]
+  if {$master ne $to || $first ne $from} {
+    lappend misses "$name is listed $from to $to, but went from $first to $master"
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $first_masters $name]} {
+    lappend misses "$name was not in the routed database"
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set first [dict get $first_masters $name]
+  if {$master ne $first && ![dict exists $listed $name]} {
+    lappend misses "$name went from $first to $master and is not listed"
+  }
+}
+
+if {[llength $misses]} {
+  foreach miss [lrange $misses 0 19] {
+    puts "balance: closing check: $miss"
+  }
+  error "balance: closing check failed, [llength $misses] figures or cells differ from the database"
+}
+puts "balance: closing check passed, [dict size $listed] cells listed, [dict size $fresh] stage figures and hold read again"
 
 write_db build/sct_tile/5_3_balance.odb
 report_stage_timing "stage balance"
