@@ -12,7 +12,8 @@ read_spef -corner FF build/sct_tile/5_2_route.spef
 # of the others at SS. The routed tile leaves the first multiply stage the
 # slowest, so LVT cells on its worst paths become their SLVT twins, which
 # have the same footprint and pins, so no wire moves. Hold at FF is read
-# after every swap, and a swap that costs it is taken back.
+# after every round, and a round that takes it under the floor is taken
+# back while the earlier rounds stand.
 set spread_target 50.0
 set hold_floor    5.0
 set rounds        40
@@ -48,6 +49,7 @@ foreach inst [$block getInsts] {
 }
 set swapped {}
 set hold_before [hold_ff]
+set hold $hold_before
 set slacks [stage_slacks]
 puts "balance: before [dict map {k v} $slacks {format %.1f $v}]"
 
@@ -60,7 +62,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   set endpoints [get_pins -of_objects [stage_registers $low_stage] -filter "name == D"]
-  set changed 0
+  set round_swaps {}
   foreach path [find_timing_paths -path_delay max -to $endpoints -group_path_count $paths \
                   -endpoint_path_count 1 -sort_by_slack] {
     foreach point [get_property $path points] {
@@ -81,28 +83,33 @@ for {set round 1} {$round <= $rounds} {incr round} {
         continue
       }
       $inst swapMaster $fast
-      dict set swapped [$inst getName] [list $master_name $fast_name]
-      incr changed
+      dict set round_swaps [$inst getName] [list $master_name $fast_name]
     }
   }
-  if {!$changed} {
+  if {![dict size $round_swaps]} {
     puts "balance: round $round found no LVT cell on the paths of stage $low_stage"
     break
   }
 
-  # A round that costs hold below the floor is taken back whole
+  # A round that takes hold under the floor is undone alone, and the loop
+  # ends, because the next round would pick the same paths again.
   set hold [hold_ff]
   if {$hold < $hold_floor && $hold < $hold_before} {
-    puts [format "balance: round %d takes hold at FF to %.1f ps, undone" $round $hold]
-    dict for {name masters} $swapped {
+    puts [format "balance: round %d takes hold at FF to %.1f ps, its %d swaps undone" \
+      $round $hold [dict size $round_swaps]]
+    dict for {name masters} $round_swaps {
       [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $masters 0]]
     }
-    set swapped {}
+    set hold [hold_ff]
+    set slacks [stage_slacks]
+    puts [format "balance: after the undo, stages %s, hold at FF %.1f ps" \
+      [dict map {k v} $slacks {format %.1f $v}] $hold]
     break
   }
+  set swapped [dict merge $swapped $round_swaps]
   set slacks [stage_slacks]
-  puts [format "balance: round %d swapped %d cells of stage %d, stages %s" $round $changed \
-    $low_stage [dict map {k v} $slacks {format %.1f $v}]]
+  puts [format "balance: round %d swapped %d cells of stage %d, stages %s" $round \
+    [dict size $round_swaps] $low_stage [dict map {k v} $slacks {format %.1f $v}]]
 }
 
 # ============================================================================
@@ -119,16 +126,15 @@ close $report
 
 set values [dict values $slacks]
 set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-set hold_printed [hold_ff]
 puts [format "balance: %d cells swapped to SLVT, stage spread %.1f ps, hold at FF %.1f ps" \
-  [dict size $swapped] $spread $hold_printed]
+  [dict size $swapped] $spread $hold]
 
 # ============================================================================
 # Closing check
 # ============================================================================
 
-# The closing line's stage figures come from the loop. Timing is updated in
-# full and read again, and the report is read back against the masters that
+# The closing line's figures come from the loop. Timing is updated in full
+# and read again, and the report is read back against the masters that
 # will be written, so that a stale figure or a swap left out stops the
 # stage.
 sta::find_timing_cmd 1
@@ -146,8 +152,8 @@ if {abs($fresh_spread - $spread) > 0.05} {
   lappend misses [format "stage spread reads %.1f ps, printed %.1f ps" $fresh_spread $spread]
 }
 set fresh_hold [hold_ff]
-if {abs($fresh_hold - $hold_printed) > 0.05} {
-  lappend misses [format "hold at FF reads %.1f ps, printed %.1f ps" $fresh_hold $hold_printed]
+if {abs($fresh_hold - $hold) > 0.05} {
+  lappend misses [format "hold at FF reads %.1f ps, printed %.1f ps" $fresh_hold $hold]
 }
 
 set listed {}
