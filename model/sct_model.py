@@ -697,6 +697,40 @@ def case_cube_window():
     return case
 
 
+# The 16 x 16 x 2 slab at (1200, 3000, 150) sits at address 256 dz + 16 dy + dx.
+# Its outputs fill one window per row of the upper layer (y = 1 to 15, x = 1 to 8).
+SLAB_ORIGIN = (1200, 3000, 150)
+SLAB_SIZE   = (16, 16, 2)
+
+
+def slab_case(name, seed, offsets):
+    case = Case(name, seed)
+    mask = 0
+    for k in offsets:
+        mask |= 1 << k
+    case.mask(mask)
+    voxels = cube(SLAB_ORIGIN, SLAB_SIZE, lambda x, y, z: z == 1 and y >= 1 and 1 <= x <= 8)
+    coords = {c for c, _ in voxels}
+    outputs = [c for c, output in voxels if output]
+    assert len(outputs) == 120, name
+    assert all(neighbour_target(c, k) in coords for c in outputs for k in offsets), name
+    case.block(voxels)
+    case.status()
+    return case
+
+
+def case_slab_0_10():
+    return slab_case("slab_0_10", 27, (0, 10))
+
+
+def case_slab_0_12():
+    return slab_case("slab_0_12", 28, (0, 12))
+
+
+def case_slab_0_9_10_12():
+    return slab_case("slab_0_9_10_12", 29, (0, 9, 10, 12))
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -714,6 +748,9 @@ CASES = [
     case_cube_0_26,
     case_cube_0_22,
     case_cube_window,
+    case_slab_0_10,
+    case_slab_0_12,
+    case_slab_0_9_10_12,
 ]
 
 
@@ -797,7 +834,7 @@ def generate(tables):
         write_hex(case_path(case.name, "exp"), 33, drain_values(drain))
         write_hex(case_path(case.name, "hdr"), 8, header_words(engine, case.beats, flips, drain, case.weights))
         pairs = sum(b.pairs for b in engine.blocks)
-        print("%-13s %5d voxel beats %5d drain beats %2d blocks %6d pairs"
+        print("%-14s %5d voxel beats %5d drain beats %2d blocks %6d pairs"
               % (case.name, len(beats), len(drain), len(engine.blocks), pairs))
 
 
@@ -836,7 +873,7 @@ def check(names):
         engine, drain = simulate(beats, flips, tables[index])
         same_drain = drain_values(drain) == read_hex(case_path(name, "exp"))
         same_header = header_words(engine, beats, flips, drain, index) == header
-        print("%-13s drain %s, header %s" % (name, "matches" if same_drain else "DIFFERS",
+        print("%-14s drain %s, header %s" % (name, "matches" if same_drain else "DIFFERS",
                                             "matches" if same_header else "DIFFERS"))
         failures += int(not (same_drain and same_header))
     return failures
