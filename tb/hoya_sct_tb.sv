@@ -874,6 +874,9 @@ module hoya_sct_tb;
       run_full_rate("cube_0_26");
       run_full_rate("cube_0_22");
       run_full_rate("cube_window");
+      run_full_rate("slab_0_10");
+      run_full_rate("slab_0_12");
+      run_full_rate("slab_0_9_10_12");
 
     end else if (test_name == "drain_stall") begin
       stall_near_end = 1'b1;
