@@ -99,12 +99,15 @@ is registered before the compare, so the loop from the compare to the next
 SRAM address holds only a select of two registered addresses.
 
 Each list ends by saving its pointer, where the offset's list of the next
-window starts. In a block's first window no pointer has been saved. An
-engine's first list then starts at slot 0's own address when its offset is
-13 or above, and at entry 0 otherwise. Each later list of the engine starts
-at the entry where its previous list resolved slot 0. In sorted order no
-neighbour of the window's outputs at the list's offset lies before that
-entry.
+window starts. In a block's first window no pointer has been saved, so each
+list is preceded by a binary search of the engine's own copy for slot 0's
+target. The search finds the last pair whose even entry lies below the
+target and is in the block, in eight steps of two cycles (a read and a
+registered compare), and the list's merge starts at that pair. A field of
+the target that falls below zero is cleared in the search, together with the
+fields below it, so no neighbour of a later slot lies before the start. On
+an unsorted block the search still ends after eight steps, wherever it
+lands.
 
 The window unit holds the 512 output flags, written in address order during
 the load, and finds the next window's output addresses by scanning 64-bit

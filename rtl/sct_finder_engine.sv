@@ -16,7 +16,6 @@ module sct_finder_engine
   input  logic [OFFSETS-1:0]               offset_mask,
   input  logic [COUNT_BITS-1:0]            active_count,
   input  logic [3:0]                       window_slots,
-  input  logic [ADDR_BITS-1:0]             first_addr,
   input  logic [SLOTS-1:0][COORD_BITS-1:0] out_coord,
   output logic                             ram_enable,
   output logic [7:0]                       ram_addr,
@@ -35,7 +34,9 @@ module sct_finder_engine
     START,
     PRIME,
     RUN,
-    FLUSH
+    FLUSH,
+    READ,
+    STEP
   } state_t;
 
   state_t                  state_q;
@@ -55,6 +56,8 @@ module sct_finder_engine
   logic                    next_ok_q;
   logic [SLOTS-1:0]        hit_valid_q;
   logic [SLOTS-1:0][ADDR_BITS-1:0] hit_addr_q;
+  logic [7:0]              base_q;
+  logic [8:0]              probe_bit_q;
 
   // ==========================================================================
   // Offset order
@@ -119,6 +122,22 @@ module sct_finder_engine
   assign shifted_z  = {1'b0, source_q[31:24]} + {{8{step_z == 2'd0}}, step_z != 2'd1};
   assign shifted    = {shifted_z[7:0], shifted_y[11:0], shifted_x[11:0]};
   assign shifted_ok = !shifted_x[12] && !shifted_y[12] && !shifted_z[8];
+
+  // A field that falls below zero wraps to its maximum and would place the
+  // search beyond later slots' neighbours, so the search target clears that
+  // field and the fields below it. A field past its maximum wraps low, which
+  // is a safe bound.
+  logic                  under_x;
+  logic                  under_y;
+  logic                  under_z;
+  logic [COORD_BITS-1:0] search_target;
+
+  assign under_x       = shifted_x[12] && step_x == 2'd0;
+  assign under_y       = shifted_y[12] && step_y == 2'd0;
+  assign under_z       = shifted_z[8] && step_z == 2'd0;
+  assign search_target = {under_z ? 8'd0 : shifted_z[7:0],
+                          under_z || under_y ? 12'd0 : shifted_y[11:0],
+                          under_z || under_y || under_x ? 12'd0 : shifted_x[11:0]};
 
   // ==========================================================================
   // Pair compare
@@ -187,17 +206,36 @@ module sct_finder_engine
   // Control
   // ==========================================================================
 
-  logic stall;
-  logic run;
-  logic begin_list;
-  logic shift_targets;
+  logic                  stall;
+  logic                  run;
+  logic                  begin_list;
+  logic                  shift_targets;
+  logic                  searching;
+  logic                  step;
+  logic                  taken;
+  logic                  list_fresh;
+  logic                  first_list;
+  logic                  next_list;
+  logic                  search_enter;
+  logic [POINTERS-1:0]   fresh_q;
+  logic [3:0]            list_index_q;
 
   assign stall         = pending_q && !list_space;
   assign run           = state_q == RUN;
   assign begin_list    = state_q == START && !stall;
   assign shift_targets = begin_list || state_q == PRIME || (run && resolve);
-  assign list_push     = (state_q == START || state_q == FLUSH) && pending_q && list_space;
+  assign searching     = state_q == READ || state_q == STEP;
+  assign step          = state_q == STEP;
+  assign taken         = !even_end && even_less;
+  assign list_push     = (state_q == START || state_q == FLUSH || searching) && pending_q && list_space;
   assign busy          = state_q != IDLE;
+
+  // The lists of a window are either all fresh (the block's first window)
+  // or none, so the ending list's bit also stands for the next one.
+  assign list_fresh    = fresh_q[list_index_q];
+  assign first_list    = state_q == IDLE && window_start && !own_first[5];
+  assign next_list     = run && list_done && !next_offset_q[5];
+  assign search_enter  = (first_list && fresh_q[0]) || (next_list && list_fresh);
 
   always_ff @(posedge clk)
     if (!rst_n || block_start) begin
@@ -206,30 +244,40 @@ module sct_finder_engine
       write_back_q <= 1'b0;
     end else begin
       write_back_q <= run && list_done;
+
+      if (run && list_done)
+        pending_q <= 1'b1;
+      else if (list_push)
+        pending_q <= 1'b0;
+
       case (state_q)
         IDLE:
-          if (window_start && !own_first[5])
+          if (first_list && search_enter)
+            state_q <= STEP;
+          else if (first_list)
             state_q <= START;
         START:
-          if (!stall) begin
-            state_q   <= PRIME;
-            pending_q <= 1'b0;
-          end
+          if (!stall)
+            state_q <= PRIME;
         PRIME:
           state_q <= RUN;
         RUN:
-          if (list_done && !next_offset_q[5]) begin
-            state_q   <= START;
-            pending_q <= 1'b1;
-          end else if (list_done) begin
-            state_q   <= FLUSH;
-            pending_q <= 1'b1;
-          end
+          if (next_list && search_enter)
+            state_q <= STEP;
+          else if (next_list)
+            state_q <= START;
+          else if (list_done)
+            state_q <= FLUSH;
         FLUSH:
-          if (list_space) begin
-            state_q   <= IDLE;
-            pending_q <= 1'b0;
-          end
+          if (list_space)
+            state_q <= IDLE;
+        READ:
+          state_q <= STEP;
+        STEP:
+          if (probe_bit_q[0])
+            state_q <= START;
+          else
+            state_q <= READ;
         default:
           state_q <= IDLE;
       endcase
@@ -261,6 +309,8 @@ module sct_finder_engine
       target_ok_q   <= next_ok_q;
       next_target_q <= shifted;
       next_ok_q     <= shifted_ok;
+    end else if (step && probe_bit_q[8]) begin
+      target_q      <= search_target;
     end
 
   // ==========================================================================
@@ -270,11 +320,8 @@ module sct_finder_engine
   // The engine's merge pointers are kept in list order. List j of a window
   // reads entry j, and its final pointer is written back one cycle after it
   // ends. A set bit per entry marks a pointer not yet written in the block.
-  logic [3:0]            list_index_q;
   logic [3:0]            write_index_q;
-  logic [POINTERS-1:0]   fresh_q;
   logic [COUNT_BITS-1:0] saved [POINTERS];
-  logic [COUNT_BITS-1:0] fresh_start_q;
   logic [COUNT_BITS-1:0] start_pointer;
 
   always_ff @(posedge clk)
@@ -293,15 +340,6 @@ module sct_finder_engine
     else if (write_back_q)
       fresh_q[write_index_q] <= 1'b0;
 
-  // Fresh start pointer. In sorted order no neighbour of slot 0 lies before
-  // slot 0 itself at offsets from 13 up, nor before the entry at which the
-  // engine's previous, lower offset of the window resolved slot 0.
-  always_ff @(posedge clk)
-    if (state_q == IDLE)
-      fresh_start_q <= own_first[4:0] >= 5'd13 ? COUNT_BITS'(first_addr) : '0;
-    else if (run && resolve && slot_q == '0)
-      fresh_start_q <= pointer_next;
-
   for (genvar j = 0; j < POINTERS; j++) begin : g_pointer
     logic                  gated_clk;
     logic [COUNT_BITS-1:0] entry_q;
@@ -316,7 +354,7 @@ module sct_finder_engine
     always_ff @(posedge gated_clk)
       entry_q <= pointer_q;
 
-    assign saved[j] = fresh_q[j] ? fresh_start_q : entry_q;
+    assign saved[j] = fresh_q[j] ? {1'b0, base_q, 1'b0} : entry_q;
   end
 
   assign start_pointer = saved[list_index_q];
@@ -328,6 +366,24 @@ module sct_finder_engine
   logic [ADDR_BITS-1:0] pair_two_q;
   logic [ADDR_BITS-1:0] pair_ahead;
 
+  // Start search
+  // A fresh list first finds the last pair whose even entry lies below slot
+  // 0's target, one bit of the pair index per step from the top. A step
+  // reads, registers and compares, so it takes two cycles, and the next
+  // probe is one of two registered candidates as in the merge. The first
+  // step only loads the target and reads pair 128, because both candidates
+  // are 128 and pair_q is 0, so its compare changes nothing.
+  always_ff @(posedge clk)
+    if (search_enter) begin
+      base_q      <= '0;
+      probe_bit_q <= 9'h100;
+    end else if (step) begin
+      probe_bit_q <= probe_bit_q >> 1;
+      if (taken)
+        base_q <= pair_q[7:0];
+    end
+
+  // Pair registers
   always_ff @(posedge clk)
     if (begin_list) begin
       pointer_q  <= start_pointer;
@@ -335,25 +391,37 @@ module sct_finder_engine
       pair_one_q <= start_pointer[COUNT_BITS-1:1] + 9'd1;
       pair_two_q <= start_pointer[COUNT_BITS-1:1] + 9'd2;
       slot_q     <= '0;
-    end else if (run) begin
-      pointer_q <= pointer_next;
-      if (consume) begin
+    end else begin
+      if (run)
+        pointer_q <= pointer_next;
+
+      if (run && resolve)
+        slot_q <= slot_q + 3'd1;
+
+      if (search_enter) begin
+        pair_q     <= '0;
+        pair_one_q <= 9'h080;
+        pair_two_q <= 9'h080;
+      end else if (run && consume) begin
         pair_q     <= pair_one_q;
         pair_one_q <= pair_two_q;
         pair_two_q <= pair_two_q + 9'd1;
+      end else if (state_q == READ) begin
+        pair_one_q <= {1'b0, base_q | probe_bit_q[8:1]};
+        pair_two_q <= {1'b0, pair_q[7:0] | probe_bit_q[8:1]};
+      end else if (step) begin
+        pair_q     <= taken ? pair_two_q : pair_one_q;
       end
-      if (resolve)
-        slot_q <= slot_q + 3'd1;
     end
 
   always_ff @(posedge clk)
-    if (state_q == PRIME || (run && consume)) begin
+    if (state_q == PRIME || state_q == READ || (run && consume)) begin
       even_q <= ram_even_data;
       odd_q  <= ram_odd_data;
     end
 
-  assign pair_ahead = run && consume ? pair_two_q : pair_one_q;
-  assign ram_enable = begin_list || state_q == PRIME || run;
+  assign pair_ahead = (run && consume) || (step && taken) ? pair_two_q : pair_one_q;
+  assign ram_enable = begin_list || state_q == PRIME || run || step;
   assign ram_addr   = state_q == START ? start_pointer[8:1] : pair_ahead[7:0];
 
   // ==========================================================================
