@@ -48,7 +48,7 @@ reason = "the count clears only where a reset ends before its fourth edge, and t
 [[coverage.exclude]]
 module = "sct_finder_engine"
 text   = ["default:"]
-reason = "no input leads to one of the three unused state codes"
+reason = "no input leads to the unused state code"
 
 # ------------------------------------------------------------------ faults
 # The four-state reset simulation must fail on a control register left
