@@ -83,3 +83,12 @@ build   = "openroad -no_init -exit tests/cases/stage_slow_stage.tcl"
 command = "make --no-print-directory stage-balance"
 says    = "STAGE BALANCE FAIL"
 needs   = ["build/sct_tile/6_final.odb", "build/sct_tile/6_final.spef"]
+
+# The balance stage's closing check must fail on an undo that takes back
+# every round when the second round costs hold.
+[[fault]]
+name    = "balance_undo_all_rounds"
+patch   = "tests/cases/balance_undo_all.patch"
+command = "make --no-print-directory stage-balance-fault"
+says    = "closing check failed"
+needs   = ["build/sct_tile/5_2_route.odb", "build/sct_tile/5_2_route.spef"]
