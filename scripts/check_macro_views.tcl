@@ -89,6 +89,60 @@ proc ::views::read_figures {file} {
 }
 
 # ============================================================================
+# Delivered SDC
+# ============================================================================
+
+# Worst setup and hold slack of the paths from the inputs and of those to
+# the outputs, with the port of each, and every clock's period and state.
+proc ::views::port_slacks {file} {
+  set handle [open $file w]
+  foreach clock [all_clocks] {
+    puts $handle [format "clock %s %.4f %s" [get_name $clock] [::check::ps [$clock period]] \
+      [expr {[$clock is_propagated] ? "propagated" : "ideal"}]]
+  }
+  foreach {group direction ports} [list inputs -from [all_inputs -no_clocks] outputs -to [all_outputs]] {
+    foreach {check side} {setup max hold min} {
+      set worst {}
+      foreach end [find_timing_paths $direction $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set slack [::check::ps [$end slack]]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set port [expr {$group eq "inputs" ? [get_property $end startpoint] : [$end pin]}]
+          set worst [list $slack [get_full_name $port]]
+        }
+      }
+      if {$worst eq "" || abs([lindex $worst 0]) > 1e6} {
+        error "no constrained $check path at the $group"
+      }
+      puts $handle [format "%s %s %.4f %s" $group $check {*}$worst]
+    }
+  }
+  close $handle
+}
+
+# clocks: name -> {period state}; slacks: "group check" -> {slack port}
+proc ::views::read_slacks {file} {
+  set handle [open [::check::need_file $file "port slacks"]]
+  set clocks {}
+  set slacks {}
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 4 || ![string is double -strict [lindex $line 2]]} {
+      close $handle
+      error "unparsed line in $file: $line"
+    }
+    if {[lindex $line 0] eq "clock"} {
+      dict set clocks [lindex $line 1] [lrange $line 2 3]
+    } else {
+      dict set slacks [lrange $line 0 1] [lrange $line 2 3]
+    }
+  }
+  close $handle
+  if {![dict size $clocks] || [dict size $slacks] != 4} {
+    error "$file holds [dict size $clocks] clocks and [dict size $slacks] of 4 slacks"
+  }
+  return [list $clocks $slacks]
+}
+
+# ============================================================================
 # Sessions
 # ============================================================================
 
@@ -290,6 +344,9 @@ proc ::views::check_lef {options} {
     parasitics build/signoff/hoya_sct/parasitics
     tile_views build/views
     corners    {SS TT FF}
+    modes      {func constraints/hoya_sct.func.sdc shift constraints/hoya_sct.shift.sdc}
+    sdc_dir    {}
+    sdc_tolerance 0.01
     ports      {vox_* wgt_* drain_*}
     period     1000
     transition 20
@@ -309,9 +366,12 @@ proc ::views::check_lef {options} {
       dict set options liberty $corner $views/hoya_sct_$corner.lib
     }
   }
+  if {[dict get $options sdc_dir] eq ""} {
+    dict set options sdc_dir $views
+  }
   set work [dict get $options work]
   file mkdir $work
-  lassign [dict get $options session] role corner
+  lassign [dict get $options session] role corner mode
 
   # ==========================================================================
   # The LEF, in openroad
@@ -388,6 +448,62 @@ proc ::views::check_lef {options} {
   }
 
   # ==========================================================================
+  # The project's SDC of one mode and corner, as at sign-off, in openroad
+  # ==========================================================================
+
+  if {$role eq "constraints"} {
+    ::check::read_kit_liberty $corner [::check::flavors_of [list [dict get $options netlist]]] $work/liberty
+    ::check::read_sram_liberty
+    read_liberty [::check::need_file [dict get $options tile_views]/sct_tile_$corner.lib "tile $corner view"]
+    read_db [::check::need_file [dict get $options odb] "routed database"]
+    set spef [::check::need_file [dict get $options parasitics]/$corner.spef "$corner parasitics"]
+    ::check::read_parasitics $spef
+    ::check::constrain [list [::check::need_file [dict get [dict get $options modes] $mode] "$mode constraints"]] \
+      [list ::check::read_parasitics $spef]
+    if {[::check::unannotated]} {
+      error "unannotated nets in the routed top at $corner"
+    }
+    ::views::port_slacks $work/constraints_${mode}_$corner.txt
+    exit 0
+  }
+
+  # ==========================================================================
+  # The delivered SDC of one mode and corner, on the views alone, in sta
+  # ==========================================================================
+  # The session reads no file that the views do not hold, besides the kit's
+  # Liberty, and knows no flow variable.
+
+  if {$role eq "delivered"} {
+    rename ::source ::views::source
+    proc ::source {args} {
+      error "the delivered SDC reads another file (source $args)"
+    }
+    unset -nocomplain ::clock_tree_built
+    set sdc     [::check::need_file [dict get $options sdc_dir]/hoya_sct.${mode}_$corner.sdc "delivered $mode SDC at $corner"]
+    set spef    [::check::need_file $views/hoya_sct_$corner.spef "$corner parasitics view"]
+    set netlist [::check::need_file $views/hoya_sct.v "macro netlist view"]
+
+    ::check::read_kit_liberty $corner [::check::flavors_of [list $netlist]] $work/liberty
+    ::check::read_sram_liberty
+    read_liberty [::check::need_file $views/tile/sct_tile_$corner.lib "tile $corner view"]
+    read_verilog $netlist
+    link_design hoya_sct
+    read_sdc $sdc
+
+    # Analysis as at sign-off, which the SDC does not carry
+    sta::set_analysis_type_cmd on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+
+    ::check::read_parasitics $spef
+    if {[::check::unannotated]} {
+      error "unannotated nets in the netlist view at $corner"
+    }
+    ::views::port_slacks $work/delivered_${mode}_$corner.txt
+    exit 0
+  }
+
+  # ==========================================================================
   # Every session, and the comparison
   # ==========================================================================
 
@@ -453,5 +569,60 @@ proc ::views::check_lef {options} {
     }
   }
   puts "worst value of each group in ps, difference at most $tolerance ps at every port and edge, sessions logged in $work"
+
+  # Delivered SDCs against the project's, by mode and corner
+  set tolerance [dict get $options sdc_tolerance]
+  puts ""
+  puts "SDCs [dict get $options sdc_dir]/hoya_sct.MODE_CORNER.sdc on the netlist and parasitics views"
+  puts [format "%-5s %-6s %-6s %-14s %9s %9s %10s %s" "" mode corner "ports, check" SDC sign-off difference "at port"]
+  dict for {mode sdc} [dict get $options modes] {
+    foreach corner [dict get $options corners] {
+      set ran 1
+      foreach {role program} {constraints openroad delivered sta} {
+        set log $work/${role}_${mode}_$corner.log
+        file delete $work/${role}_${mode}_$corner.txt
+        if {![::views::session $program $options [list $role $corner $mode] $log]} {
+          set handle [open $log]
+          set reason [lindex [regexp -inline -line {^error: .*$} [read $handle]] 0]
+          close $handle
+          if {$reason eq ""} {
+            set reason "no error line"
+          }
+          puts [format "%-5s %-6s %-6s %s session failed: %s (%s)" FAIL $mode $corner $role $reason $log]
+          set ran 0
+        }
+      }
+      if {!$ran} {
+        set passed 0
+        continue
+      }
+      lassign [::views::read_slacks $work/constraints_${mode}_$corner.txt] signoff_clocks signoff_slacks
+      lassign [::views::read_slacks $work/delivered_${mode}_$corner.txt] clocks slacks
+
+      # Clocks
+      dict for {clock figures} $signoff_clocks {
+        lassign $figures period
+        set ok [expr {[dict exists $clocks $clock] && [lindex [dict get $clocks $clock] 1] eq "propagated"
+                      && abs([lindex [dict get $clocks $clock] 0] - $period) <= $tolerance}]
+        set seen [expr {[dict exists $clocks $clock] ? [format "%.1f ps, %s" {*}[dict get $clocks $clock]] : "missing"}]
+        puts [format "%-5s %-6s %-6s clock %s %s (sign-off %.1f ps, %s)" [expr {$ok ? "pass" : "FAIL"}] \
+          $mode $corner $clock $seen {*}$figures]
+        set passed [expr {$passed && $ok}]
+      }
+
+      # Worst slack of each port group
+      dict for {key figures} $signoff_slacks {
+        lassign $figures signoff_slack signoff_port
+        lassign [dict get $slacks $key] slack port
+        set difference [expr {abs($slack - $signoff_slack)}]
+        set ok [expr {$difference <= $tolerance}]
+        puts [format "%-5s %-6s %-6s %-14s %9.2f %9.2f %10.3f %s" [expr {$ok ? "pass" : "FAIL"}] \
+          $mode $corner $key $slack $signoff_slack $difference \
+          [expr {$port eq $signoff_port ? $port : "$port (sign-off $signoff_port)"}]]
+        set passed [expr {$passed && $ok}]
+      }
+    }
+  }
+  puts "worst slack of each port group in ps, difference at most $tolerance ps, clocks propagated, sessions logged in $work"
   return $passed
 }

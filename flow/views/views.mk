@@ -15,6 +15,7 @@ MACRO_VIEWS      ?= $(VIEWS_ROOT)/build/macro_views
 MACRO_VIEWS_WORK ?= $(CHECKS)/macro_views_build
 MACRO_PARASITICS ?= $(VIEWS_ROOT)/build/signoff/hoya_sct/parasitics
 MACRO_CORNERS    ?= SS TT FF
+MACRO_MODES      ?= func shift
 MACRO_THREADS    ?= 2
 MACRO_RUN        ?= not named
 MACRO_COMMIT     ?= $(shell git -C $(VIEWS_ROOT) describe --always --dirty --abbrev=7 2>/dev/null)
@@ -82,8 +83,9 @@ macro-views:
 # ============================================================================
 # View checks
 # ============================================================================
-# The LEF against the routed database, and each model's port timing
-# against the routed top's own at that corner. CHECK_MACRO_VIEWS_ARGS adds
+# The LEF against the routed database, each model's port timing against
+# the routed top's own at that corner, and each delivered SDC against the
+# project's SDC as the sign-off reads it. CHECK_MACRO_VIEWS_ARGS adds
 # options, such as another -lef or -liberty for a deliberate fault.
 
 CHECK_MACRO_VIEWS_ARGS ?=
@@ -91,5 +93,6 @@ CHECK_MACRO_VIEWS_ARGS ?=
 check-macro-views:
 	@echo 'set argv {-views $(MACRO_VIEWS) -odb $(HOYA_SCT_BUILD)/6_final.odb -netlist $(HOYA_SCT_BUILD)/6_final.v \
 	  -parasitics $(MACRO_PARASITICS) -tile_views $(VIEWS_DIR) -corners {$(MACRO_CORNERS)} \
+	  -modes {$(foreach mode,$(MACRO_MODES),$(mode) $(VIEWS_ROOT)/constraints/hoya_sct.$(mode).sdc)} \
 	  -work $(CHECKS)/macro_views $(CHECK_MACRO_VIEWS_ARGS)}; source $(VIEWS_ROOT)/scripts/check_macro_views.tcl' | \
 	  taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads 1 -exit
