@@ -29,8 +29,8 @@ TILE_NETLIST      = $(dir $(TILE_ODB))6_final.v
 # Views
 # ============================================================================
 # Built from the routed top and tile as make signoff leaves them, which
-# this target never rebuilds. Each corner's model is written in a session
-# of its own.
+# this target never rebuilds. Each corner's model and each mode's SDC at
+# each corner are written in a session of their own.
 
 # $(1) file in the views folder, $(2) corner, $(3) source
 macro_manifest_line = printf '%-28s %-7s %s\n' '$(1)' '$(2)' '$(3)' >> $(MACRO_VIEWS)/MANIFEST.new;
@@ -41,8 +41,6 @@ MACRO_COPIES = \
   hoya_sct.gds:all:$(HOYA_SCT_BUILD)/6_final.gds \
   hoya_sct.v:all:$(HOYA_SCT_BUILD)/6_final.v \
   $(foreach corner,$(MACRO_CORNERS),hoya_sct_$(corner).spef:$(corner):$(MACRO_PARASITICS)/$(corner).spef) \
-  hoya_sct.func.sdc:all:$(VIEWS_ROOT)/constraints/hoya_sct.func.sdc \
-  hoya_sct.shift.sdc:all:$(VIEWS_ROOT)/constraints/hoya_sct.shift.sdc \
   hoya_sct.views.sdc:all:$(MACRO_VIEWS_SDC) \
   tile/sct_tile.odb:all:$(TILE_ODB) \
   tile/sct_tile.gds:all:$(TILE_GDS) \
@@ -70,11 +68,26 @@ macro-views:
 	  test -s $(MACRO_VIEWS)/hoya_sct_$$corner.lib || { echo "macro-views: no $$corner model"; exit 1; }; \
 	done
 	test -s $(MACRO_VIEWS)/hoya_sct.lef
+	@for corner in $(MACRO_CORNERS); do \
+	  for mode in $(MACRO_MODES); do \
+	    echo "macro-views: $$mode constraints at $$corner"; \
+	    cd $(VIEWS_ROOT) && \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode MACRO_SDC=$(VIEWS_ROOT)/constraints/hoya_sct.$$mode.sdc \
+	    MACRO_VIEWS=$(MACRO_VIEWS) MACRO_VIEWS_WORK=$(MACRO_VIEWS_WORK) \
+	    MACRO_ODB=$(HOYA_SCT_BUILD)/6_final.odb MACRO_NETLIST=$(HOYA_SCT_BUILD)/6_final.v \
+	    MACRO_PARASITICS=$(MACRO_PARASITICS) VIEWS_DIR=$(VIEWS_DIR) \
+	    taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads $(MACRO_THREADS) \
+	      -log $(MACRO_VIEWS_WORK)/hoya_sct.$${mode}_$$corner.log -exit flow/views/hoya_sct_sdc.tcl > /dev/null || \
+	      { tail -20 $(MACRO_VIEWS_WORK)/hoya_sct.$${mode}_$$corner.log; exit 1; }; \
+	    test -s $(MACRO_VIEWS)/hoya_sct.$${mode}_$$corner.sdc || { echo "macro-views: no $$mode SDC at $$corner"; exit 1; }; \
+	  done; \
+	done
 	@printf 'Hoya-SCT macro views, written by make macro-views (flow/views/views.mk)\n' > $(MACRO_VIEWS)/MANIFEST.new
 	@printf 'commit %s, run %s\n\n' '$(MACRO_COMMIT)' '$(MACRO_RUN)' >> $(MACRO_VIEWS)/MANIFEST.new
 	@printf '%-28s %-7s %s\n' file corner source >> $(MACRO_VIEWS)/MANIFEST.new
 	@$(call macro_manifest_line,hoya_sct.lef,all,write_abstract_lef from $(HOYA_SCT_BUILD)/6_final.odb)
 	@$(foreach corner,$(MACRO_CORNERS),$(call macro_manifest_line,hoya_sct_$(corner).lib,$(corner),write_timing_model from $(HOYA_SCT_BUILD)/6_final.odb))
+	@$(foreach mode,$(MACRO_MODES),$(foreach corner,$(MACRO_CORNERS),$(call macro_manifest_line,hoya_sct.$(mode)_$(corner).sdc,$(corner),constraints/hoya_sct.$(mode).sdc with the reference pin chosen on $(HOYA_SCT_BUILD)/6_final.odb)))
 	@$(foreach copy,$(MACRO_COPIES),$(call macro_copy,$(call macro_copy_fields,$(copy),1),$(call macro_copy_fields,$(copy),2),$(call macro_copy_fields,$(copy),3)))
 	@printf '\nThe SRAMs (fakeram7_256x256, fakeram7_256x32) are abstracts without layout, so\nthe GDS holds empty cells for them. Their Liberty is typical only.\n' >> $(MACRO_VIEWS)/MANIFEST.new
 	@mv $(MACRO_VIEWS)/MANIFEST.new $(MACRO_VIEWS)/MANIFEST
