@@ -34,19 +34,25 @@ markers are also in the GDS.
 and the commit and run that made it. It reads the routed top and tile that
 ``make signoff`` leaves and rebuilds neither.
 
-=============================== ======== ===========================================================
-File                            Corner   Content
-=============================== ======== ===========================================================
-``hoya_sct.gds``                all      Layout of the whole macro, tiles and cells merged
-``hoya_sct.lef``                all      Abstract: outline, pins, supply straps, obstructions
-``hoya_sct_SS.lib`` and TT, FF  each     Timing model, one corner a file
-``hoya_sct.v``                  all      Final netlist, fill and tap cells left out
-``hoya_sct_SS.spef`` and TT, FF each     Parasitics extracted by the sign-off
-``hoya_sct.func.sdc``           all      Functional mode constraints (1.0 GHz)
-``hoya_sct.shift.sdc``          all      Scan shift mode constraints (100 MHz)
-``hoya_sct.views.sdc``          all      Constraints under which the timing models were written
-``tile/``                       each     Tile database, GDS, netlist, LEF and its three models
-=============================== ======== ===========================================================
+==================================== ======== ===========================================================
+File                                 Corner   Content
+==================================== ======== ===========================================================
+``hoya_sct.gds``                     all      Layout of the whole macro, tiles and cells merged
+``hoya_sct.lef``                     all      Abstract: outline, pins, supply straps, obstructions
+``hoya_sct_SS.lib`` and TT, FF       each     Timing model, one corner a file
+``hoya_sct.v``                       all      Final netlist, fill and tap cells left out
+``hoya_sct_SS.spef`` and TT, FF      each     Parasitics extracted by the sign-off
+``hoya_sct.func_SS.sdc`` and TT, FF  each     Functional mode constraints (1.0 GHz), one corner a file
+``hoya_sct.shift_SS.sdc`` and TT, FF each     Scan shift mode constraints (100 MHz), one corner a file
+``hoya_sct.views.sdc``               all      Constraints under which the timing models were written
+``tile/``                            each     Tile database, GDS, netlist, LEF and its three models
+==================================== ======== ===========================================================
+
+The six SDC files stand alone. They read no other file and need no
+variable of the flow, so they can be read in any STA tool with the netlist
+and SPEF of their corner. Each one sets ``clk`` propagated and names the
+register from which its port budgets count (section 5). Its header names
+the project SDC, the database and the corner that it was written from.
 
 The SRAMs are the platform's fakeram7 macros, which are abstracts without
 layout. The GDS therefore holds them as empty cells, and their Liberty is
@@ -100,7 +106,8 @@ the drain strip and an H-tree feeds the 16 tile clock pins, while the top's
 own registers hang on a branch balanced to the tiles.
 
 The port budgets count from the clock arrival at the register nearest the
-mean over the top's own registers, not from the pin. The chip's flip-flops
+mean over the top's own registers, not from the pin. The delivered SDCs
+name that register's clock pin at each corner. The chip's flip-flops
 that drive and receive the streams must therefore be clocked that much later
 than the macro's ``clk`` pin, and for clock tree synthesis the pin is a sink
 with that insertion. The clock figures of the following table come from the
@@ -189,6 +196,39 @@ obstructions and the supply pins. Both parts were
 seen to fail on a deliberately broken copy, a LEF with ``drain_valid`` moved
 1.08 um and an SS model shifted as a 7.3 ps clock driver would shift it.
 
+5.1 Constraints
+---------------
+
+The delivered SDCs carry the specification's port budgets as the sign-off
+times them. ``make macro-views`` reads the project's SDC of each mode in
+one session for each corner, on the routed top with that corner's extracted
+parasitics, with ``clk`` propagated as after the clock tree. The sign-off's
+``at_mean_arrival`` then chooses the top's register whose clock arrival
+lies nearest the mean over the top's own registers, and that register's
+clock pin is written into a copy of the SDC as
+``-clock clk -reference_pin`` on every input and output delay. The copy keeps the
+project SDC's clock, uncertainty, derates, case analysis, driving cell and
+load. The register can differ from corner to corner, so each corner has a
+file of its own, and the file states the register's clock arrival and the
+mean beside the budgets.
+
+The project's own SDCs are not hand-off views. They read the sign-off
+installation's ``sdc.tcl`` to find the reference register, and set ``clk``
+propagated only when the flow has marked the clock tree built. Without
+both, a tool would time an ideal clock and count every budget from the
+``clk`` pin.
+
+``make check-macro-views`` reads each delivered SDC in a fresh OpenSTA
+session on the netlist, SPEF and tile views of its corner, in which
+``source`` is refused and no flow variable is set. It passes when ``clk``
+is propagated there, with the period of the project's SDC, and when the
+worst setup slack and the worst hold slack of the paths from the inputs
+and of the paths to the outputs each equal, within 0.01 ps, those that the
+project's SDC gives on the routed database in a session set up as the
+sign-off's. A missing SDC or SPEF, an unannotated net or a session that
+fails is a failure. These SDCs and this part of the check were written
+after top-t6 and have not yet run on a routed top.
+
 6. Power
 ========
 
@@ -251,9 +291,9 @@ Hoya-SCT interface document, section 7.
 Every flip-flop is a scan flip-flop. The macro has 216 chains, one for each
 bit of ``scan_in`` and ``scan_out``, as the following table gives. A chain
 shifts on each rising edge of ``clk`` while ``scan_en`` is high, at
-100 MHz (``hoya_sct.shift.sdc``, 3,000 ps budgets on every port). The scan
-flip-flop's output inverts, so a chain of odd length delivers its input
-inverted.
+100 MHz (``hoya_sct.shift_SS.sdc`` and its other corners, 3,000 ps
+budgets on every port). The scan flip-flop's output inverts, so a chain of
+odd length delivers its input inverted.
 
 =================== ======================== ============ ==================
 Chains              Bits                     Flip-flops   Inverting
