@@ -227,8 +227,8 @@ and of the paths to the outputs each equal, within 0.01 ps, those that the
 project's SDC gives on the routed database in a session set up as the
 sign-off's. A missing SDC or SPEF, an unannotated net or a session that
 fails is a failure. These SDCs and this part of the check were written
-after top-t6 and have not yet run on a routed top. On a later top's
-clock-tree database, with parasitics estimated from placement, the six
+after top-t6 and have not yet run on a routed top. On the clock-tree
+database of run top-t23, with parasitics estimated from placement, the six
 SDCs agreed to 0.000 ps in all 24 figures. On the same database the check
 failed on the project's SDCs copied unchanged (``source`` refused), on
 budgets counted from the ``clk`` pin (715.7 ps apart at SS) and on an
