@@ -95,6 +95,10 @@ edit {^# =+\n# \S+\.sdc: [^\n]*\n# =+\n} [literal [join [list \
 edit {if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n  ([^\n]*)\n\}\n} "\\1\n" 0 1 \
   "the clock tree condition"
 
+# The budgets' comment speaks of the flow before the tree
+edit {, which is the\s*(?:\n#\s*)?clock port itself until the\s*(?:\n#\s*)?tree is built\.} "." 0 1 \
+  "the comment on the port before the tree"
+
 # Reference register as a plain pin
 set words "-clock $clock -reference_pin \[get_pins {$label}\]"
 set note [format "# Reference register at %s, clocked at %.1f ps against a mean of %.1f ps\n# over the top's own registers: %s" \
