@@ -10,9 +10,10 @@ Run tile-r4: the tile rebuilt with the balance stage's undo
 Run         Commit         What
 =========== ============== ==================================================
 tile-r4     703534c;       ``make tile-final`` from synthesis on a new build
-            091e428        machine, at 8 threads on CPUs 0 to 7; then the
-                           balance and final stages again at 091e428 (4
-                           threads) and ``make signoff-tile`` (``-j 4``)
+            091e428;       machine, at 8 threads on CPUs 0 to 7; then the
+            a54c642        balance and final stages again at 091e428 (4
+                           threads) and ``make signoff-tile`` at 091e428
+                           (``-j 4``) and at a54c642 (``-j 6``)
 =========== ============== ==================================================
 
 1. Build
@@ -82,17 +83,20 @@ ends the balancing.
 3. Sign-off
 ===========
 
-``make signoff-tile`` at 091e428 on this build:
+``make signoff-tile`` ran twice on this build: at 091e428, and at a54c642
+with the top's later RTL and testbench cases (2a82027 to 0a2fb0f), which
+the tile's bench, gate-level runs and mutants run through, and the fourth
+fault. Both passed with the same layout figures. At a54c642:
 
 .. code-block:: text
 
    PASS  slack        30 of 30 items passed
    PASS  gatesim      24 of 24 items passed
    PASS  mutants      2 of 2 items passed
+   PASS  faults       4 of 4 items passed
    PASS  record       22 of 22 items passed
-   figures: ... setup_slack_ns=0.15279 hold_slack_ns=0.005061 ... die_area_um2=6826.1 cell_area_um2=4343.6
+   figures: bench_cycles_per_pair=8 bench_block_cycles_per_pair=8.4482 ... setup_slack_ns=0.15279 hold_slack_ns=0.005061
    SIGNOFF PASS sct_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
 
-The run's testbench was the one at 091e428, before the slab cases and the
-finder's search (4dc2d2a, 0a2fb0f), which change the top's RTL and not the
-tile's.
+``make stage-balance`` on the final tile reads a spread of 51.9 ps (STAGE
+BALANCE PASS).
