@@ -132,6 +132,18 @@ proc ::check::read_sram_liberty {} {
   }
 }
 
+# Routed macro with its cells, SRAMs and tile view at one corner, as the
+# macro views read it
+proc ::check::read_macro {corner folder} {
+  set netlist [need_file $::env(MACRO_NETLIST) "macro netlist"]
+  read_kit_liberty $corner [flavors_of [list $netlist]] $folder/liberty
+  read_sram_liberty
+  read_liberty [need_file $::env(VIEWS_DIR)/sct_tile_${corner}.lib "tile $corner view"]
+  set odb [need_file $::env(MACRO_ODB) "routed macro database"]
+  read_db $odb
+  return $odb
+}
+
 # ============================================================================
 # Flat design
 # ============================================================================

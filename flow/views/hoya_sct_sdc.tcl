@@ -16,12 +16,7 @@ file mkdir $view_dir $work_dir
 # Libraries and database
 # ============================================================================
 
-set netlist [::check::need_file $::env(MACRO_NETLIST) "macro netlist"]
-::check::read_kit_liberty $corner [::check::flavors_of [list $netlist]] $work_dir/liberty
-::check::read_sram_liberty
-read_liberty [::check::need_file $::env(VIEWS_DIR)/sct_tile_${corner}.lib "tile $corner view"]
-set odb [::check::need_file $::env(MACRO_ODB) "routed macro database"]
-read_db $odb
+set odb [::check::read_macro $corner $work_dir]
 
 # ============================================================================
 # Constraints as at sign-off

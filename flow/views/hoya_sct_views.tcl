@@ -15,11 +15,7 @@ file mkdir $view_dir $work_dir
 # Libraries and database
 # ============================================================================
 
-set netlist [::check::need_file $::env(MACRO_NETLIST) "macro netlist"]
-::check::read_kit_liberty $corner [::check::flavors_of [list $netlist]] $work_dir/liberty
-::check::read_sram_liberty
-read_liberty [::check::need_file $::env(VIEWS_DIR)/sct_tile_${corner}.lib "tile $corner view"]
-read_db [::check::need_file $::env(MACRO_ODB) "routed macro database"]
+::check::read_macro $corner $work_dir
 
 # ============================================================================
 # Constraints and parasitics
