@@ -341,8 +341,10 @@ module hoya_sct_tb;
     // reset on, since the port's state is undefined before it.
     if (armed && !drain_valid && (drain_last || drain_status)) begin
       if (low_edges >= 2)
-        miss($sformatf("drain_last %0b, drain_status %0b, drain_valid low after edge e+%0d of a reset at %s result beat %0d",
-                       drain_last, drain_status, low_edges - 2, reset_case, reset_results));
+        miss($sformatf("drain_last %0b, drain_status %0b, drain_valid low after edge e+%0d of a reset %s",
+                       drain_last, drain_status, low_edges - 2,
+                       reset_case == "none" ? "with no case running"
+                                            : $sformatf("at %s result beat %0d", reset_case, reset_results)));
       else
         miss($sformatf("drain_last %0b, drain_status %0b, drain_valid low (rst_n low for %0d edges, high for %0d)",
                        drain_last, drain_status, low_edges, high_edges));
