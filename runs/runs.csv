@@ -76,3 +76,5 @@ top-t20,none,hoya_sct,clock tree (array region tree built by hand at the band's 
 top-t19,8916261,hoya_sct,final (global route at f692ea2 with no overflow in its seven routes and 678 delay cells; detailed route at 1f33ca6 with 8 router markers; final at 8916261; slacks from the final stage on its extraction; tile pins 415.0 to 551.1 ps and all flip-flops 727.8 ps insertion and 253.6 ps skew at SS),-70.0,-2610.6,-105.3,0,8,,top_t19.rst
 top-t21,none,hoya_sct,global route (array tree of top-t20 on the clock tree; no overflow; 194 delay cells; top flip-flops 511.3 to 606.5 ps on the route; not committed),-65.3,-95.5,-11.7,0,,,top_t19.rst
 tile-r4,a54c642,sct_tile,sign-off,152.8,0.0,5.1,0,0,4343.6,tile_r4.rst
+top-t23,de7b04e,hoya_sct,clock tree (drain flags and the finder's first mend; stopped in its first global route when that mend was replaced),-0.5,-0.5,5.7,,,,top_t24.rst
+top-t24,0a2fb0f,hoya_sct,global route (no overflow in its six routes; 369 delay cells; setup miss on scan_in[192] whose pin lies about 475 um east of its chain's head),-213.6,-241.8,0.0,0,,,top_t24.rst

@@ -1,0 +1,136 @@
+.. ============================================================================
+.. top_t24.rst: the top with the drain and finder changes, to global route
+.. ============================================================================
+
+=====================================================================
+Runs top-t23 and top-t24: the top with the new RTL, to global route
+=====================================================================
+
+=========== ============== ==================================================
+Run         Commit         What
+=========== ============== ==================================================
+top-t23     de7b04e        the top from synthesis through the clock tree, on
+                           tile-r4's tile, with the drain flags mended and
+                           the finder's first mend (fresh pointers from slot
+                           0's address); stopped in its first global route
+                           when that mend was replaced
+top-t24     0a2fb0f        the same with the finder's binary search, from
+                           synthesis through the global route stage
+=========== ============== ==================================================
+
+Both are development builds on a new build machine, at 8 threads on CPUs 0
+to 7. The flow files of 0a2fb0f equal those of the landing commit, whose
+later changes touch the macro views, the tile's balance stage and
+documents. No top with these changes reached the detailed route: the
+global route stage ends about 2 h 10 min after the clock tree, and the
+detailed route (2 h 41 min in top-t19) would not have ended inside the
+session's working window.
+
+1. Synthesis and placement
+==========================
+
+The top's own logic grew with the RTL changes:
+
+=========== ================= =========== =========== ==========
+Run         Cells (with the   Setup at    Hold at     Buffers
+            24 macros)        placement   placement
+=========== ================= =========== =========== ==========
+top-t23     34,150            +15.9 ps    +24.1 ps    9,307
+top-t24     33,932            +14.9 ps    +20.1 ps    9,353
+=========== ================= =========== =========== ==========
+
+The sign-off's size check passes on top-t24's netlist (``signoff run
+--only size``: 33,908 standard cells against 34,000), 92 cells inside the
+limit. The recorded figure is 33,226 (rel-1), so the record check of the
+next top sign-off will fail by 2.05% until the record is renewed. Top-t24's
+placement passes the early sign-off (``--early`` on
+``3_4_detail_place.odb``: placement, exceptions, constrained and sdc).
+
+2. Clock tree
+=============
+
+.. code-block:: text
+
+   top-t23 (de7b04e)
+   setup SS: worst -0.5 ps, tns -0.5 ps
+   hold  SS: worst 6.4 ps
+   hold  FF: worst 5.7 ps
+   clock SS: top    8794 flops, arrival min  489.3 max  554.2 mean  529.5 ps, skew  64.9 ps
+   clock SS: tile     16 pins,  arrival min  383.0 max  383.2 ps, flops 494.8 to 559.9 ps
+
+   top-t24 (0a2fb0f)
+   setup SS: worst -3.7 ps, tns -3.7 ps      (scan_in[196] to u_finder.u_engine_b.even_q[19])
+   hold  SS: worst -22.7 ps, tns -22.7 ps
+   hold  FF: worst -12.6 ps, tns -688.8 ps   (u_ingest.write_low_q[37] to port_data_q[37]/SI)
+   clock SS: top    8808 flops, arrival min  501.6 max  562.8 mean  529.5 ps, skew  61.2 ps
+   clock SS: tile     16 pins,  arrival min  383.0 max  383.3 ps, flops 494.9 to 559.9 ps
+
+The hold misses of top-t24 are on scan paths of the ingest unit, which the
+global route stage's hold windows repair.
+
+3. Global route stage of top-t24
+================================
+
+The first route ended without overflow in 42 minutes (top-t19: 74):
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 1389688 um
+   [INFO GRT-0303] Global routing runtime = 00:42:22
+   global_route: first route: 0 gcells over, by at most 0
+   setup SS: worst -507.7 ps, tns -8212.7 ps      (before the repair; u_broadcast.feat_q[17] to g_row[2].row_q[17])
+   clock SS: tile     16 pins,  arrival min  407.9 max  491.9 ps, flops 519.8 to 668.6 ps
+   clock SS: all flops, insertion 668.6 ps, skew 168.9 ps
+
+Every later route of the stage also ended without a gcell over: after the
+repair, after the slew repair and after each of the three hold windows,
+which inserted 357, 12 and 0 delay cells (369 in all; top-t19: 678). The
+stage ended 1 h 33 min after the clock tree (top-t19: 2 h 11 min). Its
+timing on the route's estimates at the end:
+
+.. code-block:: text
+
+   setup SS: worst -213.6 ps, tns -241.8 ps      (scan_in[192] to u_ingest.port_data_q[113]/SI)
+   setup FF: worst -52.7 ps, tns -52.7 ps
+   hold  SS: worst 0.9 ps, tns 0.0 ps
+   hold  FF: worst 0.0 ps, tns 0.0 ps
+   clock SS: top    8808 flops, arrival min  499.7 max  592.0 mean  535.9 ps, skew  92.2 ps
+   clock SS: tile     16 pins,  arrival min  407.9 max  480.9 ps, flops 519.8 to 657.6 ps
+   clock SS: all flops, insertion 657.6 ps, skew 157.8 ps
+
+Hold is met at both corners. The tile pins spread over 73 ps on the
+route's estimates, as in top-t19 (420.8 to 486.9 ps), whose detailed route
+then clocked tiles 0 and 4 behind a detoured branch; the detailed route
+stage now routes the tree alone first (8fa0cac), which no run has yet
+measured.
+
+4. Scan input to the west band
+==============================
+
+The setup miss is a scan input of the top's first own chain in functional
+mode. Its path runs through eight buffers from the north-east corner of the
+die to the ingest unit at the west edge of the band:
+
+.. code-block:: text
+
+   scan_in[192] pin at 523.1 402.8 um           input130 at 521.7 399.1 um
+   place26935 at 409.0 398.8 um                 place26931 at 48.4 206.3 um
+   1637.5 arrival against 1423.9 required (launch reference 568.9 ps, capture clock 471.3 ps)
+
+The global placement stitches the top's 24 chains by slices from west to
+east, so that chain 192 starts in the westmost slice, and places the pins
+afterwards. All 24 of the top's chain inputs (``scan_in[192]`` to
+``scan_in[215]``) came to lie at x = 521 to 523 um on the north edge, and
+their outputs at 260 to 273 um. On the clock tree's placement estimates the
+path met its budget (the stage's worst setup path was -3.7 ps, on
+``scan_in[196]``); with the global route's layers it misses by 213.6 ps.
+Why the pin placer put every head at the corner was not traced, and no
+change was tried. The detailed route was not started, since setup is not
+nearly met.
+
+5. Not run
+==========
+
+Detailed route, final stage, extraction, sign-off and the flat checks of
+the top were not run with these changes. The routed figures of the README
+and ``signoff/pending`` remain those of top-t19 and top-t6.
