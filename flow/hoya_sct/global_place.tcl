@@ -629,10 +629,14 @@ close $report
 puts "global_place: $flop_count flops in $chain_count chains of at most $chain_limit"
 
 # ============================================================================
-# Port buffers
+# Pins and port buffers
 # ============================================================================
-# buffer_ports skips scan_en, which is held by case analysis in the
+# Pins are placed from the stitched chains before buffer_ports, which puts
+# each buffer at its pin and so would hold the pin where the floorplan left
+# it. buffer_ports skips scan_en, which is held by case analysis in the
 # functional constraints, so it gets its buffer by name.
+
+source [file dirname [info script]]/pins.tcl
 
 buffer_ports
 set scan_en_net [[$block findBTerm scan_en] getNet]
@@ -646,8 +650,6 @@ if {$scan_en_loads != 1 || ![string match BUF* [[[$scan_en_driver getInst] getMa
 # ============================================================================
 # Placement with pins
 # ============================================================================
-
-source [file dirname [info script]]/pins.tcl
 
 # The step bound of 1.0, below the default 1.05, keeps the regions from
 # diverging (GPL-0307) once the timing-driven passes add buffers.

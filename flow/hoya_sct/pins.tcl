@@ -4,7 +4,8 @@
 # Streams and reset enter on the west edge, the drain leaves on the south
 # edge under the tile array, and the scan ports are on the north edge. The
 # clock pin is fixed at the southwest corner, where the chip's clock spine
-# ends. Sourced once the floorplan exists, and again after global placement.
+# ends. Sourced once the floorplan exists, and again once the chains are
+# stitched, before the port buffers.
 
 place_pin -pin_name clk -layer M5 -location {2.028 0} -force_to_die_boundary
 
