@@ -2,9 +2,9 @@
 .. top_t24.rst: the top with the drain and finder changes, to global route
 .. ============================================================================
 
-=====================================================================
-Runs top-t23 and top-t24: the top with the new RTL, to global route
-=====================================================================
+===============================================================================
+Runs top-t23 to top-t25: the top with the new RTL, to global route
+===============================================================================
 
 =========== ============== ==================================================
 Run         Commit         What
@@ -16,6 +16,9 @@ top-t23     de7b04e        the top from synthesis through the clock tree, on
                            when that mend was replaced
 top-t24     0a2fb0f        the same with the finder's binary search, from
                            synthesis through the global route stage
+top-t25     30e4e2b        top-t24's floorplan with the pins placed before
+                           the port buffers, from global placement through
+                           the global route stage
 =========== ============== ==================================================
 
 Both are development builds on a new build machine, at 8 threads on CPUs 0
@@ -124,13 +127,67 @@ afterwards. All 24 of the top's chain inputs (``scan_in[192]`` to
 their outputs at 260 to 273 um. On the clock tree's placement estimates the
 path met its budget (the stage's worst setup path was -3.7 ps, on
 ``scan_in[196]``); with the global route's layers it misses by 213.6 ps.
-Why the pin placer put every head at the corner was not traced, and no
-change was tried. The detailed route was not started, since setup is not
-nearly met.
+The pins sat at the corner from the floorplan on, when the top's chains
+were not yet stitched and their ports drove nothing:
 
-5. Not run
+.. code-block:: text
+
+   2_2_pdn:          scan_in[192] at 523,403   scan_in[200] at 522,403   scan_in[215] at 521,403
+   3_2_global_place: scan_in[192] at 523,403   scan_in[200] at 522,403   scan_in[215] at 521,403
+
+The global placement stage placed the pins again after ``buffer_ports``,
+which had already put each port buffer at its pin, so every pin stayed
+with its buffer. The detailed route of top-t24 was not started, since
+setup is not nearly met.
+
+5. Pins before the port buffers (top-t25)
+=========================================
+
+Commit 30e4e2b places the pins right after the chains are stitched and
+before ``buffer_ports``. In top-t25 the top's chain inputs lie over their
+chains' heads, from x = 46 um (``scan_in[192]``, head slice 38.9 to
+46.4 um) to 176 um (``scan_in[215]``):
+
+========================== =============== ===============
+Figure                     top-t24         top-t25
+========================== =============== ===============
+``scan_in[192]`` x         523 um          46 um
+Setup at placement         +14.9 ps        +22.4 ps
+Hold at placement          +20.1 ps        +7.8 ps
+Setup after the clock tree -3.7 ps         -7.6 ps
+Hold SS after the tree     -22.7 ps        +10.4 ps
+Hold FF after the tree     -12.6 ps        +3.3 ps
+Top flip-flops, SS         501.6 to 562.8  514.5 to 568.9
+Tile pins, SS              383.0 to 383.3  382.1 to 382.5
+========================== =============== ===============
+
+The worst setup path after the clock tree of top-t25 runs from
+``u_broadcast.row_valid[0]`` into tile 15.
+
+Top-t25's global route stage ended 36 minutes after its clock tree
+(top-t24: 1 h 33 min), its first route in 11 minutes with 1,308,672 um of
+wire (top-t24: 42 minutes, 1,389,688 um). None of its six routes left a
+gcell over, and its hold windows inserted 58 delay cells (top-t24: 369).
+Its timing on the route's estimates at the end:
+
+.. code-block:: text
+
+   setup SS: worst 12.2 ps, tns 0.0 ps       (u_drain.write_wrap_q to the clock gate of u_finder.u_fifo_a entry 1)
+   setup FF: worst 190.4 ps, tns 0.0 ps
+   hold  SS: worst 0.3 ps, tns 0.0 ps
+   hold  FF: worst 0.2 ps, tns 0.0 ps        (wgt_data[6] to u_weight_dist.data_q[6])
+   clock SS: top    8808 flops, arrival min  500.2 max  584.8 mean  543.1 ps, skew  84.5 ps
+   clock SS: tile     16 pins,  arrival min  406.4 max  425.1 ps, flops 518.3 to 601.7 ps
+   clock SS: all flops, insertion 601.7 ps, skew 101.5 ps
+
+Setup and hold are met at both corners and the tile pins lie within
+18.7 ps of each other on the route's estimates. The run stopped at the end
+of this stage: its detailed route (2 h 41 min in top-t19) would not have
+ended inside the session's working window.
+
+6. Not run
 ==========
 
 Detailed route, final stage, extraction, sign-off and the flat checks of
-the top were not run with these changes. The routed figures of the README
+the top were not run with these changes, in any of the three runs. The routed figures of the README
 and ``signoff/pending`` remain those of top-t19 and top-t6.

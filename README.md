@@ -10,7 +10,7 @@ arrive on a 128-bit stream, weights on a 512-bit stream, and results leave as
 128-bit beats. At full residency the engine completes one neighbour pair
 every 8 cycles (512 multiply-accumulates a cycle).
 
-![Placed top (run top-t12, a development build of commit 8b36628 with the lanes of commit 672b174): feature SRAMs in the west column, coordinate SRAMs, control and the weight stages in the band, the 4 x 4 tile array in the east with a lane of row registers along tile column 0 in each channel and the tiles' input drivers in the channel crossings, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
+![Placed top (run top-t25, a development build of commit 30e4e2b, converted as `make pictures` does): feature SRAMs in the west column, coordinate SRAMs, control and the weight stages in the band, the 4 x 4 tile array in the east with a lane of row registers along tile column 0 in each channel and the tiles' input drivers in the channel crossings, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
 
 This is **release 1.0**, and the design is **not signed off**. The
 release run rel-2 (`make signoff` on a clean checkout, continued at commit
@@ -96,10 +96,13 @@ again (run tile-r4, `SIGNOFF PASS sct_tile`, record `runs/tile_r4.rst`),
 and the top ran from synthesis through its global route (run top-t24,
 record `runs/top_t24.rst`): none of its six global routes left a gcell
 over and hold is met on the route's estimates, but a scan input of the
-top's first own chain misses setup by 213.6 ps, because the pin placer put
-all 24 of the top's chain inputs at the north-east corner, about 475 um
-east of that chain's head. No top with these changes has been routed or
-signed off, so the routed figures below and the hand-off views of top-t6
+top's first own chain misses setup by 213.6 ps, because its pin lay at the
+north-east corner, about 475 um east of its chain's head. Commit 30e4e2b
+places the pins before the port buffers, which had held them where the
+floorplan left them: in top-t25 its global route stage left no gcell over,
+with setup +12.2 ps and hold +0.2 ps at FF on the route's estimates and
+the tile clock pins within 18.7 ps (406.4 to 425.1 ps at SS). No top with
+these changes has been routed or signed off, so the routed figures below and the hand-off views of top-t6
 are of the RTL before them. The open items stand in `signoff/pending`.
 
 ![Routed top (run top-t19, final stage of commit 8916261): signal layers M2 to M7; the drain runs south over the tile array on M7 and the channels between tile rows carry the lanes](runs/hoya_sct_routed.png)
@@ -122,8 +125,8 @@ keeps the table of runs and `runs/*.rst` the records.
 | Tile size | about 25,000 cells | 25,700 synthesized | 735e912, tile-r3 | closed |
 | Top's own size | about 17,000 cells (limit 34,000) | 33,226 standard cells and 24 macros synthesized; by unit in the specification, section 12 | 950f553, rel-1 | over the estimate |
 | Tile setup and hold, routed | 0 | +152.8 ps SS, +5.1 ps hold FF (rel-2: +152.7, +5.1); hold 1.8 ps at FF on the same path flat (`make flat-timing`, rel-1 tile in top-t6) | 091e428, tile-r4; c73a356, top-t6 | closed |
-| Top setup slack at placement | -50 ps | +16.0 ps (TNS 0); after the clock tree's repair +5.5 ps, hold +5.6 ps SS and 0.0 ps FF; with the new RTL +14.9 ps at placement, -3.7 ps after the clock tree's repair (top-t24) | 672b174 (lanes; placement otherwise 8b36628), top-t12; 0a2fb0f, top-t24 | closed |
-| Top global-route overflow | 0 before detailed routing | 0 in top-t6 (first route, repair and delay cells routed incrementally); in rel-2, on a new placement of the same flow, the repair's incremental route had not cleared its overflow after 42 minutes and the run was stopped; in rel-3, the first top on the new tile model, the first route stopped the stage with 366 gcells over after 60 rounds, at both ends of the channel between tile rows 1 and 2, which carried the distribution registers of four rows (runs/top_rel3.rst); in top-t9, with lanes beside the tile pins and fitted regions, a three-round judgment route leaves 6,674 gcells over (top-t7 13,894), about 40 feature nets across tile column 2, and the first route ends 30 rounds with overflow, after which the router took the wide rule off `clknet_clk_tiles_south_west`; the run was stopped in the rounds that followed (runs/top_t7.rst); with each tile's input drivers in its own channel crossing the judgment route leaves 649 (top-t11), and with lanes the width of tile column 0 the first route, capped at 60 rounds, ends with 163 gcells over, one in the congestion report at the corner of tile 0 and the rest in the assignment to layers, mostly M7 (top-t12, runs/top_t10.rst); that M7 overflow lay in strap columns of the band on the register trees' inner nets, which the router held to M6 and M7; with the inner nets up to 50 um on the signal layers the first route ends its 60 rounds with 28 gcells over, each by one wire, 26 of them on three long clock nets held to M6 and M7 (top-t16), and with every inner net on the signal layers it ends with none but puts the latest top flip-flop's clock at 998 ps on the route's estimates (top-t15; runs/top_t15.rst); with the cells of the nets held to M6 and M7 moved off the M7 strap columns, 0 after 46 rounds of the first route and 0 after the repair's two routes (top-t18; runs/top_t18.rst), whose hold window was stopped before its route; top-t19 ended the stage with none in all seven of its routes (first route, two repair routes, four hold windows; runs/top_t19.rst), and top-t24, on the new RTL, with none in all six (runs/top_t24.rst) | c73a356, top-t6; 4adf5ff, rel-2; 0a9a932, rel-3; 14b205f, top-t9; 8b36628, top-t11 and top-t12; 3506c87, top-t15; 32c48ea, top-t16; 76eb74d, top-t18; f692ea2, top-t19; 0a2fb0f, top-t24 | met in top-t19 and top-t24 |
+| Top setup slack at placement | -50 ps | +16.0 ps (TNS 0); after the clock tree's repair +5.5 ps, hold +5.6 ps SS and 0.0 ps FF; with the new RTL +22.4 ps at placement, -7.6 ps after the clock tree's repair and +12.2 ps at the end of the global route stage, hold +0.2 ps at FF there (top-t25) | 672b174 (lanes; placement otherwise 8b36628), top-t12; 30e4e2b, top-t25 | closed |
+| Top global-route overflow | 0 before detailed routing | 0 in top-t6 (first route, repair and delay cells routed incrementally); in rel-2, on a new placement of the same flow, the repair's incremental route had not cleared its overflow after 42 minutes and the run was stopped; in rel-3, the first top on the new tile model, the first route stopped the stage with 366 gcells over after 60 rounds, at both ends of the channel between tile rows 1 and 2, which carried the distribution registers of four rows (runs/top_rel3.rst); in top-t9, with lanes beside the tile pins and fitted regions, a three-round judgment route leaves 6,674 gcells over (top-t7 13,894), about 40 feature nets across tile column 2, and the first route ends 30 rounds with overflow, after which the router took the wide rule off `clknet_clk_tiles_south_west`; the run was stopped in the rounds that followed (runs/top_t7.rst); with each tile's input drivers in its own channel crossing the judgment route leaves 649 (top-t11), and with lanes the width of tile column 0 the first route, capped at 60 rounds, ends with 163 gcells over, one in the congestion report at the corner of tile 0 and the rest in the assignment to layers, mostly M7 (top-t12, runs/top_t10.rst); that M7 overflow lay in strap columns of the band on the register trees' inner nets, which the router held to M6 and M7; with the inner nets up to 50 um on the signal layers the first route ends its 60 rounds with 28 gcells over, each by one wire, 26 of them on three long clock nets held to M6 and M7 (top-t16), and with every inner net on the signal layers it ends with none but puts the latest top flip-flop's clock at 998 ps on the route's estimates (top-t15; runs/top_t15.rst); with the cells of the nets held to M6 and M7 moved off the M7 strap columns, 0 after 46 rounds of the first route and 0 after the repair's two routes (top-t18; runs/top_t18.rst), whose hold window was stopped before its route; top-t19 ended the stage with none in all seven of its routes (first route, two repair routes, four hold windows; runs/top_t19.rst), and top-t24 and top-t25, on the new RTL, with none in all six (runs/top_t24.rst) | c73a356, top-t6; 4adf5ff, rel-2; 0a9a932, rel-3; 14b205f, top-t9; 8b36628, top-t11 and top-t12; 3506c87, top-t15; 32c48ea, top-t16; 76eb74d, top-t18; f692ea2, top-t19; 0a2fb0f, top-t24; 30e4e2b, top-t25 | met in top-t19, top-t24 and top-t25 |
 | Stage balance, multiply to accumulate | within 60 ps | 51.9 ps routed (`make stage-balance`; rel-2: 51.8 ps, runs/mission_rel2.rst) | 091e428, tile-r4 | closed |
 | Clone list | each clone with fanout and slack before and after | 73 registers into 304 flip-flops, worst slack through them 175.6 ps before and 224.8 ps after, at SS on placement (runs/rel2_clone_list.txt) | 4adf5ff, rel-2 | delivered |
 | Chains | at most 400 flip-flops | tile 394, top's own 366 | 4adf5ff, rel-2; c73a356, top-t6 | closed |
@@ -131,7 +134,7 @@ keeps the table of runs and `runs/*.rst` the records.
 | Four-state reset simulation | no control output unknown | pass | 4adf5ff, rel-2 (`make reset-sim`) | closed |
 | Tile clock | 200 ps plan, 100 ps skew | 178.0 ps, 52.2 ps at SS | 735e912, tile-r3 | closed in the tile |
 | Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 596.4 ps, 109.0 ps at SS; 414.7 ps, 104.9 ps at FF (`make flat-clock`); the top's earliest flip-flops at 487.4 ps set the skew; top-t19, flow's final report on its extraction (not `make flat-clock`): 727.8 ps, 253.6 ps at SS | c73a356, top-t6; 8916261, top-t19 | open (skew) |
-| Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 392.7 to 415.8 ps, 23.1 ps apart, routed and extracted (rel-1: 459.5 to 519.0 ps); top-t12 after its clock tree, on placement estimates: 383.2 to 383.5 ps; top-t19 routed and extracted (flow's final report): 415.0 to 551.1 ps, the eight north tiles within 6.1 ps, tiles 0 and 4 at 539.1 and 551.1 ps behind a south-west branch routed 314 um for 93 (runs/top_t19.rst) | c73a356, top-t6; 8b36628, top-t12; f692ea2 and 1f33ca6, top-t19 | open |
+| Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 392.7 to 415.8 ps, 23.1 ps apart, routed and extracted (rel-1: 459.5 to 519.0 ps); top-t12 after its clock tree, on placement estimates: 383.2 to 383.5 ps; top-t19 routed and extracted (flow's final report): 415.0 to 551.1 ps, the eight north tiles within 6.1 ps, tiles 0 and 4 at 539.1 and 551.1 ps behind a south-west branch routed 314 um for 93 (runs/top_t19.rst); top-t25, new RTL, at the end of its global route stage on the route's estimates: 406.4 to 425.1 ps | c73a356, top-t6; 8b36628, top-t12; f692ea2 and 1f33ca6, top-t19; 30e4e2b, top-t25 | open |
 | SLVT share | at most 25% of cells | 11.81% of 544,684 cells (routed tile and top) | c73a356, top-t6 (`make vt-mix`) | closed |
 | Static IR drop | 0.8% tile, 2.2% top | tile 0.31%; top 3.98% VDD, 3.91% VSS, at the array region's clock buffers in the channel between tile rows 1 and 2 (rel-1: 4.63%, 7.71%); top-t19: 3.53% VDD at a band clock buffer, 3.15% VSS | 735e912, tile-r3; c73a356, top-t6; 8916261, top-t19 | open at the top |
 | DRC, routing, LVS of the tile | no marker | 0, 0, pass | 091e428, tile-r4 | closed |
