@@ -123,7 +123,7 @@ keeps the table of runs and `runs/*.rst` the records.
 | Sparse throughput | recorded | 53.76 cycles a pair | 2597d66, CI (`make test`) | recorded |
 | Latency, SRAM address to accumulator | 11 cycles | 9 (held by assertions) | fda4b58 | closed |
 | Tile size | about 25,000 cells | 25,700 synthesized | 735e912, tile-r3 | closed |
-| Top's own size | about 17,000 cells (limit 34,000) | 33,226 standard cells and 24 macros synthesized; by unit in the specification, section 12 | 950f553, rel-1 | over the estimate |
+| Top's own size | about 17,000 cells (limit 34,000) | 33,908 standard cells and 24 macros synthesized (`signoff run --only size` passes, 92 cells inside the limit); 33,226 in rel-1, by unit in the specification, section 12 | 0a2fb0f, top-t24; 950f553, rel-1 | over the estimate |
 | Tile setup and hold, routed | 0 | +152.8 ps SS, +5.1 ps hold FF (rel-2: +152.7, +5.1); hold 1.8 ps at FF on the same path flat (`make flat-timing`, rel-1 tile in top-t6) | 091e428, tile-r4; c73a356, top-t6 | closed |
 | Top setup slack at placement | -50 ps | +16.0 ps (TNS 0); after the clock tree's repair +5.5 ps, hold +5.6 ps SS and 0.0 ps FF; with the new RTL +22.4 ps at placement, -7.6 ps after the clock tree's repair and +12.2 ps at the end of the global route stage, hold +0.2 ps at FF there (top-t25) | 672b174 (lanes; placement otherwise 8b36628), top-t12; 30e4e2b, top-t25 | closed |
 | Top global-route overflow | 0 before detailed routing | 0 in top-t6 (first route, repair and delay cells routed incrementally); in rel-2, on a new placement of the same flow, the repair's incremental route had not cleared its overflow after 42 minutes and the run was stopped; in rel-3, the first top on the new tile model, the first route stopped the stage with 366 gcells over after 60 rounds, at both ends of the channel between tile rows 1 and 2, which carried the distribution registers of four rows (runs/top_rel3.rst); in top-t9, with lanes beside the tile pins and fitted regions, a three-round judgment route leaves 6,674 gcells over (top-t7 13,894), about 40 feature nets across tile column 2, and the first route ends 30 rounds with overflow, after which the router took the wide rule off `clknet_clk_tiles_south_west`; the run was stopped in the rounds that followed (runs/top_t7.rst); with each tile's input drivers in its own channel crossing the judgment route leaves 649 (top-t11), and with lanes the width of tile column 0 the first route, capped at 60 rounds, ends with 163 gcells over, one in the congestion report at the corner of tile 0 and the rest in the assignment to layers, mostly M7 (top-t12, runs/top_t10.rst); that M7 overflow lay in strap columns of the band on the register trees' inner nets, which the router held to M6 and M7; with the inner nets up to 50 um on the signal layers the first route ends its 60 rounds with 28 gcells over, each by one wire, 26 of them on three long clock nets held to M6 and M7 (top-t16), and with every inner net on the signal layers it ends with none but puts the latest top flip-flop's clock at 998 ps on the route's estimates (top-t15; runs/top_t15.rst); with the cells of the nets held to M6 and M7 moved off the M7 strap columns, 0 after 46 rounds of the first route and 0 after the repair's two routes (top-t18; runs/top_t18.rst), whose hold window was stopped before its route; top-t19 ended the stage with none in all seven of its routes (first route, two repair routes, four hold windows; runs/top_t19.rst), and top-t24 and top-t25, on the new RTL, with none in all six (runs/top_t24.rst) | c73a356, top-t6; 4adf5ff, rel-2; 0a9a932, rel-3; 14b205f, top-t9; 8b36628, top-t11 and top-t12; 3506c87, top-t15; 32c48ea, top-t16; 76eb74d, top-t18; f692ea2, top-t19; 0a2fb0f, top-t24; 30e4e2b, top-t25 | met in top-t19, top-t24 and top-t25 |
