@@ -181,13 +181,25 @@ Its timing on the route's estimates at the end:
    clock SS: all flops, insertion 601.7 ps, skew 101.5 ps
 
 Setup and hold are met at both corners and the tile pins lie within
-18.7 ps of each other on the route's estimates. The run stopped at the end
-of this stage: its detailed route (2 h 41 min in top-t19) would not have
-ended inside the session's working window.
+18.7 ps of each other on the route's estimates.
+
+The detailed route stage was started on this database (8 threads). Its
+first step routed the tree alone and kept every other net's guides, and
+its first two rounds ran about twice as fast as top-t19's, with fewer
+markers:
+
+.. code-block:: text
+
+   detail_route: 15 trunk and tile tree nets routed alone, 499824 other guides kept
+   round 0: 15580 markers, 23 min 38 s       (top-t19: 16,212, 48 min)
+   round 1:  1861 markers, 24 min 13 s
+
+The run was stopped in its third round, 51 minutes in, to land the work
+inside the session's working window; no routed database was written.
 
 6. Not run
 ==========
 
-Detailed route, final stage, extraction, sign-off and the flat checks of
-the top were not run with these changes, in any of the three runs. The routed figures of the README
+No detailed route ended, and the final stage, extraction, sign-off and
+the flat checks of the top were not run with these changes. The routed figures of the README
 and ``signoff/pending`` remain those of top-t19 and top-t6.

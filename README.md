@@ -101,8 +101,9 @@ north-east corner, about 475 um east of its chain's head. Commit 30e4e2b
 places the pins before the port buffers, which had held them where the
 floorplan left them: in top-t25 its global route stage left no gcell over,
 with setup +12.2 ps and hold +0.2 ps at FF on the route's estimates and
-the tile clock pins within 18.7 ps (406.4 to 425.1 ps at SS). No top with
-these changes has been routed or signed off, so the routed figures below and the hand-off views of top-t6
+the tile clock pins within 18.7 ps (406.4 to 425.1 ps at SS); its
+detailed route was stopped after two rounds (1,861 markers) to land this
+work. No top with these changes has been routed or signed off, so the routed figures below and the hand-off views of top-t6
 are of the RTL before them. The open items stand in `signoff/pending`.
 
 ![Routed top (run top-t19, final stage of commit 8916261): signal layers M2 to M7; the drain runs south over the tile array on M7 and the channels between tile rows carry the lanes](runs/hoya_sct_routed.png)
