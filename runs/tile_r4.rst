@@ -11,9 +11,11 @@ Run         Commit         What
 =========== ============== ==================================================
 tile-r4     703534c;       ``make tile-final`` from synthesis on a new build
             091e428;       machine, at 8 threads on CPUs 0 to 7; then the
-            a54c642        balance and final stages again at 091e428 (4
-                           threads) and ``make signoff-tile`` at 091e428
-                           (``-j 4``) and at a54c642 (``-j 6``)
+            a54c642;       balance and final stages again at 091e428 (4
+            f0a9109        threads) and ``make signoff-tile`` at 091e428
+                           (``-j 4``), at a54c642 (``-j 6``) and, in a
+                           later session on the same machine and build,
+                           at f0a9109 (``-j 6``)
 =========== ============== ==================================================
 
 1. Build
@@ -83,10 +85,12 @@ ends the balancing.
 3. Sign-off
 ===========
 
-``make signoff-tile`` ran twice on this build: at 091e428, and at a54c642
+``make signoff-tile`` ran three times on this build: at 091e428, at a54c642
 with the top's later RTL and testbench cases (2a82027 to 0a2fb0f), which
 the tile's bench, gate-level runs and mutants run through, and the fourth
-fault. Both passed with the same layout figures. At a54c642:
+fault, and at f0a9109, whose commits since a54c642 change the top's pin
+placement, the hand-off views, one testbench message and documents. All three
+passed with the same layout figures. At a54c642, and alike at f0a9109:
 
 .. code-block:: text
 
