@@ -1,24 +1,25 @@
 name,figure,value
-hoya_sct,bench_block_cycles_per_pair,8.4453
+hoya_sct,bench_block_cycles_per_pair,8.4482
 hoya_sct,bench_channels_per_step,8
-hoya_sct,bench_cycles,98755
+hoya_sct,bench_cycles,98789
 hoya_sct,bench_cycles_per_pair,8
 hoya_sct,bench_one_offset_cycles_per_pair,13.3333
 hoya_sct,bench_sparse_cycles_per_pair,53.76
 hoya_sct,bench_two_offset_cycles_per_pair,8
-hoya_sct,cell_area_um2,7173.01
+hoya_sct,cell_area_um2,7459.99
 hoya_sct,core_area_um2,209054
 hoya_sct,cycles_per_pair_at_8_channels,8
 hoya_sct,die_area_um2,211051
 hoya_sct,excepted_endpoints,0
 hoya_sct,exceptions,2
-hoya_sct,hold_slack_ns,-0.077486
+hoya_sct,hold_slack_ns,-0.021926
 hoya_sct,period_ns,1
-hoya_sct,power_mw,314.831
-hoya_sct,setup_slack_ns,-0.162667
-hoya_sct,synth_cells,33226
-hoya_sct,timed_endpoints,42638
-hoya_sct,wire_length_um,1.22312e+06
+hoya_sct,power_mw,313.789
+hoya_sct,setup_slack_ns,-0.069085
+hoya_sct,synth_cells,33908
+hoya_sct,timed_endpoints,42404
+hoya_sct,top_aspect,1.30054
+hoya_sct,wire_length_um,1.21267e+06
 sct_tile,bench_block_cycles_per_pair,8.4453
 sct_tile,bench_channels_per_step,8
 sct_tile,bench_cycles,98755
