@@ -78,4 +78,4 @@ top-t21,none,hoya_sct,global route (array tree of top-t20 on the clock tree; no 
 tile-r4,a54c642,sct_tile,sign-off,152.8,0.0,5.1,0,0,4343.6,tile_r4.rst
 top-t23,de7b04e,hoya_sct,clock tree (drain flags and the finder's first mend; stopped in its first global route when that mend was replaced),-0.5,-0.5,5.7,,,,top_t24.rst
 top-t24,0a2fb0f,hoya_sct,global route (no overflow in its six routes; 369 delay cells; setup miss on scan_in[192] whose pin lies about 475 um east of its chain's head),-213.6,-241.8,0.0,0,,,top_t24.rst
-top-t25,30e4e2b,hoya_sct,detailed route stopped in round 2 with 1861 markers after round 1 (pins placed before the port buffers; no overflow in its six global routes; 58 delay cells; tile pins 406.4 to 425.1 ps on the route's estimates),12.2,0.0,0.2,0,,,top_t24.rst
+top-t25,f0a9109,hoya_sct,sign-off (development build; global placement to global route at 30e4e2b with no overflow in its six routes and 58 delay cells; detailed route and final and sign-off at f0a9109 with the same flow files; 14 router markers; SIGNOFF FAIL: lvs on one router short and open routing and slack and clocks and electrical and ir and drc; flat clock 551.1 ps insertion and 74.6 ps skew at SS and tile pins 350.5 to 369.8 ps),-69.1,-470.9,-21.9,0,14,7460.0,top_t24.rst

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. top_t24.rst: the top with the drain and finder changes, to global route
+.. top_t24.rst: the top with the drain and finder changes, routed and signed off
 .. ============================================================================
 
 ===============================================================================
-Runs top-t23 to top-t25: the top with the new RTL, to global route
+Runs top-t23 to top-t25: the top with the new RTL, routed and signed off
 ===============================================================================
 
 =========== ============== ==================================================
@@ -16,18 +16,16 @@ top-t23     de7b04e        the top from synthesis through the clock tree, on
                            when that mend was replaced
 top-t24     0a2fb0f        the same with the finder's binary search, from
                            synthesis through the global route stage
-top-t25     30e4e2b        top-t24's floorplan with the pins placed before
-                           the port buffers, from global placement through
-                           the global route stage
+top-t25     30e4e2b;       top-t24's floorplan with the pins placed before
+            f0a9109        the port buffers, from global placement through
+                           the global route stage at 30e4e2b; detailed
+                           route, final stage, sign-off and the project's
+                           checks at f0a9109, whose flow files are the same
 =========== ============== ==================================================
 
-Both are development builds on a new build machine, at 8 threads on CPUs 0
-to 7. The flow files of 0a2fb0f equal those of the landing commit, whose
-later changes touch the macro views, the tile's balance stage and
-documents. No top with these changes reached the detailed route: the
-global route stage ends about 2 h 10 min after the clock tree, and the
-detailed route (2 h 41 min in top-t19) would not have ended inside the
-session's working window.
+All three are development builds on one build machine, at 8 threads on
+CPUs 0 to 7, on the tile of run tile-r4. Top-t25's detailed route ran in a
+later session from the database of its global route stage.
 
 1. Synthesis and placement
 ==========================
@@ -183,23 +181,192 @@ Its timing on the route's estimates at the end:
 Setup and hold are met at both corners and the tile pins lie within
 18.7 ps of each other on the route's estimates.
 
-The detailed route stage was started on this database (8 threads). Its
-first step routed the tree alone and kept every other net's guides, and
-its first two rounds ran about twice as fast as top-t19's, with fewer
-markers:
+The detailed route stage was started on this database twice. The first
+start, at 8 threads, routed the tree alone, kept every other net's guides
+and was stopped in its third round to land the work of that session
+(round 0: 15,580 markers in 23 min 38 s, top-t19: 16,212 in 48 min; round
+1: 1,861). In a later session on the same machine and build, the stage
+ran again from the same global route database at f0a9109, whose flow
+files equal 30e4e2b's (its later commits touch records and the README).
+
+6. Detailed route
+=================
+
+The stage ran its 30 rounds in 1 h 16 min at 8 threads on CPUs 0 to 7,
+with 30.2 GB at its peak (top-t19: 2 h 41 min). Its rounds repeat the
+first start's figures exactly:
 
 .. code-block:: text
 
    detail_route: 15 trunk and tile tree nets routed alone, 499824 other guides kept
-   round 0: 15580 markers, 23 min 38 s       (top-t19: 16,212, 48 min)
-   round 1:  1861 markers, 24 min 13 s
+   markers by round: 15580, 1861, 1085, 65, 27, 26, 25, 25, 19, ... 14
+   Total wire length = 1212667 um, 512017 vias
+   detail_route: 14 router markers
+   detail_route: 0 antenna nets
 
-The run was stopped in its third round, 51 minutes in, to land the work
-inside the session's working window; no routed database was written.
+The 14 markers are of two kinds:
 
-6. Not run
-==========
+* 8 at the tiles' west edges, where a net enters the tile's M6
+  obstruction, as in top-t19: shorts of ``tile_drain_data[557]`` with
+  tile 7 (M6), of ``net53`` with tile 14 and with ``tile_in_14_490`` (M4,
+  M5, M6; four markers), of ``tile_in_10_308`` with tile 10 (M6), and a
+  spacing and an end-of-line marker of ``tile_in_2_382`` at tile 2 (M6);
+* 6 ``Rect Only`` markers on M6 on two wide clock nets,
+  ``clknet_clk_strip_hop`` (near 300.2, 113.4 um) and
+  ``clknet_clk_trunk_3`` (near 301.2, 211.1 um).
 
-No detailed route ended, and the final stage, extraction, sign-off and
-the flat checks of the top were not run with these changes. The routed figures of the README
-and ``signoff/pending`` remain those of top-t19 and top-t6.
+7. Final stage
+==============
+
+The final stage (fill, names, views, extraction and the flow's own
+timing) took 10 minutes and the GDS and picture 3 more. On its own
+extraction, with both corners in one session:
+
+.. code-block:: text
+
+   setup SS: worst -61.6 ps, tns -341.5 ps   (scan_in[36] to tile[3] scan_in[0])
+   setup FF: worst 139.8 ps, tns 0.0 ps
+   hold  SS: worst -31.5 ps, tns -1477.1 ps
+   hold  FF: worst -26.9 ps, tns -1595.9 ps  (wgt_data[6] to u_weight_dist.data_q[6])
+   clock SS: top    8808 flops, arrival min  476.5 max  545.5 mean  511.7 ps, skew  69.0 ps
+   clock SS: tile     16 pins,  arrival min  348.3 max  367.5 ps, flops 460.2 to 544.2 ps
+   clock SS: sram      8 pins,  arrival min  472.1 max  516.7 ps
+   clock SS: all flops, insertion 545.5 ps, skew 85.3 ps
+   clock FF: all flops, insertion 373.7 ps, skew 79.7 ps
+
+Routing the tree alone ahead of the other nets removed top-t19's detour:
+the 16 tile clock pins lie within 19.2 ps of each other (top-t19: 415.0
+to 551.1 ps), and the whole macro's insertion and skew at SS, on this
+report, are 545.5 ps and 85.3 ps (top-t19: 727.8 ps and 253.6 ps).
+
+8. Sign-off
+===========
+
+``signoff run signoff/hoya_sct.toml -j 10 --record`` on CPUs 0 to 9, with
+the tile of tile-r4 and the power sources of the committed configuration
+(``make power-sources`` writes the same file from the floorplan). It took
+1 h 27 min (top-t19: about 2 h 15 min at ``-j 8``):
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed
+         fail shorts: 1 shorts: net53 to tile_in_14_490_net
+   PASS  size, design, structure, equiv, bench, coverage, gatesim, rtl, mutants,
+         placement, crossings, power, parasitics, corners, grid, constrained,
+         exceptions, sdc, macros, levels, goals, faults, lock
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL hoya_sct (not signed off): 23 passed; failed: lvs; open: routing, ir, drc, slack, clocks, electrical
+
+The open items, with the run's figures:
+
+================ ==========================================================
+Check            Figures of top-t25
+================ ==========================================================
+slack            setup -69.1 ps at SS in func mode on 21 of 20,949
+                 endpoints, all scan inputs into the scan ports of tiles 1
+                 and 3; hold -21.9 ps at SS (59 endpoints), -18.2 ps at TT
+                 (47) and -21.3 ps at FF (164), in both modes, all
+                 ``wgt_data`` inputs into the weight distribution's port
+                 registers; setup at TT +58.9 ps and at FF +135.7 ps
+clocks           clock slew 106.1 ps at TT at 4 of 8,808 clock pins
+                 (``u_drain.g_column[3].row_q[1]``); port register skew
+                 35.1, 28.8 and 26.4 ps at SS, TT and FF, within 50
+electrical       69 pins over the 320 ps slew limit at SS (worst 466.3 ps
+                 at ``place24018/A``), 38 at TT, 22 at FF
+ir               3.22% on VDD (22.5 mV at
+                 ``u_weight_dist.g_stage[2].stage_q[237]``, 149.8, 202.2 um)
+                 and 3.03% on VSS (21.2 mV, 168.4, 214.4 um), against 2.2%
+drc              13 markers on M6 in the 435 of 2,173 windows that the deck
+                 ran on: 2 bends at 300.2, 113.4 um (the router's Rect_Only
+                 markers on ``clknet_clk_strip_hop``) and 11 wrong-way
+                 widths of an even multiple of the minimum
+routing          the 14 router markers of section 6
+================ ==========================================================
+
+The top's worst setup path is a scan input in functional mode. Its budget
+of 400 ps counts from the reference register
+``u_weight_dist.data_q[87]`` at 552.4 ps, while the tile's clock pin, at
+which the tile model's check on ``scan_in`` is taken, is at 334.8 ps; the
+pin's input buffer and three placement buffers with their wires take
+395.4 ps to tile 3 (the flow's global route stage read +12.2 ps of setup
+on the route's estimates).
+
+The hold misses all end at the weight distribution's port registers. The
+worst, ``wgt_data[6]`` to ``u_weight_dist.data_q[6]``, counts its budget
+from the reference register ``u_weight_dist.data_q[246]`` at its early
+arrival, 299.6 ps at FF, while ``data_q[6]`` captures at its late arrival,
+359.5 ps. The two registers hang on the same clock gate
+(``u_weight_dist.u_port_gate.u_icg_region_1``) and part at its buffer's
+leaves; the early and late arrivals of the shared path differ by the
+derates, which no reconvergence credit removes for an input delay. The
+flow's hold windows at global route had met these paths on the route's
+estimates (+0.2 ps at FF).
+
+Against the record of run rel-1, the run moved the top's figures as the
+RTL and layout changes do: synthesized cells 33,226 to 33,908, cell area
+7,173.0 to 7,460.0 um2, setup -162.7 to -69.1 ps, hold -77.5 to -21.9 ps,
+power 314.8 to 313.8 mW, wire 1,223,120 to 1,212,668 um. ``--record``
+wrote them to ``runs/signoff.csv``, with the top's aspect, which had no
+recorded figure.
+
+9. The project's own checks
+===========================
+
+Run from the same build beside the sign-off, on CPUs 10 to 14:
+
+.. code-block:: text
+
+   make LEVEL=hoya_sct check-floorplan   CHECK FLOORPLAN PASS (floorplan and placed; longest chain 368)
+   make LEVEL=hoya_sct scan-sim          SCAN SHIFT PASS (216 chains, 78,040 flip-flops)
+   make vt-mix                           VT MIX PASS (11.80% of 548,428 cells)
+   make flat-inputs                      both levels' parasitics exported (signoff --only parasitics)
+   make flat-clock                       FLAT CLOCK PASS
+   make flat-timing                      FLAT TIMING FAIL
+   make macro-views MACRO_RUN=top-t25    views written
+   make check-macro-views                CHECK MACRO VIEWS PASS
+
+``make macro-views`` and ``make check-macro-views`` read the parasitics of
+the flat inputs' run (``MACRO_PARASITICS`` set to its folder), which is
+the sign-off's extraction run on its own; the views' manifest names commit
+f709c45 with a dirty tree, whose only change was the routed picture in
+``runs/``.
+
+The flat clock check over all 78,040 flip-flops:
+
+.. code-block:: text
+
+   insertion SS     551.1 ps, limit 600 ps     skew SS   74.6 ps, limit 100 ps
+   insertion FF     375.1 ps, limit 600 ps     skew FF   81.2 ps, limit 100 ps
+   split SS         pin to 16 block clock pins 350.5 to 369.8 ps, inside a block 178.5 to 181.8 ps
+   split SS         8808 flip-flops of the top's own 476.5 to 545.5 ps
+   SRAM SS          clock pins 472.1 to 516.7 ps, not judged
+
+Flat timing, with the budgets counted from the top's registers as in
+sign-off:
+
+.. code-block:: text
+
+   func SS  setup top to top    -24.2   u_broadcast.lane_1_q[0] to u_broadcast.feat_q[11]
+   func SS  setup top to block  -49.1   scan_in[36] to tile[3] (9 endpoints)
+   func FF  hold  top to top    -21.1   wgt_data[6] to u_weight_dist.data_q[6] (163 endpoints)
+   func FF  hold  top to block  -11.4   scan_in[146] to tile[12] (5 endpoints)
+   func FF  hold  inside block   +1.5   tile[9] slot_write_q[3] to u_drain.drain_buf[265]
+
+The macro views' check: the LEF equals the database (outline 523.908 x
+402.840 um, 1,215 pins); each model's setup and hold equal the routed
+top's at every corner, and its late clock-to-output lies within 1.8 ps
+(``drain_data[19]`` at SS; top-t6's views were 5.9 to 7.8 ps apart); and
+each of the six stand-alone SDCs gives the same worst setup and hold
+slack of the inputs and outputs as the project's SDC read as the sign-off
+reads it, to 0.000 ps, with ``clk`` propagated (for example func SS:
+inputs setup -69.09 ps at ``scan_in[36]`` and hold -21.93 ps at
+``wgt_data[6]``, the sign-off's own figures).
+
+10. Open
+========
+
+* The 14 router markers, one of which shorts two nets (LVS), and the hold
+  and setup misses need an ECO on the routed database; the hold ECO stage
+  reroutes every signal net and has not run on this top.
+* Clock slew at four drain registers at TT, 69 slew pins at SS and the
+  static drop of 3.22% are not traced further in this record.
