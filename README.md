@@ -12,140 +12,87 @@ every 8 cycles (512 multiply-accumulates a cycle).
 
 ![Placed top (run top-t25, a development build of commit 30e4e2b, converted as `make pictures` does): feature SRAMs in the west column, coordinate SRAMs, control and the weight stages in the band, the 4 x 4 tile array in the east with a lane of row registers along tile column 0 in each channel and the tiles' input drivers in the channel crossings, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
 
-This is **release 1.0**, and the design is **not signed off**. The
-release run rel-2 (`make signoff` on a clean checkout, continued at commit
-4adf5ff after a revert; record `runs/top_rel2.rst`) rebuilt the tile to GDS
-and signed it off (`SIGNOFF PASS sct_tile`, also under `signoff run
---release`), but the top's global route did not end: the repair's
-incremental route was still clearing overflow after 42 minutes, so the run
-routed no top. The release therefore goes out from the best routed top, run
-top-t6 (a development build of commit c73a356 on rel-1's tile), whose views
-`make macro-views` builds and `doc/integration.rst` describes. Top-t6's
-sign-off fails slack (hold at every corner, worst -47.1 ps at FF, and setup
--19.6 ps on scan inputs in functional mode), clocks (port skew 55.3 ps
-against 50), electrical (16 slew pins), static IR drop (3.98% against
-2.2%), DRC (wide clock wires) and routing (178 markers); LVS passes. Its
-clock reads 596.4 ps insertion and 109.0 ps skew at SS, flat, against
-600 ps and 100 ps. Its tile views carried no transition limit at the tile
-inputs, so 828 tile input pins over 320 ps went unseen by the repair and
-the sign-off; the tile model of commit 01292bb carries a 300 ps limit, and it
-took effect in release run rel-3 (commit 0a9a932, record
-`runs/top_rel3.rst`), which signed off the tile again but whose top global
-route overflowed in the channel between tile rows 1 and 2, where the
-placer had gathered the distribution registers of four tile rows. Runs
-top-t7 to top-t9 (record `runs/top_t7.rst`) gave each row's registers a lane
-beside the tile pins that they drive and cut every placement region to its
-cells' size: at its clock tree top-t9 meets setup (+10.5 ps) and hold
-(+8.5 ps SS, +5.4 ps FF) on placement estimates, and a three-round
-judgment route leaves 6,674 gcells over against 13,894 (what is left
-crosses tile column 2), but its first global route still had overflow
-after 30 rounds, and the router took the wide rule off a tile tree net.
-Runs top-t10 to top-t14 (record `runs/top_t10.rst`) give each tile outside
-column 0 the driver of its inputs in the channel crossing at its west
-corner, so that no route crosses a tile at the height of its pins, and
-run lanes 1 to 4 the width of tile column 0: the three-round judgment
-route fell to 649 gcells over (top-t11), and top-t12's first route ended
-its 60 rounds with 163 left (one of them in the congestion report, at the
-corner of tile 0, the rest in the assignment to layers, mostly M7), with
-setup +5.5 ps and hold met after its clock tree. Runs top-t15 to top-t17
-(record `runs/top_t15.rst`) found that overflow in strap columns of the
-band on the register trees' inner nets, which the router had held to M6
-and M7 although the stage marked them as signals: the router marks every
-net of the timer's clock network as a clock at each route. With the first
-route run before the constraints are read, inner nets up to 50 um on the
-signal layers and the longer ones on M6 and M7 (commit 32c48ea), the
-first route of top-t16 ended its 60 rounds with 28 gcells over, each by
-one wire, 26 of them on three long clock nets; with every inner net on
-the signal layers (top-t15) it ended without overflow, but long clock
-nets on M2 and M3 put the latest top flip-flop at 998 ps. Top-t18
-(commit 76eb74d; record `runs/top_t18.rst`) found those runs under M7
-strap pairs, where the router's two-dimensional pass counts M3 and M5
-but a net held to M6 and M7 has no track: with the cells of such nets
-moved off the strap columns before the first route, it ended without
-overflow after 46 rounds, and so did the routes after the repair; the
-stage then stalled in its hold window, where each delay cell rerouted
-through the whole grid, which commit f692ea2 removes. Top-t19 (commit
-f692ea2 to its global route, detailed route and final at 1f33ca6 and
-8916261; record `runs/top_t19.rst`) is the first top routed on the new
-tile model: its global route stage ended with no gcell over in any of its
-seven routes and 678 delay cells, its detailed route left 8 markers (M6
-shorts and spacing at the west edges of tiles 2, 4, 6 and 10), and its
-sign-off (SIGNOFF FAIL) passes LVS, equivalence and the gate-level runs. Once extracted its clock reads 727.8 ps insertion
-and 253.6 ps skew at SS, and hold misses by up to 105.3 ps at FF: the
-eight north tiles' clock pins lie within 6.1 ps (415.0 to 421.1 ps), but
-in the south half the root net ran 90 um on M5 and the south-west branch
-314 um for 93, down to the drain strip and back, so tiles 0 and 4 are
-clocked at 539 and 551 ps. The router's two-dimensional stage counts all
-layers of a gcell edge together and took those nets, held to M6 and M7,
-round edges where M2 and M4 were full. Commit 8fa0cac routes the trunk
-and tile tree alone before the detailed route and gives them those
-guides; its detailed route (top-t22) was ended twice by the machine's
-memory limit beside top-t19's sign-off run, so the change has no routed
-figure yet. The RTL is frozen at commit 1164a8e
-(latency 9 cycles), with three changes since, each made for a failing
-test: the tile chains' scan outputs are gated by `scan_en` (5e456a8),
-`drain_last` and `drain_status` are low whenever `drain_valid` is, also in
-a reset (2a82027, `test=reset_drain`), and in a block's first window each
-merge list starts where a binary search of the coordinate list finds its
-first target, so that full residency takes one weight beat a cycle from
-the first window on (0a2fb0f, `test=masks`). Neither of the last two
-changes the hit latency. With them, the balance stage's undo of a costly
-round alone (091e428) and hand-off SDCs that stand alone (f933219), the
-tile was rebuilt from synthesis on a new build machine and signed off
-again (run tile-r4, `SIGNOFF PASS sct_tile`, record `runs/tile_r4.rst`),
-and the top ran from synthesis through its global route (run top-t24,
-record `runs/top_t24.rst`): none of its six global routes left a gcell
-over and hold is met on the route's estimates, but a scan input of the
-top's first own chain misses setup by 213.6 ps, because its pin lay at the
-north-east corner, about 475 um east of its chain's head. Commit 30e4e2b
-places the pins before the port buffers, which had held them where the
-floorplan left them: in top-t25 its global route stage left no gcell over,
-with setup +12.2 ps and hold +0.2 ps at FF on the route's estimates and
-the tile clock pins within 18.7 ps (406.4 to 425.1 ps at SS); its
-detailed route was stopped after two rounds (1,861 markers) to land this
-work. No top with these changes has been routed or signed off, so the routed figures below and the hand-off views of top-t6
-are of the RTL before them. The open items stand in `signoff/pending`.
+This is **release 1.0**, and the design is **not signed off**. The tile
+passes its sign-off run. The top is routed with the current RTL and fails
+its sign-off run on the items below, each of which stands with its figure
+in `signoff/pending`.
 
-![Routed top (run top-t19, final stage of commit 8916261): signal layers M2 to M7; the drain runs south over the tile array on M7 and the channels between tile rows carry the lanes](runs/hoya_sct_routed.png)
+- **Tile**: run tile-r4 (built at 703534c, balance and final stages at
+  091e428; record `runs/tile_r4.rst`): `SIGNOFF PASS sct_tile` at
+  091e428, a54c642 and f0a9109 (`make signoff-tile`).
+- **Top**: run top-t25, a development build on tile-r4's tile (synthesis
+  at 0a2fb0f, global placement to the global route stage at 30e4e2b,
+  detailed route, final stage and sign-off at f0a9109, whose flow files
+  equal 30e4e2b's; record `runs/top_t24.rst`). `make signoff-top`:
+  SIGNOFF FAIL. It fails LVS on one router short, and the open items
+  routing (14 router markers at tile edges and on two wide clock nets),
+  slack (setup -69.1 ps at SS on scan inputs into two tiles; hold -21.9 ps
+  at SS and -21.3 ps at FF on weight inputs), clocks (clock slew at 4 pins
+  at TT), electrical (69 pins over the slew limit at SS), static IR drop
+  (3.22% against 2.2%) and DRC (13 markers on M6: 2 bends on a wide clock
+  net where the router left markers too, and 11 wrong-way widths not traced
+  to their nets). Its other 23 checks pass, among them equivalence, the
+  bench, gate-level runs, mutants, crossings, SDC, power and the port
+  register skew. The flat clock check passes (551.1 ps insertion and
+  74.6 ps skew at SS).
+- **Hand-off views**: `make macro-views` builds them from top-t25, and
+  `make check-macro-views` passes on them (integration notes, section 5).
+- **RTL**: frozen at 1164a8e (latency 9 cycles), with three changes since,
+  each made for a failing test: the tile chains' scan outputs gated by
+  `scan_en` (5e456a8); `drain_last` and `drain_status` low whenever
+  `drain_valid` is, also in a reset (2a82027, `test=reset_drain`); and in
+  a block's first window each merge list starts where a binary search of
+  the coordinate list finds its first target, so that full residency takes
+  one weight beat a cycle from the first window on (0a2fb0f, `test=masks`).
+  Neither of the last two changes the hit latency.
+- **Hold ECO**: the stage `make hoya_sct-eco` (`flow/hoya_sct/eco.tcl`)
+  stands outside the build's chain and CI. It last ran at commit 0e771ff,
+  on top-t6's route (run top-e3, stopped before its route ended), and was
+  not run on top-t25.
+
+![Routed top (run top-t25, final stage at commit f0a9109, converted as `make pictures` does): signal layers M2 to M7; the drain runs south over the tile array on M7 and the channels between tile rows carry the lanes](runs/hoya_sct_routed.png)
 
 ## Targets and measured results
 
 Figures come from the commit and run named in each row; `runs/runs.csv`
-keeps the table of runs and `runs/*.rst` the records.
+keeps the table of runs and `runs/*.rst` the records, with the figures of
+earlier runs.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Function, bit-exact to the model | every run passes | 12 of 12 runs pass, with the reset cases of the drain flags and the full-residency cube and slab cases | 2597d66, CI (`make test`) | closed on RTL |
+| Function, bit-exact to the model | every run passes | 12 of 12 runs pass, with the reset cases of the drain flags and the full-residency cube and slab cases; the top's sign-off bench 15 of 15 | 2597d66, CI (`make test`); f0a9109, top-t25 | closed on RTL |
 | Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top 30 of 30, 20 of 20 | 2597d66, CI (`make test`) | closed |
 | RTL line and branch coverage | 90% | tile 100% (91 lines), 100% (12 branches); top 100% (797), 100% (327); after 2 and 3 excluded points, each with its reason | 2597d66, CI (`make test`) | closed |
-| Gate-level runs | every run passes | 24 of 24 on the tile's netlist (tile-r4); 24 of 24 on the top's final netlist in rel-1, not run on a top netlist since the RTL changes of 2a82027 and 0a2fb0f | a54c642, tile-r4; 950f553, rel-1 | open at the top |
+| Gate-level runs | every run passes | 24 of 24 on the tile's netlist; 24 of 24 on the top's final netlist | f0a9109, tile-r4 and top-t25 | closed |
 | Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run); one weight beat a cycle from first to last in the cube and slab cases of `test=masks` | 2597d66, CI (`make test`) | closed |
-| Throughput over whole blocks, load included | recorded | 8.4482 (8.4453 before the first window's search) | 2597d66, CI (`make test`) | recorded |
-| Sparse throughput | recorded | 53.76 cycles a pair | 2597d66, CI (`make test`) | recorded |
+| Throughput over whole blocks, load included | recorded | 8.4482 | f0a9109, top-t25 sign-off | recorded |
+| Sparse throughput | recorded | 53.76 cycles a pair | f0a9109, top-t25 sign-off | recorded |
 | Latency, SRAM address to accumulator | 11 cycles | 9 (held by assertions) | fda4b58 | closed |
 | Tile size | about 25,000 cells | 25,700 synthesized | 735e912, tile-r3 | closed |
-| Top's own size | about 17,000 cells (limit 34,000) | 33,908 standard cells and 24 macros synthesized (`signoff run --only size` passes, 92 cells inside the limit); 33,226 in rel-1, by unit in the specification, section 12 | 0a2fb0f, top-t24; 950f553, rel-1 | over the estimate |
-| Tile setup and hold, routed | 0 | +152.8 ps SS, +5.1 ps hold FF (rel-2: +152.7, +5.1); hold 1.8 ps at FF on the same path flat (`make flat-timing`, rel-1 tile in top-t6) | 091e428, tile-r4; c73a356, top-t6 | closed |
-| Top setup slack at placement | -50 ps | +16.0 ps (TNS 0); after the clock tree's repair +5.5 ps, hold +5.6 ps SS and 0.0 ps FF; with the new RTL +22.4 ps at placement, -7.6 ps after the clock tree's repair and +12.2 ps at the end of the global route stage, hold +0.2 ps at FF there (top-t25) | 672b174 (lanes; placement otherwise 8b36628), top-t12; 30e4e2b, top-t25 | closed |
-| Top global-route overflow | 0 before detailed routing | 0 in top-t6 (first route, repair and delay cells routed incrementally); in rel-2, on a new placement of the same flow, the repair's incremental route had not cleared its overflow after 42 minutes and the run was stopped; in rel-3, the first top on the new tile model, the first route stopped the stage with 366 gcells over after 60 rounds, at both ends of the channel between tile rows 1 and 2, which carried the distribution registers of four rows (runs/top_rel3.rst); in top-t9, with lanes beside the tile pins and fitted regions, a three-round judgment route leaves 6,674 gcells over (top-t7 13,894), about 40 feature nets across tile column 2, and the first route ends 30 rounds with overflow, after which the router took the wide rule off `clknet_clk_tiles_south_west`; the run was stopped in the rounds that followed (runs/top_t7.rst); with each tile's input drivers in its own channel crossing the judgment route leaves 649 (top-t11), and with lanes the width of tile column 0 the first route, capped at 60 rounds, ends with 163 gcells over, one in the congestion report at the corner of tile 0 and the rest in the assignment to layers, mostly M7 (top-t12, runs/top_t10.rst); that M7 overflow lay in strap columns of the band on the register trees' inner nets, which the router held to M6 and M7; with the inner nets up to 50 um on the signal layers the first route ends its 60 rounds with 28 gcells over, each by one wire, 26 of them on three long clock nets held to M6 and M7 (top-t16), and with every inner net on the signal layers it ends with none but puts the latest top flip-flop's clock at 998 ps on the route's estimates (top-t15; runs/top_t15.rst); with the cells of the nets held to M6 and M7 moved off the M7 strap columns, 0 after 46 rounds of the first route and 0 after the repair's two routes (top-t18; runs/top_t18.rst), whose hold window was stopped before its route; top-t19 ended the stage with none in all seven of its routes (first route, two repair routes, four hold windows; runs/top_t19.rst), and top-t24 and top-t25, on the new RTL, with none in all six (runs/top_t24.rst) | c73a356, top-t6; 4adf5ff, rel-2; 0a9a932, rel-3; 14b205f, top-t9; 8b36628, top-t11 and top-t12; 3506c87, top-t15; 32c48ea, top-t16; 76eb74d, top-t18; f692ea2, top-t19; 0a2fb0f, top-t24; 30e4e2b, top-t25 | met in top-t19, top-t24 and top-t25 |
-| Stage balance, multiply to accumulate | within 60 ps | 51.9 ps routed (`make stage-balance`; rel-2: 51.8 ps, runs/mission_rel2.rst) | 091e428, tile-r4 | closed |
+| Top's own size | about 17,000 cells (limit 34,000) | 33,908 standard cells and 24 macros synthesized; the sign-off's size check passes, 92 cells inside the limit | 0a2fb0f, top-t24 and top-t25 | over the estimate |
+| Tile setup and hold, routed | 0 | +152.8 ps SS, +5.1 ps hold FF; +1.5 ps hold at FF flat inside the top (`make flat-timing`) | 091e428, tile-r4; f0a9109, top-t25 | closed |
+| Top setup slack at placement | -50 ps | +22.4 ps | 30e4e2b, top-t25 | closed |
+| Top global-route overflow | 0 before detailed routing | 0 in all six routes of the global route stage | 30e4e2b, top-t25 | closed |
+| Stage balance, multiply to accumulate | within 60 ps | 51.9 ps routed (`make stage-balance`) | 091e428, tile-r4 | closed |
 | Clone list | each clone with fanout and slack before and after | 73 registers into 304 flip-flops, worst slack through them 175.6 ps before and 224.8 ps after, at SS on placement (runs/rel2_clone_list.txt) | 4adf5ff, rel-2 | delivered |
-| Chains | at most 400 flip-flops | tile 394, top's own 366 | 4adf5ff, rel-2; c73a356, top-t6 | closed |
-| Scan shift through every chain | every chain passes | tile 12 of 12 routed; top 216 of 216 routed, 78,006 flip-flops | 4adf5ff, rel-2; c73a356, top-t6 (`make scan-sim`) | closed |
+| Chains | at most 400 flip-flops | tile 394; top's own 368 (`make check-floorplan`) | 4adf5ff, rel-2; f0a9109, top-t25 | closed |
+| Scan shift through every chain | every chain passes | tile 12 of 12; top 216 of 216, 78,040 flip-flops, on the routed netlists (`make scan-sim`) | 4adf5ff, rel-2; f0a9109, top-t25 | closed |
 | Four-state reset simulation | no control output unknown | pass | 4adf5ff, rel-2 (`make reset-sim`) | closed |
-| Tile clock | 200 ps plan, 100 ps skew | 178.0 ps, 52.2 ps at SS | 735e912, tile-r3 | closed in the tile |
-| Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 596.4 ps, 109.0 ps at SS; 414.7 ps, 104.9 ps at FF (`make flat-clock`); the top's earliest flip-flops at 487.4 ps set the skew; top-t19, flow's final report on its extraction (not `make flat-clock`): 727.8 ps, 253.6 ps at SS | c73a356, top-t6; 8916261, top-t19 | open (skew) |
-| Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 392.7 to 415.8 ps, 23.1 ps apart, routed and extracted (rel-1: 459.5 to 519.0 ps); top-t12 after its clock tree, on placement estimates: 383.2 to 383.5 ps; top-t19 routed and extracted (flow's final report): 415.0 to 551.1 ps, the eight north tiles within 6.1 ps, tiles 0 and 4 at 539.1 and 551.1 ps behind a south-west branch routed 314 um for 93 (runs/top_t19.rst); top-t25, new RTL, at the end of its global route stage on the route's estimates: 406.4 to 425.1 ps | c73a356, top-t6; 8b36628, top-t12; f692ea2 and 1f33ca6, top-t19; 30e4e2b, top-t25 | open |
-| SLVT share | at most 25% of cells | 11.81% of 544,684 cells (routed tile and top) | c73a356, top-t6 (`make vt-mix`) | closed |
-| Static IR drop | 0.8% tile, 2.2% top | tile 0.31%; top 3.98% VDD, 3.91% VSS, at the array region's clock buffers in the channel between tile rows 1 and 2 (rel-1: 4.63%, 7.71%); top-t19: 3.53% VDD at a band clock buffer, 3.15% VSS | 735e912, tile-r3; c73a356, top-t6; 8916261, top-t19 | open at the top |
-| DRC, routing, LVS of the tile | no marker | 0, 0, pass | 091e428, tile-r4 | closed |
-| Top routed | no router marker | 178 markers after 30 rounds (168 Rect_Only at the wide clock wires' pin stubs, 10 shorts at tile input pins); sign-off: the same 178, LVS passes, DRC 114 markers (wide clock wires); top-t19: 8 markers after 30 rounds (5 M6 shorts, 3 spacing, at the west edges of tiles 2, 4, 6 and 10 where nets enter the tile's M6 obstruction), LVS passes in its sign-off, DRC 27 wide-wire markers on M6 and M7 | c73a356, top-t6; 1f33ca6, top-t19 | open |
-| Top timing, extracted | 0 | hold -47.1 ps at FF (267 endpoints), -40.6 ps at TT, -32.1 ps at SS; setup -19.6 ps at SS (scan inputs in func mode); every output within its budget; flat, with the budgets counted from the top's registers as in sign-off: setup -127.5 ps at SS (41 scan inputs into the tiles) and +45.0 ps at FF, hold -32.1 ps at SS and -47.1 ps at FF (112 top-to-top and 455 top-to-tile endpoints at FF) (`make flat-timing` at db63b7f; -181.0 ps setup before); the hold ECO (top-e3) was stopped before its route ended; top-t19, sign-off: setup -70.0 ps at SS (65 endpoints) (band, `u_broadcast.lane_1_q` to `feat_q`, clocks 606.2 and 439.9 ps), hold -105.3 ps at FF on 647 endpoints (weight rows into tile 0, whose clock pin is 136 ps late) | c73a356, top-t6; 8916261, top-t19 | open |
-| Slew at tile inputs | 320 ps, the kit's limit | 828 of 1,936 tile input pins over 320 ps, worst 1,519.6 ps, unseen by the repair and the sign-off because the tile views carried no input limit; the tile model of 01292bb gives a 300 ps limit (880 pins over it on top-t6); top-t19, whose tile model carries the 300 ps limit: its sign-off counts 65 pins over their limit at SS, worst 485.0 ps at place25311/A, a repair buffer (not traced further) | c73a356, top-t6; 01292bb; 8916261, top-t19 | open |
-| RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`, from rel-1's -162.7 ps on them; drain flags low with `drain_valid` in a reset (`test=reset_drain`); first-window merge lists started by a binary search (`test=masks`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f | closed |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from top-t6's routed top, whose RTL predates 2a82027 and 0a2fb0f; `make check-macro-views` fails: the drain outputs' clock-to-output differs from the routed top by up to 7.8 ps at FF against 5 ps; LEF equal to the database, setup and hold within 0.05 ps; the SDCs are written stand-alone, one per mode and corner, since f933219, and their part of the check has run only on top-t23's clock-tree database with parasitics estimated from placement (24 figures equal; fails on the plain copies) | 01292bb, on top-t6's database; a54c642, top-t23 | built from an older top, check open |
-| Clean rebuild of both levels | `make signoff` from a clean checkout | tile to GDS, its sign-off and own checks passed, in rel-2 and again in rel-3 on a new build machine with the same figures, and rebuilt from synthesis in tile-r4 on a third (`make tile-final` and `make signoff-tile`, not `make signoff`) with the same figures; top stopped in its global route in both (rel-3: overflow after 60 rounds, 3 h 12 min into the run) | 0e771ff then 4adf5ff, rel-2; 0a9a932, rel-3; 091e428, tile-r4 | open at the top |
-| Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS, also under `--release`, again in rel-3 and in tile-r4 (`make signoff-tile` at 091e428 and at a54c642); top not signed off: `--release` on top-t6 failed slack, drc and clocks and had not ended when its machine was stopped (runs/top_rel2.rst); top-t19 (`make signoff-top`, development build): SIGNOFF FAIL, open routing, ir, drc, slack, clocks and electrical, LVS, equivalence and gate-level runs pass (runs/top_t19.rst) | 4adf5ff, rel-2; 0a9a932, rel-3; a54c642, tile-r4; c73a356, top-t6; 8916261, top-t19 | open at the top |
+| Tile clock | 200 ps plan, 100 ps skew | 178.0 ps, 52.2 ps at SS; inside the top 178.5 to 181.8 ps, skew 52.7 ps (`make flat-clock`) | 735e912, tile-r3; f0a9109, top-t25 | closed in the tile |
+| Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 551.1 ps, 74.6 ps at SS; 375.1 ps, 81.2 ps at FF (`make flat-clock`, 78,040 flip-flops) | f0a9109, top-t25 | closed |
+| Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 350.5 to 369.8 ps, 19.3 ps apart, routed and extracted (`make flat-clock`) | f0a9109, top-t25 | closed |
+| Port register skew | 50 ps | 35.1 ps SS, 28.8 ps TT, 26.4 ps FF (sign-off) | f0a9109, top-t25 | closed |
+| Clock slew | 60 ps | 106.1 ps at TT at 4 of 8,808 clock pins (sign-off) | f0a9109, top-t25 | open |
+| SLVT share | at most 25% of cells | 11.80% of 548,428 cells (routed tile and top, `make vt-mix`) | f0a9109, top-t25 | closed |
+| Static IR drop | 0.8% tile, 2.2% top | tile 0.31%; top 3.22% VDD, 3.03% VSS, in the band near the weight distribution's stage registers | 735e912, tile-r3; f0a9109, top-t25 | open at the top |
+| DRC, routing, LVS of the tile | no marker | 0, 0, pass | f0a9109, tile-r4 | closed |
+| Top routed | no router marker | 14 markers after 30 rounds (8 at the tiles' west edges where nets enter the tile's M6 obstruction, 6 Rect_Only on two wide clock nets); LVS fails on one of the shorts (net53 to tile_in_14_490_net); DRC 13 markers on M6 | f0a9109, top-t25 | open |
+| Top timing, extracted | 0 | sign-off: setup -69.1 ps at SS on 21 endpoints (scan inputs into tiles 1 and 3, func mode); hold -21.9 ps at SS on 59, -18.2 ps at TT on 47, -21.3 ps at FF on 164 (weight inputs into the weight distribution's port registers); every output within its budget; flat (`make flat-timing`): setup -49.1 ps at SS, hold -21.1 ps at FF | f0a9109, top-t25 | open |
+| Slew | 320 ps, the kit's limit | 69 pins over at SS (worst 466.3 ps), 38 at TT, 22 at FF | f0a9109, top-t25 | open |
+| RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`; drain flags low with `drain_valid` in a reset (`test=reset_drain`); first-window merge lists started by a binary search (`test=masks`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f | closed |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from top-t25; `make check-macro-views` passes: LEF equal to the database (1,215 pins), the models' setup and hold equal to the routed top's and their clock-to-output within 1.8 ps, and the six stand-alone SDCs give the sign-off's slacks (24 figures, 0.000 ps apart) | f709c45 (view sources as f0a9109), top-t25 | built, check passes |
+| Clean rebuild of both levels | `make signoff` from a clean checkout | tile to GDS, its sign-off and own checks passed in rel-2 and rel-3; the top stopped in its global route in both; top-t25 is a development build, not a `make signoff` run | 4adf5ff, rel-2; 0a9a932, rel-3 | open at the top |
+| Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS; top SIGNOFF FAIL: LVS fails, routing, slack, clocks, electrical, IR and DRC open, 23 checks pass | f0a9109, tile-r4 and top-t25 | open at the top |
 
 ## Building
 
@@ -171,14 +118,13 @@ sign-off run and checks go on beside the top's flow (on `SIDE_CPUS`, log in
 `build/checks/signoff_tile.log`), and the top's own checks beside its
 sign-off run (`build/checks/signoff_checks.log`). Every step runs even when
 an earlier one fails, and the target ends with the list of failed steps.
-In run rel-1 it took 4 h 39 min, and the machine's memory in use peaked
-at 36.3 GB, while the top's sign-off and its own checks ran side by side.
-In run rel-2 the tile was built to GDS in 39 minutes, and its sign-off and
-checks took 33 minutes beside the top's flow. The top's global route takes
-about 70 minutes, its detailed route about 105 and its sign-off about 90.
-In run rel-3, on another build machine, the tile took 65 minutes to GDS
-(50 of them in detailed route) and the top 47 minutes from synthesis to
-its clock tree.
+On the build machine of runs tile-r4 and top-t25, at 8 threads, the tile
+took 49 minutes from synthesis to GDS and its sign-off about 30 minutes;
+the top took 27 minutes from synthesis to its clock tree, 36 minutes for
+the global route stage, 76 minutes for the detailed route (30.2 GB at its
+peak) and 13 minutes for the final stage and GDS, and its sign-off run
+1 h 27 min at `-j 10`. A detailed route of the top and a sign-off run of
+the top do not fit side by side in 47 GB.
 
 The project's own checks, for what the sign-off command does not measure:
 
