@@ -13,18 +13,16 @@ Hoya-SCT is delivered as one hard ASAP7 macro (``hoya_sct``) for the
 perception SoC, which carries four of them. The macro holds 16 hardened tiles
 (``sct_tile``), the top's own logic and eight SRAMs, and runs from one clock
 at 1.0 GHz. This is release 1.0. Its views come from the routed top of run
-top-t6 (commit c73a356, on the tile of run rel-1), the best routed top. The
-release run rel-2 (``make signoff`` on a clean checkout, continued at
-commit 4adf5ff) rebuilt and signed off the tile, but its top did not finish
-the global route, so no later routed top exists. Every figure in this
-document comes from top-t6 and its sign-off run, unless another run is
-named beside it.
+top-t25 (commit f0a9109), on the tile of run tile-r4. Every figure in this
+document comes from top-t25, its sign-off run and the project's checks on
+it, unless another run is named beside it.
 
-The macro is **not signed off**. The tile passes its sign-off run, also
-under the release bars. The top's run passes LVS but fails on slack (hold
-at every corner, worst -47.1 ps at FF, and setup -19.6 ps on scan inputs),
-clock port skew (55.3 ps against 50), slew, static IR drop, DRC and
-routing (178 router markers, 10 of them shorts at tile input pins). Each
+The macro is **not signed off**. The tile passes its sign-off run. The
+top's run fails LVS on one short that the router left at the west edge of
+tile 14, and leaves open slack (hold misses of up to 21.9 ps on weight
+inputs at every corner, and setup -69.1 ps at SS on scan inputs into two
+tiles in functional mode), clock slew at four drain registers at TT, slew
+at 69 pins, static IR drop, DRC on M6 and routing (14 router markers). Each
 miss stands with its figure in the project's list of open sign-off items.
 The views below are taken from this routed database as it is, so the
 markers are also in the GDS.
@@ -82,20 +80,25 @@ described in section 6.
 ========== ===== ==================================================== ============
 Edge       Layer Pins                                                 Span (um)
 ========== ===== ==================================================== ============
-West       M4    ``vox_data[127:0]``, ``vox_valid``, ``vox_last``,    y 171.84 to
-                 ``vox_ready``, ``wgt_data[511:0]``,                  233.88
-                 ``wgt_valid``, ``wgt_last``, ``wgt_ready``
-West       M4    ``rst_n``                                            y 210.14
-South      M5    ``clk``                                              x 2.016
-South      M5    ``drain_data[127:0]``, ``drain_valid``,              x 255.84 to
-                 ``drain_last``, ``drain_status``,                    268.44
+West       M4    ``wgt_data[511:0]``                                  y 179.34 to
+                                                                      241.84
+West       M4    ``vox_data[127:0]``                                  y 85.74 to
+                                                                      172.24
+West       M4    ``vox_valid``, ``vox_last``, ``vox_ready``,          y 88.52 to
+                 ``wgt_last``, ``wgt_ready``                          91.40
+West       M4    ``rst_n``, ``wgt_valid``                             y 14.41 to
+                                                                      14.51
+South      M5    ``clk``                                              x 2.03
+South      M5    ``drain_data[127:0]``, ``drain_valid``,              x 255.37 to
+                 ``drain_last``, ``drain_status``,                    389.48
                  ``drain_ready``
-North      M5    ``scan_in[215:0]``, ``scan_out[215:0]``,             x 160.03 to
-                 ``scan_en``                                          523.13
+North      M5    ``scan_in[215:0]``, ``scan_out[215:0]``,             x 45.71 to
+                 ``scan_en``                                          465.52
 ========== ===== ==================================================== ============
 
-The voxel pins lie inside the span of the weight pins. The east edge has no
-pin. Each pin's exact rectangle is in the LEF.
+The pin placer puts each pin near the cells that it connects to, once the
+top is placed. The east edge has no pin. Each pin's exact
+rectangle is in the LEF.
 
 4. Clock
 ========
@@ -111,27 +114,27 @@ name that register's clock pin at each corner. The chip's flip-flops
 that drive and receive the streams must therefore be clocked that much later
 than the macro's ``clk`` pin, and for clock tree synthesis the pin is a sink
 with that insertion. The clock figures of the following table come from the
-sign-off run, from the flat clock check (``make flat-clock``, all 78,006
+sign-off run, from the flat clock check (``make flat-clock``, all 78,040
 flip-flops of the top and the tiles) and from the timing models.
 
 ====================================================== ============= ============= =============
 Figure (ps)                                            SS            TT            FF
 ====================================================== ============= ============= =============
-Mean arrival at the top's registers (sign-off)         513.0         396.5         331.8
-Port register skew (sign-off, limit 50)                55.3          55.0          54.4
-Insertion over all flip-flops, flat (limit 600)        596.4         not run       414.7
-Skew over all flip-flops, flat (limit 100)             109.0         not run       104.9
-Clock tree path in the Liberty, min, rise and fall     471.7, 495.7  365.4, 383.5  303.5, 317.6
-Clock tree path in the Liberty, max, rise and fall     417.1, 624.3  339.9, 363.4  296.4, 321.0
+Mean arrival at the top's registers (sign-off)         511.7         391.6         324.4
+Port register skew (sign-off, limit 50)                35.1          28.8          26.4
+Insertion over all flip-flops, flat (limit 600)        551.1         not run       375.1
+Skew over all flip-flops, flat (limit 100)             74.6          not run       81.2
+Clock tree path in the Liberty, min, rise and fall     341.1, 353.7  352.1, 369.7  288.2, 299.1
+Clock tree path in the Liberty, max, rise and fall     557.4, 585.4  439.4, 471.1  255.8, 405.9
 ====================================================== ============= ============= =============
 
 The sign-off's arrivals include the BUFx4 driver on ``clk`` and the 5%
-derates. The Liberty's clock tree path arcs are not ordered (the maximum
-rise lies below the minimum rise), so they are not the insertion to balance
-to. The requirements ask for the insertion and skew of the neighbouring
-engines, at most 600 ps and 100 ps over all flip-flops. This macro meets
-the insertion but misses the skew at SS and at FF, so the chip's tree must
-be balanced to the arrivals of the table.
+derates. The Liberty's clock tree path arcs are not ordered (at FF the
+maximum rise lies below the minimum rise, and at TT the minimum lies above
+the SS one), so they are not the insertion to balance to. The requirements
+ask for the insertion and skew of the neighbouring engines, at most 600 ps
+and 100 ps over all flip-flops, and this macro meets both at SS and FF. The
+chip's tree is balanced to the mean arrivals of the table.
 
 5. Port timing
 ==============
@@ -152,25 +155,25 @@ is the smallest.
 ================================== ========== ========== ==========
 Figure (ps)                        SS         TT         FF
 ================================== ========== ========== ==========
-``vox_*`` inputs, setup            -218.6     -190.6     -176.2
-``vox_*`` inputs, hold             425.6      325.1      272.2
-``wgt_*`` inputs, setup            -213.0     -165.6     -136.9
-``wgt_*`` inputs, hold             437.4      335.4      283.6
-``drain_ready``, setup             -211.7     -174.9     -153.2
-``drain_ready``, hold              350.4      278.1      239.7
-``vox_ready``, clock to output     873.3      648.7      526.0
-``wgt_ready``, clock to output     846.6      644.1      527.9
-``drain_*``, clock to output       743.3      556.7      456.6
-``vox_ready``, early (STA only)    817.1      619.4      500.9
-``wgt_ready``, early (STA only)    804.0      609.4      498.8
-``drain_*``, early (STA only)      588.3      450.1      370.4
+``vox_*`` inputs, setup            -189.9     -161.9     -146.0
+``vox_*`` inputs, hold             423.2      322.3      268.9
+``wgt_*`` inputs, setup            -262.7     -203.6     -169.8
+``wgt_*`` inputs, hold             449.2      342.4      287.9
+``drain_ready``, setup             -210.1     -176.4     -156.1
+``drain_ready``, hold              363.5      288.3      247.1
+``vox_ready``, clock to output     758.8      560.4      449.1
+``wgt_ready``, clock to output     761.1      557.0      442.9
+``drain_*``, clock to output       685.6      515.8      419.4
+``vox_ready``, early (STA only)    717.4      534.6      427.5
+``wgt_ready``, early (STA only)    722.1      533.8      424.3
+``drain_*``, early (STA only)      591.1      452.8      373.8
 ================================== ========== ========== ==========
 
 The models carry only the late clock-to-output, which OpenSTA's
 ``write_timing_model`` also uses as the early one. Hold at the chip's
 receivers is therefore optimistic with the models alone. At SS the early
-clock-to-output of ``vox_ready`` lies 56.2 ps below its late one, and the
-earliest ``drain_*`` output 155.0 ps below the latest, so hold must be
+clock-to-output of ``vox_ready`` lies 41.4 ps below its late one, and the
+earliest ``drain_*`` output 94.5 ps below the latest, so hold must be
 checked against the early figures of the table. The large hold constraints
 and the negative setup constraints follow from the insertion of section 4.
 
@@ -183,13 +186,11 @@ the top in an STA session on the routed database with the corner's
 parasitics, under the same conditions, and passes when every setup, hold
 and late clock-to-output figure of every ``vox_*``, ``wgt_*`` and
 ``drain_*`` pin and edge lies within 5 ps of the model's, half the hold
-uncertainty. On top-t6 setup and hold agree within 0.05 ps and the
-clock-to-output of ``vox_ready`` and ``wgt_ready`` within 0.6 ps, but the
-check **fails** on ``drain_*``: the model's clock-to-output of
-``drain_data[99]`` differs from the top's by 5.9 ps at SS, 7.1 ps at TT and
-7.8 ps at FF (run rel-1 agreed within 2.52 ps). The cause is not yet
-known, so the drain outputs' clock-to-output in the models is good to about
-8 ps. The same check compares the LEF's outline and every pin's name, use,
+uncertainty. On top-t25 setup and hold agree to 0.0 ps, the
+clock-to-output of ``vox_ready`` and ``wgt_ready`` within 0.3 ps and that
+of ``drain_*`` within 1.8 ps (``drain_data[19]`` at SS). The check reads
+the parasitics of the sign-off's extraction, exported by ``make
+flat-inputs``. The same check compares the LEF's outline and every pin's name, use,
 direction, layer and shape with the routed database, and passed for all
 1,215 pins. It also found the outline covered on M1 to M9 by the
 obstructions and the supply pins. Both parts were
@@ -226,13 +227,13 @@ worst setup slack and the worst hold slack of the paths from the inputs
 and of the paths to the outputs each equal, within 0.01 ps, those that the
 project's SDC gives on the routed database in a session set up as the
 sign-off's. A missing SDC or SPEF, an unannotated net or a session that
-fails is a failure. These SDCs and this part of the check were written
-after top-t6 and have not yet run on a routed top. On the clock-tree
-database of run top-t23, with parasitics estimated from placement, the six
-SDCs agreed to 0.000 ps in all 24 figures. On the same database the check
-failed on the project's SDCs copied unchanged (``source`` refused), on
-budgets counted from the ``clk`` pin (715.7 ps apart at SS) and on an
-ideal ``clk`` (137.3 ps apart at SS).
+fails is a failure. On top-t25 the six SDCs agree with the project's to
+0.000 ps in all 24 figures, which are the sign-off's own worst slacks of
+those paths (at SS in functional mode: inputs -69.09 ps setup at
+``scan_in[36]`` and -21.93 ps hold at ``wgt_data[6]``). On the clock-tree
+database of run top-t23 the check failed on the project's SDCs copied
+unchanged (``source`` refused), on budgets counted from the ``clk`` pin
+(715.7 ps apart at SS) and on an ideal ``clk`` (137.3 ps apart at SS).
 
 6. Power
 ========
@@ -249,33 +250,33 @@ every 40 um in x and y, the rails offset by 20 um in both, each bump on the
 nearest M9 strap of its rail. The sign-off's IR-drop analysis feeds 520
 points of each rail under 130 bumps each, four points 4 um apart under
 each 16 um pad. The results are listed in the following table,
-at the sustained workload of the testbench (98,755 ns at TT, functional
+at the sustained workload of the testbench (98,789 ns at TT, functional
 mode).
 
 ============================================ =================== ===========
 Figure                                       Value               Limit
 ============================================ =================== ===========
-Power, whole macro                           314.4 mW
-Power, top's clock network                   9.3 mW
+Power, whole macro                           313.8 mW
+Power, top's clock network                   8.4 mW
 Power, top's sequential cells                7.9 mW
-Power, top's combinational cells             11.2 mW
-Power, 16 tiles (14.45 mW each, tile's run)  231.2 mW
-Power, SRAMs                                 54.7 mW
-Static drop on ``VDD``                       3.98% (27.9 mV)     2.2%
-Static drop on ``VSS``                       3.91% (27.4 mV)     2.2%
+Power, top's combinational cells             11.5 mW
+Power, 16 tiles (14.46 mW each, tile's run)  231.3 mW
+Power, SRAMs                                 54.6 mW
+Static drop on ``VDD``                       3.22% (22.5 mV)     2.2%
+Static drop on ``VSS``                       3.03% (21.2 mV)     2.2%
 ============================================ =================== ===========
 
-The worst drop lies at the array region's clock buffers in the channel
-between tile rows 1 and 2 (230.7, 212.5 um on ``VDD`` and 224.3, 215.5 um
-on ``VSS``). The 3% static drop of the
+The worst drop lies in the band, among the weight distribution's stage
+registers (149.8, 202.2 um on ``VDD`` and 168.4, 214.4 um on ``VSS``). The
+3% static drop of the
 requirements is shared as 0.8% in the tile and 2.2% at the top, and counts
 from the bumps. The drop in the chip's bumps and package comes on top of it.
 
 The SRAMs have no power data of their own beyond their Liberty. The
 requirements assume 6 mW for each 256x256 SRAM and 2 mW for each 256x32
 SRAM, 32 mW for the eight. The SRAM figure of the table is that 32 mW plus
-the 22.7 mW that their typical Liberty gives, so the SRAM power appears to
-be counted twice and the total may be high by up to 22.7 mW.
+the 22.6 mW that their typical Liberty gives, so the SRAM power appears to
+be counted twice and the total may be high by up to 22.6 mW.
 
 7. Reset
 ========
@@ -304,11 +305,11 @@ odd length delivers its input inverted.
 Chains              Bits                     Flip-flops   Inverting
 =================== ======================== ============ ==================
 Tile chains         ``[191:0]``, 12 a tile   341 to 394   112 of 192
-Top's own chains    ``[215:192]``            365 to 366   10 of 24
+Top's own chains    ``[215:192]``            366 to 368   18 of 24
 =================== ======================== ============ ==================
 
 The scan shift simulation (``make scan-sim``) passed all 216 chains and
-78,006 flip-flops on the routed netlist. ``scan_en`` must be held low in
+78,040 flip-flops on the routed netlist. ``scan_en`` must be held low in
 functional operation. The tile chain outputs ``scan_out[191:0]`` are ANDed
 with ``scan_en``, so they are low in functional mode (Hoya-SCT interface
 document, section 2), and no output misses its budget there.
@@ -328,20 +329,20 @@ of section 5 does not rest on the SRAM model.
 
 The views were not checked beyond section 5. The GDS is the flow's stream,
 which the sign-off's DRC and LVS read, and was not compared with the LEF.
-The tile's views are those that the top's sign-off read. They carry no
-transition limit on the tile's inputs, so neither the top's repair nor its
-sign-off saw the 828 tile input pins whose edge is over the kit's 320 ps
-(worst 1,519.6 ps), and the tile's setup checks at those pins are
-optimistic (by 97 ps at an 864 ps edge). A later tile model carries the limit.
-The macro's own models have the same gap at their inputs and outputs. The
-timing models hold no power data, and the flat clock check was not run at
-TT.
+The tile's views are those that the top's sign-off read. They carry a
+300 ps transition limit on the tile's inputs, which the sign-off's slew
+check counts (one tile pin over it on top-t25, ``tile[4]`` ``scan_in[11]``
+at 357.1 ps). The macro's own models carry no transition limit at their
+inputs and outputs. The timing models hold no power data, and the flat
+clock check was not run at TT.
 
-The open items of top-t6 that reach the integrator are the router markers
-in the layout (168 at the wide clock wires' pin stubs and 10 shorts at tile
-input pins) and the DRC markers of the wide clock wires, hold misses at
-every corner inside the top (worst -47.1 ps at FF), setup misses on the
-feature broadcast (-15.4 ps at SS) and on the scan inputs into the tiles
-(-19.6 ps, and -127.5 ps in flat timing), the slew at the tile inputs above,
-the static drop of section 6 and the clock skew of section 4. Until they are
-closed, the views describe a macro that has not passed sign-off.
+The open items of top-t25 that reach the integrator are the 14 router
+markers in the layout (8 at the tiles' west edges, one of them a short
+between two nets that fails LVS, and 6 on two wide clock nets) and 13 DRC
+markers on M6, hold misses on the weight inputs at every corner (worst
+-21.9 ps at SS, 164 endpoints at FF), setup misses on the scan inputs into
+tiles 1 and 3 in functional mode (-69.1 ps at SS), one top-to-top setup
+miss in flat timing (-24.2 ps at SS on the feature broadcast), 69 pins over
+the slew limit, the clock slew of four drain registers at TT (106.1 ps
+against 60) and the static drop of section 6. Until they are closed, the
+views describe a macro that has not passed sign-off.
