@@ -362,11 +362,43 @@ reads it, to 0.000 ps, with ``clk`` propagated (for example func SS:
 inputs setup -69.09 ps at ``scan_in[36]`` and hold -21.93 ps at
 ``wgt_data[6]``, the sign-off's own figures).
 
-10. Open
+10. Marker stage (top-t26)
+==========================
+
+Commit 490ee4a put a stage between the detailed route and the final
+stage: the nets named in the route's marker report lose their wires and
+are routed again on their own guides, with every other wire kept. Run
+top-t26 ran it on top-t25's routed database (8 threads, CPUs 0 to 7):
+
+.. code-block:: text
+
+   markers: 7 nets routed again
+   markers by round: 26, 21, 20, 17, 13, 13, 13, ... 10
+   markers: 10 router markers
+
+The router's first round went through the whole die in about 20 minutes
+with no marker outside the seven nets' regions, and the stage took
+45 minutes. It cleared the Rect_Only markers of ``clknet_clk_strip_hop``,
+but left shorts at the west edges of tiles 2, 7, 10 and 14 (at tile 2 in
+place of the spacing and end-of-line markers), each again where the net
+enters the tile's M6 obstruction; ``net53`` now shorts with ``tile_in_14_493`` on M4, 0.6 um
+north of its old place, and the three Rect_Only markers of
+``clknet_clk_trunk_3`` stay. Routing the same nets again on the same
+guides does not move them off the tile's edge, so the stage does not
+reach the cause. Its final stage read setup -56.9 ps at SS and hold
+-26.9 ps at FF, with the tile clock pins at 347.9 to 368.2 ps.
+
+The stage was taken out of the chain again and stands beside it as
+``make hoya_sct-markers``; the final stage reads the detailed route, as
+for top-t25. Top-t26 was not signed off.
+
+11. Open
 ========
 
-* The 14 router markers, one of which shorts two nets (LVS), and the hold
-  and setup misses need an ECO on the routed database; the hold ECO stage
-  reroutes every signal net and has not run on this top.
+* The router markers at the tiles' west edges, one of which shorts two
+  nets (LVS), need a change where nets reach the tile's edge; routing
+  their nets again on the same guides (top-t26) left them.
+* The hold and setup misses need an ECO on the routed database; the hold
+  ECO stage reroutes every signal net and has not run on this top.
 * Clock slew at four drain registers at TT, 69 slew pins at SS and the
   static drop of 3.22% are not traced further in this record.

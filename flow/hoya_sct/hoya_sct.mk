@@ -132,28 +132,27 @@ hoya_sct-early: $(HOYA_SCT_BUILD)/3_4_detail_place.odb
 $(eval $(call hoya_sct_stage,4_1_cts,$(HOYA_SCT_BUILD)/3_4_detail_place.odb,clock_tree))
 $(eval $(call hoya_sct_stage,5_1_grt,$(HOYA_SCT_BUILD)/4_1_cts.odb,global_route,$(HOYA_SCT_DIR)/hold_cells.tcl))
 $(eval $(call hoya_sct_stage,5_2_route,$(HOYA_SCT_BUILD)/5_1_grt.odb,detail_route,$(HOYA_SCT_DIR)/route.tcl))
+$(eval $(call hoya_sct_stage,6_final,$(HOYA_SCT_BUILD)/5_2_route.odb,final))
 
-# The nets of the route's markers are routed again on their own guides,
-# with every other wire kept. The route's report of markers comes with its
-# database, so the database alone stands for both in the stamp.
-$(eval $(call hoya_sct_stage,5_3_markers,$(HOYA_SCT_BUILD)/5_2_route.odb,markers,$(HOYA_SCT_DIR)/route.tcl))
-$(eval $(call hoya_sct_stage,6_final,$(HOYA_SCT_BUILD)/5_3_markers.odb,final))
-
-# The hold ECO on the routed database stands beside the chain: no run of
-# this top has gone through it yet, so the final stage reads the marker
-# stage.
+# The hold ECO and the marker stage on the routed database stand beside the
+# chain, and the final stage reads the route. The marker stage routes the
+# nets of the route's markers again on their own guides, with every other
+# wire kept; on top-t25's route it left 10 of 14 (run top-t26).
 $(eval $(call hoya_sct_stage,5_3_eco,$(HOYA_SCT_BUILD)/5_2_route.odb,eco,$(HOYA_SCT_DIR)/hold_cells.tcl $(HOYA_SCT_DIR)/route.tcl))
+$(eval $(call hoya_sct_stage,5_3_markers,$(HOYA_SCT_BUILD)/5_2_route.odb,markers,$(HOYA_SCT_DIR)/route.tcl))
 
 $(HOYA_SCT_BUILD)/6_final.def $(HOYA_SCT_BUILD)/6_final.v $(HOYA_SCT_BUILD)/6_final.spef: \
   $(HOYA_SCT_BUILD)/6_final.odb
 
-.PHONY: hoya_sct-cts hoya_sct-route hoya_sct-eco hoya_sct-final hoya_sct-gds
+.PHONY: hoya_sct-cts hoya_sct-route hoya_sct-eco hoya_sct-markers hoya_sct-final hoya_sct-gds
 
 hoya_sct-cts: $(HOYA_SCT_BUILD)/4_1_cts.odb
 
 hoya_sct-route: $(HOYA_SCT_BUILD)/5_2_route.odb
 
 hoya_sct-eco: $(HOYA_SCT_BUILD)/5_3_eco.odb
+
+hoya_sct-markers: $(HOYA_SCT_BUILD)/5_3_markers.odb
 
 hoya_sct-final: $(HOYA_SCT_BUILD)/6_final.odb $(HOYA_SCT_BUILD)/6_final.gds \
                 $(HOYA_SCT_BUILD)/hoya_sct_final.png

@@ -45,10 +45,14 @@ in `signoff/pending`.
   the coordinate list finds its first target, so that full residency takes
   one weight beat a cycle from the first window on (0a2fb0f, `test=masks`).
   Neither of the last two changes the hit latency.
-- **Hold ECO**: the stage `make hoya_sct-eco` (`flow/hoya_sct/eco.tcl`)
-  stands outside the build's chain and CI. It last ran at commit 0e771ff,
-  on top-t6's route (run top-e3, stopped before its route ended), and was
-  not run on top-t25.
+- **ECO stages**: two stages on the routed database stand outside the
+  build's chain and CI. The hold ECO (`make hoya_sct-eco`,
+  `flow/hoya_sct/eco.tcl`) last ran at commit 0e771ff, on top-t6's route
+  (run top-e3, stopped before its route ended), and was not run on
+  top-t25. The marker stage (`make hoya_sct-markers`,
+  `flow/hoya_sct/markers.tcl`) ran at commit 490ee4a on top-t25's route
+  (run top-t26) and left 10 of the 14 markers, with net53 still shorted to
+  a neighbouring net at tile 14.
 
 ![Routed top (run top-t25, final stage at commit f0a9109, converted as `make pictures` does): signal layers M2 to M7; the drain runs south over the tile array on M7 and the channels between tile rows carry the lanes](runs/hoya_sct_routed.png)
 
@@ -109,7 +113,9 @@ Flow runs are pinned at 8 threads (`THREADS`).
     make tile-views         # tile: LEF and Liberty at SS, TT and FF for the top
     make hoya_sct-place     # top: synthesis, floorplan, grid, scan, placement
     make hoya_sct-congestion  # top: global route of the placement, for judgment
-    make hoya_sct-eco       # top: hold ECO on the routed database (not yet in the chain)
+    make hoya_sct-final     # top: clock tree, routes, final database and GDS
+    make hoya_sct-eco       # top: hold ECO on the routed database (not in the chain)
+    make hoya_sct-markers   # top: the nets of the router's markers routed again (not in the chain)
     make signoff            # both levels to GDS, both sign-off runs, every own check
     make macro-views        # hand-off views of the routed macro in build/macro_views
 
