@@ -385,7 +385,13 @@ enters the tile's M6 obstruction; ``net53`` now shorts with ``tile_in_14_493`` o
 north of its old place, and the three Rect_Only markers of
 ``clknet_clk_trunk_3`` stay. Routing the same nets again on the same
 guides does not move them off the tile's edge, so the stage does not
-reach the cause. Its final stage read setup -56.9 ps at SS and hold
+reach the cause. The marked nets end at tile input pins on M4, 0.2 um
+deep at the tile's west edge (``feat_data[40]`` of tile 14 at y =
+377.28 um, ``feat_data[50]`` of tile 10, ``feat_data[1]`` of tile 2), or
+run past them: ``net53`` goes from the port buffer ``input54`` (347.98,
+393.66 um) to ``place24753`` (347.71, 305.37 um), along the west edge of
+tile column 2, and its M4 wire runs 0.42 um into tile 14 on the track of
+``feat_data[40]``. Its final stage read setup -56.9 ps at SS and hold
 -26.9 ps at FF, with the tile clock pins at 347.9 to 368.2 ps.
 
 The stage was taken out of the chain again and stands beside it as
