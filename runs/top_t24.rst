@@ -405,6 +405,15 @@ for top-t25. Top-t26 was not signed off.
   nets (LVS), need a change where nets reach the tile's edge; routing
   their nets again on the same guides (top-t26) left them.
 * The hold and setup misses need an ECO on the routed database; the hold
-  ECO stage reroutes every signal net and has not run on this top.
+  ECO stage reroutes every signal net and has not run on this top. A
+  scratch probe of it on top-t25's route (not committed) read the same
+  timing as the final stage and put 370 delay cells in front of the
+  endpoints below 5 ps of hold, in three passes. With every other wire
+  kept and only the nets without a wire routed after the incremental
+  global route, the router's first round counted 663,808 violations at
+  30% of the die (a full route: 2,392), and the probe was stopped. Its
+  parasitics also missed pins of nets named like instances
+  (``tile_in_7_13``), which the final stage renames and the ECO stage
+  does not.
 * Clock slew at four drain registers at TT, 69 slew pins at SS and the
   static drop of 3.22% are not traced further in this record.
