@@ -107,7 +107,11 @@ registered compare), and the list's merge starts at that pair. A field of
 the target that falls below zero is cleared in the search, together with the
 fields below it, so no neighbour of a later slot lies before the start. On
 an unsorted block the search still ends after eight steps, wherever it
-lands.
+lands. A list of a later window that passes 16 pairs before any slot whose
+target is in range has settled leaves its saved pointer for the same search
+and starts its merge again at the pair that the search finds, so a window
+whose first target lies far past the previous window's pointer costs at most
+16 pairs and the search rather than one cycle per pair between them.
 
 The window unit holds the 512 output flags, written in address order during
 the load, and finds the next window's output addresses by scanning 64-bit

@@ -731,6 +731,60 @@ def case_slab_0_9_10_12():
     return slab_case("slab_0_9_10_12", 29, (0, 9, 10, 12))
 
 
+# Later windows of a block: 4 x 4 x 4 cubes at x and y from 100 to 103, the
+# first at z from 10, each at address 16 dz + 4 dy + dx inside its cube, with
+# a row of voxels at y = 0 between each cube and the next, which is no
+# output's neighbour. The outputs are each cube's 2 x 2 x 2 core, one full
+# window a cube, and every output has all 27 neighbours.
+GAP_CUBE = (4, 4, 4)
+
+
+def gap_case(name, seed, offsets, cubes, row):
+    case = Case(name, seed)
+    mask = 0
+    for k in offsets:
+        mask |= 1 << k
+    case.mask(mask)
+    voxels = []
+    for number in range(cubes):
+        z0 = 10 + 8 * number
+        if number:
+            voxels += [(pack(x, 0, z0 - 3), 0) for x in range(row)]
+        voxels += cube((100, 100, z0), GAP_CUBE, core(GAP_CUBE, 1))
+    coords = {c for c, _ in voxels}
+    outputs = [c for c, output in voxels if output]
+    assert len(outputs) == 8 * cubes, name
+    assert all(neighbour_target(c, k) in coords for c in outputs for k in range(OFFSETS)), name
+    case.size(len(voxels))
+    case.block(voxels)
+    case.status()
+    return case
+
+
+def case_gap_0_26():
+    return gap_case("gap_0_26", 30, (0, 26), 2, 384)
+
+
+def case_gap_13_14():
+    return gap_case("gap_13_14", 31, (13, 14), 2, 384)
+
+
+def case_gap_all():
+    return gap_case("gap_all", 32, range(OFFSETS), 2, 384)
+
+
+def case_gap_4_10_22():
+    return gap_case("gap_4_10_22", 33, (4, 10, 22), 2, 300)
+
+
+def case_gaps_0_26():
+    return gap_case("gaps_0_26", 34, (0, 26), 3, 160)
+
+
+def case_gaps_13_14():
+    return gap_case("gaps_13_14", 35, (13, 14), 4, 64)
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -751,6 +805,12 @@ CASES = [
     case_slab_0_10,
     case_slab_0_12,
     case_slab_0_9_10_12,
+    case_gap_0_26,
+    case_gap_13_14,
+    case_gap_all,
+    case_gap_4_10_22,
+    case_gaps_0_26,
+    case_gaps_13_14,
 ]
 
 

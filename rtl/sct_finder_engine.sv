@@ -6,7 +6,8 @@ module sct_finder_engine
   import sct_pkg::*;
 #(
   parameter int ENGINE   = 0,
-  parameter int POINTERS = 14
+  parameter int POINTERS = 14,
+  parameter int JUMP_PAIRS = 16
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -217,6 +218,10 @@ module sct_finder_engine
   logic                  first_list;
   logic                  next_list;
   logic                  search_enter;
+  logic                  far_jump;
+  logic                  leading_q;
+  logic                  jump_q;
+  logic [4:0]            lead_pairs_q;
   logic [POINTERS-1:0]   fresh_q;
   logic [3:0]            list_index_q;
 
@@ -235,7 +240,11 @@ module sct_finder_engine
   assign list_fresh    = fresh_q[list_index_q];
   assign first_list    = state_q == IDLE && window_start && !own_first[5];
   assign next_list     = run && list_done && !next_offset_q[5];
-  assign search_enter  = (first_list && fresh_q[0]) || (next_list && list_fresh);
+  // A list that has passed JUMP_PAIRS pairs before any slot with a target
+  // in range resolves leaves its saved pointer for the start search, since
+  // its window's first target lies far ahead.
+  assign far_jump      = run && consume && leading_q && lead_pairs_q == 5'(JUMP_PAIRS - 1);
+  assign search_enter  = (first_list && fresh_q[0]) || (next_list && list_fresh) || far_jump;
 
   always_ff @(posedge clk)
     if (!rst_n || block_start) begin
@@ -268,6 +277,8 @@ module sct_finder_engine
             state_q <= START;
           else if (list_done)
             state_q <= FLUSH;
+          else if (far_jump)
+            state_q <= STEP;
         FLUSH:
           if (list_space)
             state_q <= IDLE;
@@ -296,6 +307,9 @@ module sct_finder_engine
       offset_q       <= next_offset_q[4:0];
       steps_q        <= field_steps(next_offset_q[4:0]);
       list_offset_q  <= offset_q;
+      source_q       <= out_coord[0];
+      target_index_q <= 3'd1;
+    end else if (far_jump) begin
       source_q       <= out_coord[0];
       target_index_q <= 3'd1;
     end else if (shift_targets) begin
@@ -357,7 +371,23 @@ module sct_finder_engine
     assign saved[j] = fresh_q[j] ? {1'b0, base_q, 1'b0} : entry_q;
   end
 
-  assign start_pointer = saved[list_index_q];
+  // A list starts at the pair of its search after a jump, else at its
+  // saved pointer.
+  always_ff @(posedge clk)
+    if (!rst_n || begin_list) begin
+      leading_q    <= 1'b1;
+      lead_pairs_q <= '0;
+      jump_q       <= 1'b0;
+    end else begin
+      if (run && resolve && target_ok_q)
+        leading_q <= 1'b0;
+      if (run && consume && leading_q)
+        lead_pairs_q <= lead_pairs_q + 5'd1;
+      if (far_jump)
+        jump_q <= 1'b1;
+    end
+
+  assign start_pointer = jump_q ? {1'b0, base_q, 1'b0} : saved[list_index_q];
 
   // The read address runs one pair ahead of the registered pair, so a pair
   // is compared every cycle while the pointer advances. Both candidate

@@ -879,6 +879,12 @@ module hoya_sct_tb;
       run_full_rate("slab_0_10");
       run_full_rate("slab_0_12");
       run_full_rate("slab_0_9_10_12");
+      run_full_rate("gap_0_26");
+      run_full_rate("gap_13_14");
+      run_full_rate("gap_all");
+      run_full_rate("gap_4_10_22");
+      run_full_rate("gaps_0_26");
+      run_full_rate("gaps_13_14");
 
     end else if (test_name == "drain_stall") begin
       stall_near_end = 1'b1;
