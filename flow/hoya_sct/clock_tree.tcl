@@ -658,12 +658,15 @@ report_stage_timing "clock tree"
 
 # Routing rule of the tree
 # The double width on M3 to M5 stands in, in the placement estimates
-# above, for the wide M6 and M7 wires that the tree is routed on. The
-# router gets a rule on M6 and M7 alone, because the wide stubs down to the
-# buffers' pins broke the rectangle-only rule of M3 to M5 in 168 places
-# (run top-t6).
+# above, for the wide wires that the tree is routed on. The router gets a
+# rule on M6 and M7 alone, because the wide stubs down to the buffers' pins
+# broke the rectangle-only rule of M3 to M5 in 168 places (run top-t6). M6
+# keeps the double spacing at its minimum width: in top-t25 the double
+# width on M6 left 6 router markers of the rectangle-only rule at the
+# bends of two tree nets and 13 sign-off DRC markers on M6, bends and
+# vertical widths of an even multiple of the minimum.
 suppress_message ODB 1003
-create_ndr -name clock_trunk_routed -width {M6:M7 *2} -spacing {M6:M7 *2}
+create_ndr -name clock_trunk_routed -width {M7 *2} -spacing {M6:M7 *2}
 unsuppress_message ODB 1003
 set routed_rule [$block findNonDefaultRule clock_trunk_routed]
 foreach net [$block getNets] {
