@@ -372,10 +372,14 @@ set hold_passes 1
 # through the whole grid (FastRouteCore::run under updateDirtyRoutes, seen
 # by a backtrace of top-t18), and the first window had placed about 250
 # cells in an hour when top-t18 was stopped. The window's route and the
-# estimate after it then time every new net on its route.
+# estimate after it then time every new net on its route. The switch to
+# the placement's estimate is made inside the pass, after its read: in
+# top-t25 it came before, so the misses were read on placement estimates,
+# and the second window found no endpoint below the margin although the
+# routes left wgt_data[6] at +0.2 ps at FF.
+set hold_insert_parasitics placement
 for {set window 1} {$window <= 4} {incr window} {
   global_route -start_incremental
-  est::set_parasitics_src placement
   set added [insert_delay_cells hold_grt]
   detailed_placement
   route_held "route after hold window $window" "-end_incremental -congestion_report_file [lindex $congestion_reports 1]"

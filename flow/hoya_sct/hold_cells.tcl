@@ -102,6 +102,12 @@ proc insert_delay_cells {prefix} {
       }
     }
     set setup [setup_slacks $pins]
+    # The caller may name the parasitics that the new nets take while the
+    # cells go in; the misses and the setup room above are read first, on
+    # the parasitics in force when the proc is called.
+    if {[info exists ::hold_insert_parasitics]} {
+      est::set_parasitics_src $::hold_insert_parasitics
+    }
     set pass_count 0
     dict for {name slacks} $misses {
       set pin [dict get $slacks pin]
