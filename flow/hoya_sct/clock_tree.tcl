@@ -517,33 +517,58 @@ proc pad_clock_input {iterm count master} {
   }
 }
 
+# A group's clock pins split where two of them, in order of x, lie more
+# than 30 um apart. In top-t25 two leaf nets of the drain strip each
+# reached one flop 61 and 72 um east of the others, from a BUFx4f at the
+# mean of all, and those flops read 106.1 ps of clock slew at TT.
+proc group_parts {members} {
+  set gap  [expr {round(30.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set parts {}
+  set part {}
+  set last {}
+  foreach iterm [lsort -command {apply {{a b} {
+      expr {[lindex [pin_center $a] 0] - [lindex [pin_center $b] 0]}}}} $members] {
+    set x [lindex [pin_center $iterm] 0]
+    if {$last ne "" && $x - $last > $gap} {
+      lappend parts $part
+      set part {}
+    }
+    lappend part $iterm
+    set last $x
+  }
+  lappend parts $part
+  return $parts
+}
+
 # Padding for a group: ahead of its head pin, or between its net and its
-# own clock pins. A buffer that drives a group's flops is a BUFx4f, since a
-# BUFx2 there drove up to 24 flops with 143 ps of slew at TT (run rel-1).
+# own clock pins, one buffer and chain for each part of the group. A
+# buffer that drives a group's flops is a BUFx4f, since a BUFx2 there drove
+# up to 24 flops with 143 ps of slew at TT (run rel-1).
 proc pad_clock_group {key count master} {
   lassign $key root kind head
   if {$kind eq "pin"} {
     pad_clock_input $head $count $master
     return
   }
-  set members [dict get $::group_pins $key]
-  set x [expr {round([mean [lmap iterm $members {lindex [pin_center $iterm] 0}]])}]
-  set y [expr {round([mean [lmap iterm $members {lindex [pin_center $iterm] 1}]])}]
-  set name clkpad_[incr ::padded]
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  $buffer setSourceType TIMING
-  set net [odb::dbNet_create $::block clknet_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $head
-  [$buffer findITerm Y] connect $net
-  foreach iterm $members {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  if {$count > 1} {
-    pad_clock_input [$buffer findITerm A] [expr {$count - 1}] $master
+  foreach members [group_parts [dict get $::group_pins $key]] {
+    set x [expr {round([mean [lmap iterm $members {lindex [pin_center $iterm] 0}]])}]
+    set y [expr {round([mean [lmap iterm $members {lindex [pin_center $iterm] 1}]])}]
+    set name clkpad_[incr ::padded]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    set net [odb::dbNet_create $::block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $head
+    [$buffer findITerm Y] connect $net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {$count > 1} {
+      pad_clock_input [$buffer findITerm A] [expr {$count - 1}] $master
+    }
   }
 }
 
