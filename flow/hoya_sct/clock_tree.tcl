@@ -685,13 +685,14 @@ report_stage_timing "clock tree"
 # The double width on M3 to M5 stands in, in the placement estimates
 # above, for the wide wires that the tree is routed on. The router gets a
 # rule on M6 and M7 alone, because the wide stubs down to the buffers' pins
-# broke the rectangle-only rule of M3 to M5 in 168 places (run top-t6). M6
-# keeps the double spacing at its minimum width: in top-t25 the double
-# width on M6 left 6 router markers of the rectangle-only rule at the
-# bends of two tree nets and 13 sign-off DRC markers on M6, bends and
-# vertical widths of an even multiple of the minimum.
+# broke the rectangle-only rule of M3 to M5 in 168 places (run top-t6).
+# The double width on M6 leaves rectangle-only markers at some bends of
+# the tree (6 in top-t25, with 13 sign-off DRC markers on M6), but the
+# tree at minimum width on M6 (run top-t27a) read 638.2 ps of insertion
+# and 121.9 ps of skew at SS on the global route's estimate, against
+# 601.7 ps and 101.5 ps in top-t25, and was not routed.
 suppress_message ODB 1003
-create_ndr -name clock_trunk_routed -width {M7 *2} -spacing {M6:M7 *2}
+create_ndr -name clock_trunk_routed -width {M6:M7 *2} -spacing {M6:M7 *2}
 unsuppress_message ODB 1003
 set routed_rule [$block findNonDefaultRule clock_trunk_routed]
 foreach net [$block getNets] {
