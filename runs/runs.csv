@@ -80,3 +80,5 @@ top-t23,de7b04e,hoya_sct,clock tree (drain flags and the finder's first mend; st
 top-t24,0a2fb0f,hoya_sct,global route (no overflow in its six routes; 369 delay cells; setup miss on scan_in[192] whose pin lies about 475 um east of its chain's head),-213.6,-241.8,0.0,0,,,top_t24.rst
 top-t25,f0a9109,hoya_sct,sign-off (development build; global placement to global route at 30e4e2b with no overflow in its six routes and 58 delay cells; detailed route and final and sign-off at f0a9109 with the same flow files; 14 router markers; SIGNOFF FAIL: lvs on one router short and open routing and slack and clocks and electrical and ir and drc; flat clock 551.1 ps insertion and 74.6 ps skew at SS and tile pins 350.5 to 369.8 ps),-69.1,-470.9,-21.9,0,14,7460.0,top_t24.rst
 top-t26,490ee4a,hoya_sct,final (top-t25 routed database with the marker stage: 7 marker nets routed again on their own guides; 10 router markers left with the short of net53 at tile 14 and the Rect_Only markers of clknet_clk_trunk_3; slacks from the final stage on its extraction; stage taken out of the chain; not signed off),-56.9,-321.0,-31.5,0,10,,top_t24.rst
+top-t27a,b843376,hoya_sct,global route (later-window start search and edge strips and split trim groups and the routed rule at minimum width on M6; stopped in its global route stage at 638.2 ps insertion and 121.9 ps skew before repair),-74.4,-2038.0,-72.1,,,,top_t27.rst
+top-t27,babc1d2,hoya_sct,final (development build from top-t27a's clock tree with the routed rule at double width on M6; no overflow in its six routes and 464 delay cells; 42 router markers of which 27 against the strips; flow extraction: setup -81.7 ps SS and hold -27.0 ps FF and 109.6 ps skew over all flip-flops at SS; sign-off cut off when the build machine was replaced),-81.7,-563.8,-27.0,0,42,,top_t27.rst

@@ -10,7 +10,7 @@ arrive on a 128-bit stream, weights on a 512-bit stream, and results leave as
 128-bit beats. At full residency the engine completes one neighbour pair
 every 8 cycles (512 multiply-accumulates a cycle).
 
-![Placed top (run top-t25, a development build of commit 30e4e2b, converted as `make pictures` does): feature SRAMs in the west column, coordinate SRAMs, control and the weight stages in the band, the 4 x 4 tile array in the east with a lane of row registers along tile column 0 in each channel and the tiles' input drivers in the channel crossings, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
+![Placed top (run top-t27a, a development build of commit b843376, whose placement stages equal babc1d2's, converted as `make pictures` does): feature SRAMs in the west column, coordinate SRAMs, control and the weight stages in the band, the 4 x 4 tile array in the east with a lane of row registers along tile column 0 in each channel and the tiles' input drivers in the channel crossings, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
 
 This is **release 1.0**, and the design is **not signed off**. The tile
 passes its sign-off run. The top is routed with the current RTL and fails
@@ -37,14 +37,16 @@ in `signoff/pending`.
   74.6 ps skew at SS).
 - **Hand-off views**: `make macro-views` builds them from top-t25, and
   `make check-macro-views` passes on them (integration notes, section 5).
-- **RTL**: frozen at 1164a8e (latency 9 cycles), with three changes since,
+- **RTL**: frozen at 1164a8e (latency 9 cycles), with four changes since,
   each made for a failing test: the tile chains' scan outputs gated by
   `scan_en` (5e456a8); `drain_last` and `drain_status` low whenever
-  `drain_valid` is, also in a reset (2a82027, `test=reset_drain`); and in
-  a block's first window each merge list starts where a binary search of
-  the coordinate list finds its first target, so that full residency takes
-  one weight beat a cycle from the first window on (0a2fb0f, `test=masks`).
-  Neither of the last two changes the hit latency.
+  `drain_valid` is, also in a reset (2a82027, `test=reset_drain`); in a
+  block's first window each merge list starts where a binary search of the
+  coordinate list finds its first target (0a2fb0f, `test=masks`); and a
+  list of a later window that passes 16 pairs before its first target in
+  range takes the same search (8e5daf3, `test=masks`), so that full
+  residency takes one weight beat a cycle in every window. None of the last
+  three changes the hit latency.
 - **ECO stages**: two stages on the routed database stand outside the
   build's chain and CI. The hold ECO (`make hoya_sct-eco`,
   `flow/hoya_sct/eco.tcl`) last ran at commit 0e771ff, on top-t6's route
@@ -54,7 +56,7 @@ in `signoff/pending`.
   (run top-t26) and left 10 of the 14 markers, with net53 still shorted to
   a neighbouring net at tile 14.
 
-![Routed top (run top-t25, final stage at commit f0a9109, converted as `make pictures` does): signal layers M2 to M7; the drain runs south over the tile array on M7 and the channels between tile rows carry the lanes](runs/hoya_sct_routed.png)
+![Routed top (run top-t27, final stage at commit babc1d2, converted as `make pictures` does): signal layers M2 to M7; the drain runs south over the tile array on M7 and the channels between tile rows carry the lanes](runs/hoya_sct_routed.png)
 
 ## Targets and measured results
 
@@ -64,11 +66,11 @@ earlier runs.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Function, bit-exact to the model | every run passes | 12 of 12 runs pass, with the reset cases of the drain flags and the full-residency cube and slab cases; the top's sign-off bench 15 of 15 | 2597d66, CI (`make test`); f0a9109, top-t25 | closed on RTL |
-| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top 30 of 30, 20 of 20 | 2597d66, CI (`make test`) | closed |
-| RTL line and branch coverage | 90% | tile 100% (91 lines), 100% (12 branches); top 100% (797), 100% (327); after 2 and 3 excluded points, each with its reason | 2597d66, CI (`make test`) | closed |
+| Function, bit-exact to the model | every run passes | 12 of 12 runs pass, with the reset cases of the drain flags and the full-residency cube, slab and gap cases | 8e5daf3, CI (`make test`) | closed on RTL |
+| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top 30 of 30, 20 of 20 | tile: 8e5daf3, tile sign-off; top: 8e5daf3 (`signoff run --only lock,design,bench,mutants,coverage`) | closed |
+| RTL line and branch coverage | 90% | tile 100% (91 lines), 100% (12 branches); top 100% (815), 100% (339); after 2 and 3 excluded points, each with its reason | 8e5daf3, tile sign-off and the top's `signoff run --only lock,design,bench,mutants,coverage` | closed |
 | Gate-level runs | every run passes | 24 of 24 on the tile's netlist; 24 of 24 on the top's final netlist | f0a9109, tile-r4 and top-t25 | closed |
-| Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run); one weight beat a cycle from first to last in the cube and slab cases of `test=masks` | 2597d66, CI (`make test`) | closed |
+| Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run); one weight beat a cycle from first to last in the cube, slab and gap cases of `test=masks` (the gap cases have full windows with voxels between them that are no output's neighbour) | 8e5daf3, CI (`make test`) | closed |
 | Throughput over whole blocks, load included | recorded | 8.4482 | f0a9109, top-t25 sign-off | recorded |
 | Sparse throughput | recorded | 53.76 cycles a pair | f0a9109, top-t25 sign-off | recorded |
 | Latency, SRAM address to accumulator | 11 cycles | 9 (held by assertions) | fda4b58 | closed |
@@ -93,7 +95,7 @@ earlier runs.
 | Top routed | no router marker | 14 markers after 30 rounds (8 at the tiles' west edges where nets enter the tile's M6 obstruction, 6 Rect_Only on two wide clock nets); LVS fails on one of the shorts (net53 to tile_in_14_490_net); DRC 13 markers on M6 | f0a9109, top-t25 | open |
 | Top timing, extracted | 0 | sign-off: setup -69.1 ps at SS on 21 endpoints (scan inputs into tiles 1 and 3, func mode); hold -21.9 ps at SS on 59, -18.2 ps at TT on 47, -21.3 ps at FF on 164 (weight inputs into the weight distribution's port registers); every output within its budget; flat (`make flat-timing`): setup -49.1 ps at SS, hold -21.1 ps at FF | f0a9109, top-t25 | open |
 | Slew | 320 ps, the kit's limit | 69 pins over at SS (worst 466.3 ps), 38 at TT, 22 at FF | f0a9109, top-t25 | open |
-| RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`; drain flags low with `drain_valid` in a reset (`test=reset_drain`); first-window merge lists started by a binary search (`test=masks`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f | closed |
+| RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`; drain flags low with `drain_valid` in a reset (`test=reset_drain`); first-window merge lists started by a binary search (`test=masks`); later-window lists that start far behind their first target take the same search (`test=masks`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f; 8e5daf3 | closed |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from top-t25; `make check-macro-views` passes: LEF equal to the database (1,215 pins), the models' setup and hold equal to the routed top's and their clock-to-output within 1.8 ps, and the six stand-alone SDCs give the sign-off's slacks (24 figures, 0.000 ps apart) | f709c45 (view sources as f0a9109), top-t25 | built, check passes |
 | Clean rebuild of both levels | `make signoff` from a clean checkout | tile to GDS, its sign-off and own checks passed in rel-2 and rel-3; the top stopped in its global route in both; top-t25 is a development build, not a `make signoff` run | 4adf5ff, rel-2; 0a9a932, rel-3 | open at the top |
 | Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS; top SIGNOFF FAIL: LVS fails, routing, slack, clocks, electrical, IR and DRC open, 23 checks pass | f0a9109, tile-r4 and top-t25 | open at the top |
