@@ -91,10 +91,10 @@ $(HOYA_SCT_BUILD)/$(1).odb: $(HOYA_SCT_BUILD)/stamps/$(1).sha
 	  -log $(HOYA_SCT_BUILD)/logs/$(1).log -exit $(HOYA_SCT_DIR)/$(3).tcl
 endef
 
-$(eval $(call hoya_sct_stage,2_1_floorplan,$(HOYA_SCT_ORFS)/1_synth.odb,floorplan))
+$(eval $(call hoya_sct_stage,2_1_floorplan,$(HOYA_SCT_ORFS)/1_synth.odb,floorplan,$(HOYA_SCT_DIR)/pins.tcl))
 $(eval $(call hoya_sct_stage,2_2_pdn,$(HOYA_SCT_BUILD)/2_1_floorplan.odb,pdn))
 $(eval $(call hoya_sct_stage,3_1_scan,$(HOYA_SCT_BUILD)/2_2_pdn.odb,scan))
-$(eval $(call hoya_sct_stage,3_2_global_place,$(HOYA_SCT_BUILD)/3_1_scan.odb,global_place))
+$(eval $(call hoya_sct_stage,3_2_global_place,$(HOYA_SCT_BUILD)/3_1_scan.odb,global_place,$(HOYA_SCT_DIR)/pins.tcl))
 $(eval $(call hoya_sct_stage,3_3_resize,$(HOYA_SCT_BUILD)/3_2_global_place.odb,resize))
 $(eval $(call hoya_sct_stage,3_4_detail_place,$(HOYA_SCT_BUILD)/3_3_resize.odb,detail_place))
 
