@@ -12,18 +12,19 @@ Hoya-SCT integration notes
 Hoya-SCT is delivered as one hard ASAP7 macro (``hoya_sct``) for the
 perception SoC, which carries four of them. The macro holds 16 hardened tiles
 (``sct_tile``), the top's own logic and eight SRAMs, and runs from one clock
-at 1.0 GHz. This is release 1.0. Its views come from the routed top of run
-top-t25 (commit f0a9109), on the tile of run tile-r4. Every figure in this
-document comes from top-t25, its sign-off run and the project's checks on
-it, unless another run is named beside it.
+at 1.0 GHz. This is release 1.0. Its views come from the routed top of the
+release run rel-4 (tile at commit babc1d2, top at ad32058). Every figure in
+this document comes from rel-4, its sign-off run and the project's checks
+on it, unless another run is named beside it.
 
 The macro is **not signed off**. The tile passes its sign-off run. The
-top's run fails LVS on one short that the router left at the west edge of
-tile 14, and leaves open slack (hold misses of up to 21.9 ps on weight
-inputs at every corner, and setup -69.1 ps at SS on scan inputs into two
-tiles in functional mode), clock slew at four drain registers at TT, slew
-at 69 pins, static IR drop, DRC on M6 and routing (14 router markers). Each
-miss stands with its figure in the project's list of open sign-off items.
+top's run fails or leaves open the items of section 9, among them slack
+(hold misses of up to 39.8 ps at FF on the row registers of the weight
+distribution and the feature broadcast, and setup -30.3 ps at SS on scan
+inputs into tiles in functional mode), the clock (670.6 ps of insertion
+and 198.4 ps of skew over all flip-flops at SS, against 600 and 100), slew
+at 52 pins and routing (59 router markers). Each miss stands with its
+figure in the project's list of open sign-off items.
 The views below are taken from this routed database as it is, so the
 markers are also in the GDS.
 
@@ -80,20 +81,20 @@ described in section 6.
 ========== ===== ==================================================== ============
 Edge       Layer Pins                                                 Span (um)
 ========== ===== ==================================================== ============
-West       M4    ``wgt_data[511:0]``                                  y 179.34 to
-                                                                      241.84
-West       M4    ``vox_data[127:0]``                                  y 85.74 to
-                                                                      172.24
-West       M4    ``vox_valid``, ``vox_last``, ``vox_ready``,          y 88.52 to
-                 ``wgt_last``, ``wgt_ready``                          91.40
-West       M4    ``rst_n``, ``wgt_valid``                             y 14.41 to
-                                                                      14.51
+West       M4    ``wgt_data[511:0]``                                  y 179.44 to
+                                                                      242.12
+West       M4    ``vox_data[127:0]``                                  y 91.88 to
+                                                                      167.82
+West       M4    ``vox_valid``, ``vox_last``, ``vox_ready``,          y 89.00 to
+                 ``wgt_last``, ``wgt_ready``                          96.20
+West       M4    ``rst_n``, ``wgt_valid``                             y 14.89 to
+                                                                      15.08
 South      M5    ``clk``                                              x 2.03
 South      M5    ``drain_data[127:0]``, ``drain_valid``,              x 255.37 to
-                 ``drain_last``, ``drain_status``,                    389.48
+                 ``drain_last``, ``drain_status``,                    382.48
                  ``drain_ready``
-North      M5    ``scan_in[215:0]``, ``scan_out[215:0]``,             x 45.71 to
-                 ``scan_en``                                          465.52
+North      M5    ``scan_in[215:0]``, ``scan_out[215:0]``,             x 46.96 to
+                 ``scan_en``                                          482.99
 ========== ===== ==================================================== ============
 
 The pin placer puts each pin near the cells that it connects to, once the
@@ -114,27 +115,30 @@ name that register's clock pin at each corner. The chip's flip-flops
 that drive and receive the streams must therefore be clocked that much later
 than the macro's ``clk`` pin, and for clock tree synthesis the pin is a sink
 with that insertion. The clock figures of the following table come from the
-sign-off run, from the flat clock check (``make flat-clock``, all 78,040
+sign-off run, from the flat clock check (``make flat-clock``, all 78,054
 flip-flops of the top and the tiles) and from the timing models.
 
 ====================================================== ============= ============= =============
 Figure (ps)                                            SS            TT            FF
 ====================================================== ============= ============= =============
-Mean arrival at the top's registers (sign-off)         511.7         391.6         324.4
-Port register skew (sign-off, limit 50)                35.1          28.8          26.4
-Insertion over all flip-flops, flat (limit 600)        551.1         not run       375.1
-Skew over all flip-flops, flat (limit 100)             74.6          not run       81.2
-Clock tree path in the Liberty, min, rise and fall     341.1, 353.7  352.1, 369.7  288.2, 299.1
-Clock tree path in the Liberty, max, rise and fall     557.4, 585.4  439.4, 471.1  255.8, 405.9
+Mean arrival at the top's registers (sign-off)         504.8         386.5         320.6
+Port register skew (sign-off, limit 50)                97.1          100.5         101.0
+Insertion over all flip-flops, flat (limit 600)        670.6         not run       471.1
+Skew over all flip-flops, flat (limit 100)             198.4         not run       177.6
+Clock tree path in the Liberty, min, rise and fall     343.0, 356.4  347.6, 363.0  286.6, 296.8
+Clock tree path in the Liberty, max, rise and fall     682.9, 724.3  553.2, 597.2  479.9, 527.0
 ====================================================== ============= ============= =============
 
 The sign-off's arrivals include the BUFx4 driver on ``clk`` and the 5%
-derates. The Liberty's clock tree path arcs are not ordered (at FF the
-maximum rise lies below the minimum rise, and at TT the minimum lies above
-the SS one), so they are not the insertion to balance to. The requirements
-ask for the insertion and skew of the neighbouring engines, at most 600 ps
-and 100 ps over all flip-flops, and this macro meets both at SS and FF. The
-chip's tree is balanced to the mean arrivals of the table.
+derates. The Liberty's clock tree path arcs are not ordered (at TT the minimum
+lies above the SS one), so they are not the insertion to balance to. The
+requirements ask for the insertion and skew of the neighbouring engines,
+at most 600 ps and 100 ps over all flip-flops. This macro misses both at
+SS and the skew at FF: 294 of the top's own registers, among them row
+registers of the weight distribution and the feature broadcast, are
+clocked after 600 ps at SS behind one late branch of the top's tree
+(section 9). The chip's
+tree is balanced to the mean arrivals of the table.
 
 5. Port timing
 ==============
@@ -155,25 +159,25 @@ is the smallest.
 ================================== ========== ========== ==========
 Figure (ps)                        SS         TT         FF
 ================================== ========== ========== ==========
-``vox_*`` inputs, setup            -189.9     -161.9     -146.0
-``vox_*`` inputs, hold             423.2      322.3      268.9
-``wgt_*`` inputs, setup            -262.7     -203.6     -169.8
-``wgt_*`` inputs, hold             449.2      342.4      287.9
-``drain_ready``, setup             -210.1     -176.4     -156.1
-``drain_ready``, hold              363.5      288.3      247.1
-``vox_ready``, clock to output     758.8      560.4      449.1
-``wgt_ready``, clock to output     761.1      557.0      442.9
-``drain_*``, clock to output       685.6      515.8      419.4
-``vox_ready``, early (STA only)    717.4      534.6      427.5
-``wgt_ready``, early (STA only)    722.1      533.8      424.3
-``drain_*``, early (STA only)      591.1      452.8      373.8
+``vox_*`` inputs, setup            -201.3     -172.5     -156.4
+``vox_*`` inputs, hold             418.2      314.7      260.5
+``wgt_*`` inputs, setup            -214.4     -161.2     -134.9
+``wgt_*`` inputs, hold             423.8      319.4      265.2
+``drain_ready``, setup             -200.8     -166.7     -145.8
+``drain_ready``, hold              356.8      281.2      239.8
+``vox_ready``, clock to output     756.7      559.1      448.9
+``wgt_ready``, clock to output     793.6      603.7      494.6
+``drain_*``, clock to output       707.7      531.9      431.3
+``vox_ready``, early (STA only)    718.6      535.1      429.2
+``wgt_ready``, early (STA only)    757.7      578.4      475.4
+``drain_*``, early (STA only)      580.0      442.5      363.8
 ================================== ========== ========== ==========
 
 The models carry only the late clock-to-output, which OpenSTA's
 ``write_timing_model`` also uses as the early one. Hold at the chip's
 receivers is therefore optimistic with the models alone. At SS the early
-clock-to-output of ``vox_ready`` lies 41.4 ps below its late one, and the
-earliest ``drain_*`` output 94.5 ps below the latest, so hold must be
+clock-to-output of ``vox_ready`` lies 38.1 ps below its late one, and the
+earliest ``drain_*`` output 127.7 ps below the latest, so hold must be
 checked against the early figures of the table. The large hold constraints
 and the negative setup constraints follow from the insertion of section 4.
 
@@ -186,9 +190,9 @@ the top in an STA session on the routed database with the corner's
 parasitics, under the same conditions, and passes when every setup, hold
 and late clock-to-output figure of every ``vox_*``, ``wgt_*`` and
 ``drain_*`` pin and edge lies within 5 ps of the model's, half the hold
-uncertainty. On top-t25 setup and hold agree to 0.0 ps, the
-clock-to-output of ``vox_ready`` and ``wgt_ready`` within 0.3 ps and that
-of ``drain_*`` within 1.8 ps (``drain_data[19]`` at SS). The check reads
+uncertainty. On rel-4 setup and hold agree to 0.0 ps, the
+clock-to-output of ``vox_ready`` and ``wgt_ready`` within 0.4 ps and that
+of ``drain_*`` within 1.9 ps (``drain_data[33]`` at SS). The check reads
 the parasitics of the sign-off's extraction, exported by ``make
 flat-inputs``. The same check compares the LEF's outline and every pin's name, use,
 direction, layer and shape with the routed database, and passed for all
@@ -227,10 +231,10 @@ worst setup slack and the worst hold slack of the paths from the inputs
 and of the paths to the outputs each equal, within 0.01 ps, those that the
 project's SDC gives on the routed database in a session set up as the
 sign-off's. A missing SDC or SPEF, an unannotated net or a session that
-fails is a failure. On top-t25 the six SDCs agree with the project's to
+fails is a failure. On rel-4 the six SDCs agree with the project's to
 0.000 ps in all 24 figures, which are the sign-off's own worst slacks of
-those paths (at SS in functional mode: inputs -69.09 ps setup at
-``scan_in[36]`` and -21.93 ps hold at ``wgt_data[6]``). On the clock-tree
+those paths (at SS in functional mode: inputs -30.26 ps setup at
+``scan_in[29]`` and +1.51 ps hold at ``wgt_data[100]``). On the clock-tree
 database of run top-t23 the check failed on the project's SDCs copied
 unchanged (``source`` refused), on budgets counted from the ``clk`` pin
 (715.7 ps apart at SS) and on an ideal ``clk`` (137.3 ps apart at SS).
@@ -262,12 +266,16 @@ Power, top's sequential cells                7.9 mW
 Power, top's combinational cells             11.5 mW
 Power, 16 tiles (14.46 mW each, tile's run)  231.3 mW
 Power, SRAMs                                 54.6 mW
-Static drop on ``VDD``                       3.22% (22.5 mV)     2.2%
-Static drop on ``VSS``                       3.03% (21.2 mV)     2.2%
+Static drop on ``VDD``                       3.25% (22.7 mV)     2.2%
+Static drop on ``VSS``                       2.94% (20.6 mV)     2.2%
 ============================================ =================== ===========
 
-The worst drop lies in the band, among the weight distribution's stage
-registers (149.8, 202.2 um on ``VDD`` and 168.4, 214.4 um on ``VSS``). The
+The power figures of the table come from the sign-off run of top-t25, an
+earlier build of the same RTL but for the finder's later-window search;
+rel-4's power check passed, and its figures were not read into this table.
+The static drop is rel-4's. The worst drop lies in the band, among the
+weight distribution's stage registers (161.1, 194.1 um on ``VDD`` and
+169.0, 215.5 um on ``VSS``). The
 3% static drop of the
 requirements is shared as 0.8% in the tile and 2.2% at the top, and counts
 from the bumps. The drop in the chip's bumps and package comes on top of it.
@@ -305,11 +313,11 @@ odd length delivers its input inverted.
 Chains              Bits                     Flip-flops   Inverting
 =================== ======================== ============ ==================
 Tile chains         ``[191:0]``, 12 a tile   341 to 394   112 of 192
-Top's own chains    ``[215:192]``            366 to 368   18 of 24
+Top's own chains    ``[215:192]``            366 to 368   0 of 24
 =================== ======================== ============ ==================
 
 The scan shift simulation (``make scan-sim``) passed all 216 chains and
-78,040 flip-flops on the routed netlist. ``scan_en`` must be held low in
+78,054 flip-flops on the routed netlist. ``scan_en`` must be held low in
 functional operation. The tile chain outputs ``scan_out[191:0]`` are ANDed
 with ``scan_en``, so they are low in functional mode (Hoya-SCT interface
 document, section 2), and no output misses its budget there.
@@ -331,18 +339,18 @@ The views were not checked beyond section 5. The GDS is the flow's stream,
 which the sign-off's DRC and LVS read, and was not compared with the LEF.
 The tile's views are those that the top's sign-off read. They carry a
 300 ps transition limit on the tile's inputs, which the sign-off's slew
-check counts (one tile pin over it on top-t25, ``tile[4]`` ``scan_in[11]``
-at 357.1 ps). The macro's own models carry no transition limit at their
+check counts. The macro's own models carry no transition limit at their
 inputs and outputs. The timing models hold no power data, and the flat
 clock check was not run at TT.
 
-The open items of top-t25 that reach the integrator are the 14 router
-markers in the layout (8 at the tiles' west edges, one of them a short
-between two nets that fails LVS, and 6 on two wide clock nets) and 13 DRC
-markers on M6, hold misses on the weight inputs at every corner (worst
--21.9 ps at SS, 164 endpoints at FF), setup misses on the scan inputs into
-tiles 1 and 3 in functional mode (-69.1 ps at SS), one top-to-top setup
-miss in flat timing (-24.2 ps at SS on the feature broadcast), 69 pins over
-the slew limit, the clock slew of four drain registers at TT (106.1 ps
-against 60) and the static drop of section 6. Until they are closed, the
-views describe a macro that has not passed sign-off.
+The open items of rel-4 that reach the integrator are the 59 router
+markers in the layout (19 between a net and a tile at the tiles' edges,
+two of them at tile clock pins, 6 on two wide clock nets, and 34 against
+the router's temporary strips, which lie outside the tiles), 24 DRC markers on M6 and M7, the
+clock of section 4 (670.6 ps of insertion and 198.4 ps of skew at SS,
+and a port register skew of up to 101.0 ps against 50), hold misses at
+the row registers behind the late branch (worst -39.8 ps at FF, 272
+endpoints), setup misses on the scan inputs into tiles in functional mode
+(-30.3 ps at SS), 52 pins over the slew limit at SS, the clock slew of
+eight drain registers at TT (139.9 ps against 60) and the static drop of section 6. Until they
+are closed, the views describe a macro that has not passed sign-off.

@@ -31,7 +31,10 @@ Top floorplan to placement      1 h 06   8,822 flip-flops
 Top clock tree                  1 h 12   setup +12.1 ps at SS, hold -2.0 ps at FF
 Top global route stage          2 h 13   no overflow; 951 delay cells; section 3
 Tile sign-off and checks        beside   SIGNOFF PASS, every check passes
-TOPROWS
+Top detailed route              3 h 56   59 router markers; section 4
+Top final stage and GDS         3 h 59   section 5
+Top's own checks and views      beside   section 6
+Top sign-off                    running    section 7
 =============================== ======== ==========================================
 
 2. Tile
@@ -244,3 +247,87 @@ equal the routed top's at every corner and its late clock-to-output lies
 within 1.9 ps (``drain_data[33]`` at SS), and the delivered SDCs give the
 sign-off's own worst slacks (func SS: inputs setup -30.26 ps at
 ``scan_in[29]``, hold +1.51 ps at ``wgt_data[100]``).
+
+7. Sign-off of the top
+======================
+
+``make signoff-top SIGNOFF_JOBS=10`` (``signoff run
+signoff/hoya_sct.toml -j 10``), unpinned, beside the checks above:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  design       14 of 14 items passed, 64 s
+   PASS  equiv        6 of 6 items passed, 75 s
+   PASS  structure    6 of 6 items passed, 82 s
+   PASS  bench        15 of 15 items passed, 99 s
+   PASS  coverage     5 of 5 items passed, 111 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    2 of 2 items passed, 241 s
+   PASS  gatesim      24 of 24 items passed, 348 s
+   PASS  rtl          6 of 6 items passed, 430 s
+   PASS  mutants      2 of 2 items passed, 458 s
+   PASS  parasitics   3 of 3 items passed, 1607 s
+   OPEN  electrical   1 of 13 items passed, 1607 s
+   OPEN  slack        31 of 36 items passed, 1608 s
+   PASS  corners      11 of 11 items passed, 1608 s
+   PASS  grid         7 of 7 items passed, 2481 s
+   PASS  power        3 of 3 items passed, 2637 s
+   PASS  placement    4 of 4 items passed, 2645 s
+   PASS  exceptions   3 of 3 items passed, 3529 s
+   OPEN  clocks       5 of 10 items passed, 3530 s
+   PASS  constrained  19 of 19 items passed, 3530 s
+   PASS  sdc          20 of 20 items passed, 3532 s
+   FAIL  lvs          7 of 8 items passed, 3826 s
+   PASS  macros       15 of 15 items passed, 4704 s
+   OPEN  drc          3 of 6 items passed, 5089 s
+   OPEN  ir           0 of 2 items passed, 5140 s
+   (routing, levels, goals, faults and record had not reported when this record was written)
+
+LVS traced every net to its pins: its one failed item is the pending row
+of top-t25's short, under which nothing failed any more, so the row was
+removed afterwards. ``signoff run signoff/hoya_sct.toml --only lvs``
+without the row: started after the row was removed and not ended when this record was written.
+
+The slack check's figures:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.030263 ns, scan_in[29] to tile[2].u_tile/scan_in[5]; 35 of 20969 endpoints miss
+   fail hold/func/TT:  -0.007643 ns, u_weight_dist.g_stage[2].stage_q[468] to u_weight_dist.g_row[3].row_q[84]; 6 of 20969
+   fail hold/func/FF:  -0.039819 ns, u_broadcast.feat_q[32] to u_broadcast.g_row[0].row_q[32]; 272 of 20969
+   (shift mode alike for hold)
+
+The clocks check's figures:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.097094 ns (at most 0.05), u_broadcast.g_row[3].row_q[5] at 0.6019, mean 0.5048; 6 of 800 port registers over
+   fail port_skew/func/TT/clk: 0.10054 ns, mean 0.3865
+   fail port_skew/func/FF/clk: 0.10101 ns, mean 0.3206
+   fail slew/func/TT: 139.88 ps (at most 60), u_drain.g_column[3].row_q[1]/CLK; 8 of 8822 pins over
+
+The port register over the limit and the hold misses lie on the late
+branch of section 5. The clock slew at the drain's column 3 stays after
+the split of the trim groups (b843376), which top-t27 added for it.
+
+8. Open
+=======
+
+* The late branch: the clock tree stage feeds each SRAM's clock buffer
+  from the input net of the nearest ungated register tree buffer however
+  far it lies, and here two of them hang on the array region's level-0
+  net. The flat clock, the port register skew, the hold misses at FF and
+  TT and part of the setup picture follow from it. It was found on the
+  final database of this run and is not mended in the flow.
+* The router markers at the tiles' edges, now also at two tile clock
+  pins, and the Rect_Only markers on the two wide clock nets; the strips
+  of the detailed route leave markers of their own, which vanish with
+  them, and did not keep the vias of tile pins outside the tiles.
+* The setup misses on scan inputs into tile scan ports in functional
+  mode, the slew pins, the clock slew at the drain's column 3, the static drop (3.25% on VDD, 2.94% on VSS against 2.2%)
+  and the 24 DRC markers on M6 and M7 are not traced further in this record.
+* The hold ECO and the marker stage were not run on this route.

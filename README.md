@@ -10,33 +10,46 @@ arrive on a 128-bit stream, weights on a 512-bit stream, and results leave as
 128-bit beats. At full residency the engine completes one neighbour pair
 every 8 cycles (512 multiply-accumulates a cycle).
 
-![Placed top (run top-t27a, a development build of commit b843376, whose placement stages equal babc1d2's, converted as `make pictures` does): feature SRAMs in the west column, coordinate SRAMs, control and the weight stages in the band, the 4 x 4 tile array in the east with a lane of row registers along tile column 0 in each channel and the tiles' input drivers in the channel crossings, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
+![Placed top (run rel-4, commit ad32058, converted as `make pictures` does): feature SRAMs in the west column, coordinate SRAMs, control and the weight stages in the band, the 4 x 4 tile array in the east with a lane of row registers along tile column 0 in each channel and the tiles' input drivers in the channel crossings, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
 
 This is **release 1.0**, and the design is **not signed off**. The tile
 passes its sign-off run. The top is routed with the current RTL and fails
 its sign-off run on the items below, each of which stands with its figure
 in `signoff/pending`.
 
-- **Tile**: run tile-r4 (built at 703534c, balance and final stages at
-  091e428; record `runs/tile_r4.rst`): `SIGNOFF PASS sct_tile` at
-  091e428, a54c642 and f0a9109 (`make signoff-tile`).
-- **Top**: run top-t25, a development build on tile-r4's tile (synthesis
-  at 0a2fb0f, global placement to the global route stage at 30e4e2b,
-  detailed route, final stage and sign-off at f0a9109, whose flow files
-  equal 30e4e2b's; record `runs/top_t24.rst`). `make signoff-top`:
-  SIGNOFF FAIL. It fails LVS on one router short, and the open items
-  routing (14 router markers at tile edges and on two wide clock nets),
-  slack (setup -69.1 ps at SS on scan inputs into two tiles; hold -21.9 ps
-  at SS and -21.3 ps at FF on weight inputs), clocks (clock slew at 4 pins
-  at TT), electrical (69 pins over the slew limit at SS), static IR drop
-  (3.22% against 2.2%) and DRC (13 markers on M6: 2 bends on a wide clock
-  net where the router left markers too, and 11 wrong-way widths not traced
-  to their nets). Its other 23 checks pass, among them equivalence, the
-  bench, gate-level runs, mutants, crossings, SDC, power and the port
-  register skew. The flat clock check passes (551.1 ps insertion and
-  74.6 ps skew at SS).
-- **Hand-off views**: `make macro-views` builds them from top-t25, and
-  `make check-macro-views` passes on them (integration notes, section 5).
+- **Release run rel-4** (`make signoff` on an empty build folder; tile at
+  babc1d2, top at ad32058, whose only change of a build input is the top's
+  stamp list; record `runs/top_rel4.rst`) built both levels from the
+  sources to GDS, with every RTL change below and the flow of runs top-t25
+  to top-t27.
+- **Tile**: rebuilt in rel-4, `SIGNOFF PASS sct_tile` (setup +150.9 ps at
+  SS, hold +5.2 ps at FF), and all its own checks pass (stage spread
+  49.5 ps).
+- **Top**: routed in rel-4 with 59 router markers (34 against the
+  detailed route's strips only, 19 between a net and a tile at seven
+  places at the tiles' edges, two of them at tile clock pins, and 6
+  Rect_Only on two wide clock nets). The flow's own extraction reads
+  setup -29.2 ps at SS and hold -45.6 ps at FF, and the clock over all
+  flip-flops at 670.6 ps of insertion and 208.3 ps of skew at SS, against
+  600 and 100: two SRAM clock buffers, 98 and 223 um away, hang on the
+  array region's level-0 clock net, whose level-1 buffer then takes
+  148.7 ps and clocks 294 of the top's registers after 600 ps.
+  `make signoff-top` in rel-4: LVS traces every net (its one failed item
+  is the pending row of top-t25's short, since removed); open: slack
+  (setup -30.3 ps at SS on scan inputs into tiles, hold -39.8 ps at FF on
+  the late branch's row registers), clocks (port register skew up to
+  101.0 ps against 50, clock slew 139.9 ps at TT at eight drain
+  registers), electrical (52 slew pins at SS), static IR drop (3.25%
+  against 2.2%) and DRC (24 markers on M6 and M7); size, design,
+  structure, equivalence, bench, coverage, gate-level runs, RTL, mutants,
+  crossings, parasitics, corners, grid, power, placement, exceptions,
+  constraints, SDC, macros and lock pass. The routing check and the run's
+  last checks had not reported when this was written; `make flat-clock`
+  fails (670.6 ps and 198.4 ps skew at SS), and `make flat-timing` reads
+  setup -20.8 ps at SS and hold -39.8 ps at FF in func mode.
+- **Hand-off views**: `make macro-views` builds them from rel-4's routed
+  top, and `make check-macro-views` passes on them (integration notes,
+  section 5).
 - **RTL**: frozen at 1164a8e (latency 9 cycles), with four changes since,
   each made for a failing test: the tile chains' scan outputs gated by
   `scan_en` (5e456a8); `drain_last` and `drain_status` low whenever
@@ -50,13 +63,13 @@ in `signoff/pending`.
 - **ECO stages**: two stages on the routed database stand outside the
   build's chain and CI. The hold ECO (`make hoya_sct-eco`,
   `flow/hoya_sct/eco.tcl`) last ran at commit 0e771ff, on top-t6's route
-  (run top-e3, stopped before its route ended), and was not run on
-  top-t25. The marker stage (`make hoya_sct-markers`,
+  (run top-e3, stopped before its route ended), and has not run on a later
+  top. The marker stage (`make hoya_sct-markers`,
   `flow/hoya_sct/markers.tcl`) ran at commit 490ee4a on top-t25's route
   (run top-t26) and left 10 of the 14 markers, with net53 still shorted to
-  a neighbouring net at tile 14.
+  a neighbouring net at tile 14; it has not run on rel-4's route.
 
-![Routed top (run top-t27, final stage at commit babc1d2, converted as `make pictures` does): signal layers M2 to M7; the drain runs south over the tile array on M7 and the channels between tile rows carry the lanes](runs/hoya_sct_routed.png)
+![Routed top (run rel-4, final stage at commit ad32058, converted as `make pictures` does): signal layers M2 to M7; the drain runs south over the tile array on M7 and the channels between tile rows carry the lanes](runs/hoya_sct_routed.png)
 
 ## Targets and measured results
 
@@ -69,36 +82,36 @@ earlier runs.
 | Function, bit-exact to the model | every run passes | 12 of 12 runs pass, with the reset cases of the drain flags and the full-residency cube, slab and gap cases | 8e5daf3, CI (`make test`) | closed on RTL |
 | Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top 30 of 30, 20 of 20 | tile: 8e5daf3, tile sign-off; top: 8e5daf3 (`signoff run --only lock,design,bench,mutants,coverage`) | closed |
 | RTL line and branch coverage | 90% | tile 100% (91 lines), 100% (12 branches); top 100% (815), 100% (339); after 2 and 3 excluded points, each with its reason | 8e5daf3, tile sign-off and the top's `signoff run --only lock,design,bench,mutants,coverage` | closed |
-| Gate-level runs | every run passes | 24 of 24 on the tile's netlist; 24 of 24 on the top's final netlist | f0a9109, tile-r4 and top-t25 | closed |
+| Gate-level runs | every run passes | 24 of 24 on the tile's netlist; 24 of 24 on the top's final netlist | babc1d2 (tile), ad32058 (top), rel-4 sign-off | closed |
 | Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run); one weight beat a cycle from first to last in the cube, slab and gap cases of `test=masks` (the gap cases have full windows with voxels between them that are no output's neighbour) | 8e5daf3, CI (`make test`) | closed |
-| Throughput over whole blocks, load included | recorded | 8.4482 | f0a9109, top-t25 sign-off | recorded |
-| Sparse throughput | recorded | 53.76 cycles a pair | f0a9109, top-t25 sign-off | recorded |
+| Throughput over whole blocks, load included | recorded | 8.4482 | babc1d2, rel-4 tile sign-off | recorded |
+| Sparse throughput | recorded | 53.76 cycles a pair | babc1d2, rel-4 tile sign-off | recorded |
 | Latency, SRAM address to accumulator | 11 cycles | 9 (held by assertions) | fda4b58 | closed |
-| Tile size | about 25,000 cells | 25,700 synthesized | 735e912, tile-r3 | closed |
-| Top's own size | about 17,000 cells (limit 34,000) | 33,908 standard cells and 24 macros synthesized; the sign-off's size check passes, 92 cells inside the limit | 0a2fb0f, top-t24 and top-t25 | over the estimate |
-| Tile setup and hold, routed | 0 | +152.8 ps SS, +5.1 ps hold FF; +1.5 ps hold at FF flat inside the top (`make flat-timing`) | 091e428, tile-r4; f0a9109, top-t25 | closed |
-| Top setup slack at placement | -50 ps | +22.4 ps | 30e4e2b, top-t25 | closed |
-| Top global-route overflow | 0 before detailed routing | 0 in all six routes of the global route stage | 30e4e2b, top-t25 | closed |
-| Stage balance, multiply to accumulate | within 60 ps | 51.9 ps routed (`make stage-balance`) | 091e428, tile-r4 | closed |
+| Tile size | about 25,000 cells | 25,700 synthesized | babc1d2, rel-4 | closed |
+| Top's own size | about 17,000 cells; the sign-off's size check allows 1.5 times the configuration's 34,000 | 34,269 cells with the 24 macros synthesized; the sign-off's size check passes | ad32058, rel-4 | over the estimate, inside the check |
+| Tile setup and hold, routed | 0 | +150.9 ps SS, +5.2 ps hold FF (sign-off); flat inside the top not reported when this was written (`make flat-timing` still running) | babc1d2, rel-4 | closed in the tile |
+| Top setup slack at placement | -50 ps | +10.2 ps (after the placement's repair) | ad32058, rel-4 | closed |
+| Top global-route overflow | 0 before detailed routing | 0 in all six routes of the global route stage | ad32058, rel-4 | closed |
+| Stage balance, multiply to accumulate | within 60 ps | 49.5 ps routed (`make stage-balance`) | babc1d2, rel-4 | closed |
 | Clone list | each clone with fanout and slack before and after | 73 registers into 304 flip-flops, worst slack through them 175.6 ps before and 224.8 ps after, at SS on placement (runs/rel2_clone_list.txt) | 4adf5ff, rel-2 | delivered |
-| Chains | at most 400 flip-flops | tile 394; top's own 368 (`make check-floorplan`) | 4adf5ff, rel-2; f0a9109, top-t25 | closed |
-| Scan shift through every chain | every chain passes | tile 12 of 12; top 216 of 216, 78,040 flip-flops, on the routed netlists (`make scan-sim`) | 4adf5ff, rel-2; f0a9109, top-t25 | closed |
-| Four-state reset simulation | no control output unknown | pass | 4adf5ff, rel-2 (`make reset-sim`) | closed |
-| Tile clock | 200 ps plan, 100 ps skew | 178.0 ps, 52.2 ps at SS; inside the top 178.5 to 181.8 ps, skew 52.7 ps (`make flat-clock`) | 735e912, tile-r3; f0a9109, top-t25 | closed in the tile |
-| Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 551.1 ps, 74.6 ps at SS; 375.1 ps, 81.2 ps at FF (`make flat-clock`, 78,040 flip-flops) | f0a9109, top-t25 | closed |
-| Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 350.5 to 369.8 ps, 19.3 ps apart, routed and extracted (`make flat-clock`) | f0a9109, top-t25 | closed |
-| Port register skew | 50 ps | 35.1 ps SS, 28.8 ps TT, 26.4 ps FF (sign-off) | f0a9109, top-t25 | closed |
-| Clock slew | 60 ps | 106.1 ps at TT at 4 of 8,808 clock pins (sign-off) | f0a9109, top-t25 | open |
-| SLVT share | at most 25% of cells | 11.80% of 548,428 cells (routed tile and top, `make vt-mix`) | f0a9109, top-t25 | closed |
-| Static IR drop | 0.8% tile, 2.2% top | tile 0.31%; top 3.22% VDD, 3.03% VSS, in the band near the weight distribution's stage registers | 735e912, tile-r3; f0a9109, top-t25 | open at the top |
-| DRC, routing, LVS of the tile | no marker | 0, 0, pass | f0a9109, tile-r4 | closed |
-| Top routed | no router marker | 14 markers after 30 rounds (8 at the tiles' west edges where nets enter the tile's M6 obstruction, 6 Rect_Only on two wide clock nets); LVS fails on one of the shorts (net53 to tile_in_14_490_net); DRC 13 markers on M6 | f0a9109, top-t25 | open |
-| Top timing, extracted | 0 | sign-off: setup -69.1 ps at SS on 21 endpoints (scan inputs into tiles 1 and 3, func mode); hold -21.9 ps at SS on 59, -18.2 ps at TT on 47, -21.3 ps at FF on 164 (weight inputs into the weight distribution's port registers); every output within its budget; flat (`make flat-timing`): setup -49.1 ps at SS, hold -21.1 ps at FF | f0a9109, top-t25 | open |
-| Slew | 320 ps, the kit's limit | 69 pins over at SS (worst 466.3 ps), 38 at TT, 22 at FF | f0a9109, top-t25 | open |
+| Chains | at most 400 flip-flops | tile 394; top's own 368 (`make check-floorplan`) | babc1d2 and ad32058, rel-4 | closed |
+| Scan shift through every chain | every chain passes | tile 12 of 12; top 216 of 216, 78,054 flip-flops, on the routed netlists (`make scan-sim`) | babc1d2 and ad32058, rel-4 | closed |
+| Four-state reset simulation | no control output unknown | pass | babc1d2, rel-4 (`make reset-sim`) | closed |
+| Tile clock | 200 ps plan, 100 ps skew | 178.0 ps, 52.2 ps at SS; inside the top 175.8 to 180.6 ps, skew 52.4 ps (`make flat-clock`) | babc1d2 and ad32058, rel-4 | closed in the tile |
+| Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 670.6 ps, 198.4 ps at SS; 471.1 ps, 177.6 ps at FF (`make flat-clock`, 78,054 flip-flops): 294 of the top's registers after 600 ps behind the array region's level-1 buffer, whose level-0 net also feeds two SRAM clock buffers 98 and 223 um away | ad32058, rel-4 | open |
+| Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 352.4 to 371.1 ps, 18.7 ps apart, routed and extracted (`make flat-clock`) | ad32058, rel-4 | closed |
+| Port register skew | 50 ps | 97.1 ps SS, 100.5 ps TT, 101.0 ps FF (sign-off), at 6 of 800 port registers, the latest `u_broadcast.g_row[3].row_q[5]` on the late branch (mean arrivals 504.8, 386.5 and 320.6 ps) | ad32058, rel-4 | 97.1 ps SS, 100.5 ps TT, 101.0 ps FF (sign-off), at 6 of 800 port registers, the latest `u_broadcast.g_row[3].row_q[5]` on the late branch (mean arrivals 504.8, 386.5 and 320.6 ps)STATE |
+| Clock slew | 60 ps | 139.9 ps at TT at 8 of 8,822 clock pins (`u_drain.g_column[3].row_q[1]`, sign-off) | ad32058, rel-4 | 139.9 ps at TT at 8 of 8,822 clock pins (`u_drain.g_column[3].row_q[1]`, sign-off)STATE |
+| SLVT share | at most 25% of cells | 11.64% of 549,311 cells (routed tile and top, `make vt-mix`) | babc1d2 and ad32058, rel-4 | closed |
+| Static IR drop | 0.8% tile, 2.2% top | tile 0.31%; top 3.25% VDD, 2.94% VSS, in the band among the weight distribution's stage registers | babc1d2 and ad32058, rel-4 | open at the top |
+| DRC, routing, LVS of the tile | no marker | 0, 0, pass | babc1d2, rel-4 | closed |
+| Top routed | no router marker | 59 markers after 30 rounds: 34 against the detailed route's strips only, 19 between a net and a tile at seven places at the tiles' west edges and at the clock pins of tiles 1 and 5, 6 Rect_Only on two wide clock nets; LVS traces every net (its only failed item is top-t25's pending row, since removed); DRC 24 markers on M6 and M7 (2 bends on a wide clock net, 22 widths of an even multiple of the minimum) | ad32058, rel-4 | open |
+| Top timing, extracted | 0 | sign-off: setup -30.3 ps at SS on 35 endpoints (scan inputs into tile scan ports, func mode); hold -39.8 ps at FF on 272 endpoints and -7.6 ps at TT on 6 (row registers of the feature broadcast and the weight distribution), hold at SS met; every output within its budget; flat (`make flat-timing`): func SS setup -20.8 ps, hold +1.6 ps; the other modes and corners not reported when this was written | ad32058, rel-4 | open |
+| Slew | 320 ps, the kit's limit | 52 pins over at SS (worst 456.0 ps), 28 at TT, 20 at FF; 1 to 2 pins over the capacitance limit | ad32058, rel-4 | open |
 | RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`; drain flags low with `drain_valid` in a reset (`test=reset_drain`); first-window merge lists started by a binary search (`test=masks`); later-window lists that start far behind their first target take the same search (`test=masks`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f; 8e5daf3 | closed |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from top-t25; `make check-macro-views` passes: LEF equal to the database (1,215 pins), the models' setup and hold equal to the routed top's and their clock-to-output within 1.8 ps, and the six stand-alone SDCs give the sign-off's slacks (24 figures, 0.000 ps apart) | f709c45 (view sources as f0a9109), top-t25 | built, check passes |
-| Clean rebuild of both levels | `make signoff` from a clean checkout | tile to GDS, its sign-off and own checks passed in rel-2 and rel-3; the top stopped in its global route in both; top-t25 is a development build, not a `make signoff` run | 4adf5ff, rel-2; 0a9a932, rel-3 | open at the top |
-| Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS; top SIGNOFF FAIL: LVS fails, routing, slack, clocks, electrical, IR and DRC open, 23 checks pass | f0a9109, tile-r4 and top-t25 | open at the top |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from rel-4; `make check-macro-views` passes: LEF equal to the database (1,215 pins), the models' setup and hold equal to the routed top's and their clock-to-output within 1.9 ps, and the six stand-alone SDCs give the sign-off's slacks (24 figures, 0.000 ps apart); built ahead of the release run's own view step into a separate folder from the same routed top | ad32058, rel-4 | built, check passes |
+| Clean rebuild of both levels | `make signoff` from a clean checkout | rel-4: `make signoff` on an empty build folder built both levels to GDS and ran every step; tile signed off and its checks passed; the top's flow ended, its sign-off FAILS as in the Sign-off row | babc1d2 and ad32058, rel-4 | tile signed off and its checks passed; the top's flow ended, its sign-off FAILS as in the Sign-off rowSTATE |
+| Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS; top not signed off in rel-4: LVS traces every net (failed only on a stale pending row, since removed); slack, clocks, electrical, IR and DRC open; routing not reported when this was written; 20 checks pass | babc1d2 and ad32058, rel-4 | open at the top |
 
 ## Building
 
@@ -126,12 +139,12 @@ sign-off run and checks go on beside the top's flow (on `SIDE_CPUS`, log in
 `build/checks/signoff_tile.log`), and the top's own checks beside its
 sign-off run (`build/checks/signoff_checks.log`). Every step runs even when
 an earlier one fails, and the target ends with the list of failed steps.
-On the build machine of runs tile-r4 and top-t25, at 8 threads, the tile
-took 49 minutes from synthesis to GDS and its sign-off about 30 minutes;
-the top took 27 minutes from synthesis to its clock tree, 36 minutes for
-the global route stage, 76 minutes for the detailed route (30.2 GB at its
-peak) and 13 minutes for the final stage and GDS, and its sign-off run
-1 h 27 min at `-j 10`. A detailed route of the top and a sign-off run of
+In release run rel-4, at 8 threads, the tile took 45 minutes from
+synthesis to GDS and its sign-off about 20 minutes at `-j 6`; the top took
+26 minutes from synthesis to its clock tree, 61 minutes for the global
+route stage (951 delay cells), 99 minutes for the detailed route (33.0 GB
+at its peak) and 3 minutes for the final stage and GDS, and its sign-off
+run more than 1 h 28 min at `-j 10`. A detailed route of the top and a sign-off run of
 the top do not fit side by side in 47 GB.
 
 The project's own checks, for what the sign-off command does not measure:
