@@ -34,7 +34,7 @@ Tile sign-off and checks        beside   SIGNOFF PASS, every check passes
 Top detailed route              3 h 56   59 router markers; section 4
 Top final stage and GDS         3 h 59   section 5
 Top's own checks and views      beside   section 6
-Top sign-off                    running    section 7
+Top sign-off                    5 h 43   SIGNOFF FAIL; section 7
 =============================== ======== ==========================================
 
 2. Tile
@@ -285,7 +285,16 @@ signoff/hoya_sct.toml -j 10``), unpinned, beside the checks above:
    PASS  macros       15 of 15 items passed, 4704 s
    OPEN  drc          3 of 6 items passed, 5089 s
    OPEN  ir           0 of 2 items passed, 5140 s
-   (routing, levels, goals, faults and record had not reported when this record was written)
+   OPEN  routing      5 of 12 items passed, 5993 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 201 s
+   FAIL  record       21 of 23 items passed, 0 s
+         fail cell_area_um2: 7615, recorded as 7460 (within 149)
+         fail setup_slack_ns: -0.030263, recorded as -0.069085 (within 0.02)
+   figures: synth_cells=34245 cell_area_um2=7615 wire_length_um=1.2213e+06 power_mw=313.78
+            setup_slack_ns=-0.030263 hold_slack_ns=-0.039819 top_aspect=1.3005
+   SIGNOFF FAIL hoya_sct (not signed off): 23 passed; failed: lvs, record; open: routing, ir, drc, slack, clocks, electrical
 
 LVS traced every net to its pins: its one failed item is the pending row
 of top-t25's short, under which nothing failed any more, so the row was

@@ -43,8 +43,12 @@ in `signoff/pending`.
   against 2.2%) and DRC (24 markers on M6 and M7); size, design,
   structure, equivalence, bench, coverage, gate-level runs, RTL, mutants,
   crossings, parasitics, corners, grid, power, placement, exceptions,
-  constraints, SDC, macros and lock pass. The routing check and the run's
-  last checks had not reported when this was written; `make flat-clock`
+  constraints, SDC, macros, lock, levels, goals and faults pass (23 in
+  all); routing is open (25 markers in the check's own read, at the tile
+  edges, two tile clock pins and the two wide clock nets) and the record
+  check fails, since the cell area (7,615 um2) and setup slack moved from
+  top-t25's recorded figures and rel-4 did not renew `runs/signoff.csv`:
+  `SIGNOFF FAIL hoya_sct`. `make flat-clock`
   fails (670.6 ps and 198.4 ps skew at SS), and `make flat-timing` reads
   setup -20.8 ps at SS and hold -39.8 ps at FF in func mode.
 - **Hand-off views**: `make macro-views` builds them from rel-4's routed
@@ -111,7 +115,7 @@ earlier runs.
 | RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`; drain flags low with `drain_valid` in a reset (`test=reset_drain`); first-window merge lists started by a binary search (`test=masks`); later-window lists that start far behind their first target take the same search (`test=masks`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f; 8e5daf3 | closed |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from rel-4; `make check-macro-views` passes: LEF equal to the database (1,215 pins), the models' setup and hold equal to the routed top's and their clock-to-output within 1.9 ps, and the six stand-alone SDCs give the sign-off's slacks (24 figures, 0.000 ps apart); built ahead of the release run's own view step into a separate folder from the same routed top | ad32058, rel-4 | built, check passes |
 | Clean rebuild of both levels | `make signoff` from a clean checkout | rel-4: `make signoff` on an empty build folder built both levels to GDS and ran every step; tile signed off and its checks passed; the top's flow ended, its sign-off FAILS as in the Sign-off row | babc1d2 and ad32058, rel-4 | tile signed off and its checks passed; the top's flow ended, its sign-off FAILS as in the Sign-off rowSTATE |
-| Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS; top not signed off in rel-4: LVS traces every net (failed only on a stale pending row, since removed); slack, clocks, electrical, IR and DRC open; routing not reported when this was written; 20 checks pass | babc1d2 and ad32058, rel-4 | open at the top |
+| Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS; top SIGNOFF FAIL in rel-4: 23 passed; failed lvs (only on a stale pending row, since removed) and record (figures moved, not renewed); open routing, IR, DRC, slack, clocks, electrical | babc1d2 and ad32058, rel-4 | open at the top |
 
 ## Building
 
