@@ -148,7 +148,7 @@ synthesis to GDS and its sign-off about 20 minutes at `-j 6`; the top took
 26 minutes from synthesis to its clock tree, 61 minutes for the global
 route stage (951 delay cells), 99 minutes for the detailed route (33.0 GB
 at its peak) and 3 minutes for the final stage and GDS, and its sign-off
-run more than 1 h 28 min at `-j 10`. A detailed route of the top and a sign-off run of
+run 1 h 43 min at `-j 10`. A detailed route of the top and a sign-off run of
 the top do not fit side by side in 47 GB.
 
 The project's own checks, for what the sign-off command does not measure:
