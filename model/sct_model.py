@@ -785,6 +785,92 @@ def case_gaps_13_14():
     return gap_case("gaps_13_14", 35, (13, 14), 4, 64)
 
 
+# Blocks at the edges of the coordinate range. Each has two active offsets,
+# one of which steps a field off its range for some outputs.
+def edge_case(name, seed, offsets, voxels):
+    case = Case(name, seed)
+    mask = 0
+    for k in offsets:
+        mask |= 1 << k
+    case.size(len(voxels))
+    case.mask(mask)
+    case.block(voxels)
+    case.status()
+    return case
+
+
+def case_edge_x_low():
+    voxels = [(pack(x, 5, 5), int(x == 0 or 60 <= x <= 66)) for x in range(100)]
+    outputs = [a for a, (_, output) in enumerate(voxels) if output]
+    assert outputs == [0] + list(range(60, 67))
+    assert neighbour_target(voxels[0][0], 12) is None
+    return edge_case("edge_x_low", 36, (12, 13), voxels)
+
+
+def case_edge_y_low():
+    coords = [pack(x, 0, 3) for x in range(60)] + [pack(x, 1, 3) for x in range(40, 60)]
+    assert sum(neighbour_target(c, 10) is None for c in coords) == 60
+    return edge_case("edge_y_low", 37, (10, 13), [(c, 1) for c in coords])
+
+
+def case_edge_z_low():
+    plane = [pack(x, y, 0) for y in range(8) for x in range(8) if not (y == 7 and x >= 4)]
+    coords = plane + [pack(x, 7, 1) for x in range(8)]
+    assert len(coords) == 68 and sum(neighbour_target(c, 4) is None for c in coords) == 60
+    return edge_case("edge_z_low", 38, (4, 13), [(c, 1) for c in coords])
+
+
+def case_edge_x_high():
+    voxels = [(pack(x, 2, 2), 0) for x in range(64)] + [(pack(4095, 2, 2), 1)]
+    voxels += [(pack(x, 3, 2), 1) for x in range(100, 108)]
+    assert neighbour_target(pack(4095, 2, 2), 14) is None
+    return edge_case("edge_x_high", 39, (13, 14), voxels)
+
+
+# A window that straddles a gap: the 4 x 4 x 4 cube of the gap cases, then
+# two 4 x 4 x 3 blocks at x and y from 100 to 103 with a row of voxels at
+# y = 0 between them. Each block's middle layer holds four outputs, so
+# window 1 takes four outputs from each side of the row.
+def straddle_case(name, seed, offsets, row):
+    case = Case(name, seed)
+    mask = 0
+    for k in offsets:
+        mask |= 1 << k
+    case.mask(mask)
+    middle = lambda x, y, z: z == 1 and 1 <= x <= 2 and 1 <= y <= 2
+    voxels = cube((100, 100, 10), GAP_CUBE, core(GAP_CUBE, 1))
+    voxels += cube((100, 100, 17), (4, 4, 3), middle)
+    voxels += [(pack(x, 0, 21), 0) for x in range(row)]
+    voxels += cube((100, 100, 23), (4, 4, 3), middle)
+    coords = {c for c, _ in voxels}
+    outputs = [a for a, (_, output) in enumerate(voxels) if output]
+    tail = 112 + row
+    assert len(voxels) == 160 + row, name
+    assert outputs == [21, 22, 25, 26, 37, 38, 41, 42, 85, 86, 89, 90,
+                       tail + 21, tail + 22, tail + 25, tail + 26], name
+    assert all(neighbour_target(voxels[a][0], k) in coords for a in outputs for k in range(OFFSETS)), name
+    case.size(len(voxels))
+    case.block(voxels)
+    case.status()
+    return case
+
+
+def case_straddle_0_26():
+    return straddle_case("straddle_0_26", 40, (0, 26), 350)
+
+
+def case_straddle_13_14():
+    return straddle_case("straddle_13_14", 41, (13, 14), 350)
+
+
+def case_straddle_all():
+    return straddle_case("straddle_all", 42, range(OFFSETS), 350)
+
+
+def case_straddle_4_10_22():
+    return straddle_case("straddle_4_10_22", 43, (4, 10, 22), 300)
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -811,6 +897,14 @@ CASES = [
     case_gap_4_10_22,
     case_gaps_0_26,
     case_gaps_13_14,
+    case_edge_x_low,
+    case_edge_y_low,
+    case_edge_z_low,
+    case_edge_x_high,
+    case_straddle_0_26,
+    case_straddle_13_14,
+    case_straddle_all,
+    case_straddle_4_10_22,
 ]
 
 

@@ -709,6 +709,18 @@ module hoya_sct_tb;
   endtask
 
   // ==========================================================================
+  // Coordinate range edges
+  // ==========================================================================
+  // Each block has outputs whose neighbour at one active offset lies outside
+  // the coordinate range. The progress watchdog ends the run if one stops.
+  task automatic run_edges();
+    run_case("edge_x_low");
+    run_case("edge_y_low");
+    run_case("edge_z_low");
+    run_case("edge_x_high");
+  endtask
+
+  // ==========================================================================
   // Reset sweeps
   // ==========================================================================
   // Every iteration interrupts one short case and then runs the other in
@@ -885,6 +897,10 @@ module hoya_sct_tb;
       run_full_rate("gap_4_10_22");
       run_full_rate("gaps_0_26");
       run_full_rate("gaps_13_14");
+      run_full_rate("straddle_0_26");
+      run_full_rate("straddle_13_14");
+      run_full_rate("straddle_all");
+      run_full_rate("straddle_4_10_22");
 
     end else if (test_name == "drain_stall") begin
       stall_near_end = 1'b1;
@@ -926,6 +942,10 @@ module hoya_sct_tb;
     end else if (test_name == "limits") begin
       run_case("stale");
       run_case("sizes");
+      run_edges();
+
+    end else if (test_name == "edges") begin
+      run_edges();
 
     end else if (test_name == "errors") begin
       run_case("errors");
