@@ -107,11 +107,13 @@ registered compare), and the list's merge starts at that pair. A field of
 the target that falls below zero is cleared in the search, together with the
 fields below it, so no neighbour of a later slot lies before the start. On
 an unsorted block the search still ends after eight steps, wherever it
-lands. A list of a later window that passes 16 pairs before any slot whose
-target is in range has settled leaves its saved pointer for the same search
-and starts its merge again at the pair that the search finds, so a window
-whose first target lies far past the previous window's pointer costs at most
-16 pairs and the search rather than one cycle per pair between them.
+lands. A list that passes 16 pairs without settling the slot it is on,
+while no slot with a target in range has settled, or 48 pairs once one has,
+takes the same search for that slot's own target. The list keeps its slot,
+hits and targets and resumes its merge at the pair that the search finds, so
+a target far past the pointer costs at most 16 or 48 pairs and the search
+(19 cycles) rather than one cycle per pair. Each slot takes at most one such
+search, so an unsorted block still ends.
 
 The window unit holds the 512 output flags, written in address order during
 the load, and finds the next window's output addresses by scanning 64-bit

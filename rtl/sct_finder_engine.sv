@@ -7,7 +7,8 @@ module sct_finder_engine
 #(
   parameter int ENGINE   = 0,
   parameter int POINTERS = 14,
-  parameter int JUMP_PAIRS = 16
+  parameter int JUMP_PAIRS = 16,
+  parameter int LATER_PAIRS = 48
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -209,6 +210,7 @@ module sct_finder_engine
 
   logic                  stall;
   logic                  run;
+  logic                  load_pointer;
   logic                  begin_list;
   logic                  shift_targets;
   logic                  searching;
@@ -221,14 +223,17 @@ module sct_finder_engine
   logic                  far_jump;
   logic                  leading_q;
   logic                  jump_q;
-  logic [4:0]            lead_pairs_q;
+  logic                  jumped_q;
+  logic [5:0]            walk_pairs_q;
+  logic [5:0]            jump_pairs;
   logic [POINTERS-1:0]   fresh_q;
   logic [3:0]            list_index_q;
 
   assign stall         = pending_q && !list_space;
   assign run           = state_q == RUN;
-  assign begin_list    = state_q == START && !stall;
-  assign shift_targets = begin_list || state_q == PRIME || (run && resolve);
+  assign load_pointer  = state_q == START && !stall;
+  assign begin_list    = load_pointer && !jump_q;
+  assign shift_targets = begin_list || (state_q == PRIME && !jump_q) || (run && resolve);
   assign searching     = state_q == READ || state_q == STEP;
   assign step          = state_q == STEP;
   assign taken         = !even_end && even_less;
@@ -240,10 +245,11 @@ module sct_finder_engine
   assign list_fresh    = fresh_q[list_index_q];
   assign first_list    = state_q == IDLE && window_start && !own_first[5];
   assign next_list     = run && list_done && !next_offset_q[5];
-  // A list that has passed JUMP_PAIRS pairs before any slot with a target
-  // in range resolves leaves its saved pointer for the start search, since
-  // its window's first target lies far ahead.
-  assign far_jump      = run && consume && leading_q && lead_pairs_q == 5'(JUMP_PAIRS - 1);
+  // A slot that has passed its share of pairs without settling takes the
+  // start search for its own target and resumes at the pair found. A slot
+  // jumps once, so an unsorted block still ends.
+  assign jump_pairs    = leading_q ? 6'(JUMP_PAIRS - 1) : 6'(LATER_PAIRS - 1);
+  assign far_jump      = run && consume && !jumped_q && walk_pairs_q == jump_pairs;
   assign search_enter  = (first_list && fresh_q[0]) || (next_list && list_fresh) || far_jump;
 
   always_ff @(posedge clk)
@@ -309,9 +315,6 @@ module sct_finder_engine
       list_offset_q  <= offset_q;
       source_q       <= out_coord[0];
       target_index_q <= 3'd1;
-    end else if (far_jump) begin
-      source_q       <= out_coord[0];
-      target_index_q <= 3'd1;
     end else if (shift_targets) begin
       source_q       <= out_coord[target_index_q];
       target_index_q <= target_index_q + 3'd1;
@@ -323,7 +326,7 @@ module sct_finder_engine
       target_ok_q   <= next_ok_q;
       next_target_q <= shifted;
       next_ok_q     <= shifted_ok;
-    end else if (step && probe_bit_q[8]) begin
+    end else if (step && probe_bit_q[8] && !jump_q) begin
       target_q      <= search_target;
     end
 
@@ -371,20 +374,33 @@ module sct_finder_engine
     assign saved[j] = fresh_q[j] ? {1'b0, base_q, 1'b0} : entry_q;
   end
 
-  // A list starts at the pair of its search after a jump, else at its
-  // saved pointer.
+  // Jump state
+  // After a jump the list keeps its slot, hits and targets, and its merge
+  // resumes at the pair of the search rather than at its saved pointer.
   always_ff @(posedge clk)
     if (!rst_n || begin_list) begin
       leading_q    <= 1'b1;
-      lead_pairs_q <= '0;
+      walk_pairs_q <= '0;
+      jumped_q     <= 1'b0;
       jump_q       <= 1'b0;
     end else begin
       if (run && resolve && target_ok_q)
         leading_q <= 1'b0;
-      if (run && consume && leading_q)
-        lead_pairs_q <= lead_pairs_q + 5'd1;
+
+      if (load_pointer || (run && resolve))
+        walk_pairs_q <= '0;
+      else if (run && consume)
+        walk_pairs_q <= walk_pairs_q + 6'd1;
+
+      if (run && resolve)
+        jumped_q <= 1'b0;
+      else if (far_jump)
+        jumped_q <= 1'b1;
+
       if (far_jump)
         jump_q <= 1'b1;
+      else if (state_q == PRIME)
+        jump_q <= 1'b0;
     end
 
   assign start_pointer = jump_q ? {1'b0, base_q, 1'b0} : saved[list_index_q];
@@ -415,12 +431,13 @@ module sct_finder_engine
 
   // Pair registers
   always_ff @(posedge clk)
-    if (begin_list) begin
+    if (load_pointer) begin
       pointer_q  <= start_pointer;
       pair_q     <= start_pointer[COUNT_BITS-1:1];
       pair_one_q <= start_pointer[COUNT_BITS-1:1] + 9'd1;
       pair_two_q <= start_pointer[COUNT_BITS-1:1] + 9'd2;
-      slot_q     <= '0;
+      if (begin_list)
+        slot_q <= '0;
     end else begin
       if (run)
         pointer_q <= pointer_next;
@@ -451,7 +468,7 @@ module sct_finder_engine
     end
 
   assign pair_ahead = (run && consume) || (step && taken) ? pair_two_q : pair_one_q;
-  assign ram_enable = begin_list || state_q == PRIME || run || step;
+  assign ram_enable = load_pointer || state_q == PRIME || run || step;
   assign ram_addr   = state_q == START ? start_pointer[8:1] : pair_ahead[7:0];
 
   // ==========================================================================
