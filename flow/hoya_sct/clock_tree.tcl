@@ -345,6 +345,10 @@ unsuppress_message CTS 179
 # Each SRAM gets a leaf buffer of its own beside its clock pin, fed from
 # the input net of the nearest register tree buffer with no clock gate
 # ahead of it. The trim below brings it to the registers' arrival.
+# An SRAM further than one hop from that buffer is reached by a chain of
+# buffers that starts beside it, because a feed wire of up to 223 um on an
+# upper level net of the tree slowed every register below that net
+# (rel-4, 294 registers after 600 ps).
 
 proc ungated_tree_buffers {roots} {
   set buffers {}
@@ -368,6 +372,9 @@ proc ungated_tree_buffers {roots} {
 
 set tree_buffers [ungated_tree_buffers [dict values $region_nets]]
 set ram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ram_hop_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ram_hop_near [ord::microns_to_dbu 60]
+set ram_hop [ord::microns_to_dbu 120]
 foreach ram $rams {
   set clock_pin [$ram findITerm clk]
   lassign [pin_center $clock_pin] ram_x ram_y
@@ -380,11 +387,19 @@ foreach ram $rams {
       set nearest $tree_buffer
     }
   }
-  set net [place_clock_buffer clkbuf_[string map {. _} [$ram getName]] $ram_buffer_master $ram_x $ram_y \
-    [[$nearest findITerm A] getNet]]
+  lassign [pin_center [$nearest findITerm A]] tree_x tree_y
+  set name clkbuf_[string map {. _} [$ram getName]]
+  set net [[$nearest findITerm A] getNet]
+  set hops [expr {$best > $ram_hop_near ? int(ceil(double($best) / $ram_hop)) : 0}]
+  for {set hop 0} {$hop < $hops} {incr hop} {
+    set x [expr {$tree_x + ($ram_x - $tree_x) * $hop / $hops}]
+    set y [expr {$tree_y + ($ram_y - $tree_y) * $hop / $hops}]
+    set net [place_clock_buffer ${name}_hop$hop $ram_hop_master $x $y $net]
+  }
+  set net [place_clock_buffer $name $ram_buffer_master $ram_x $ram_y $net]
   $clock_pin connect $net
-  puts [format "clock_tree: %s/clk fed beside %s, %.1f um away" [$ram getName] [$nearest getName] \
-    [ord::dbu_to_microns $best]]
+  puts [format "clock_tree: %s/clk fed beside %s, %.1f um away, %d hops" [$ram getName] [$nearest getName] \
+    [ord::dbu_to_microns $best] $hops]
 }
 
 # ============================================================================
