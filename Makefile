@@ -357,7 +357,7 @@ SIDE_CPUS ?= 8-13
 SIDE_JOBS ?= 6
 
 SIGNOFF_TILE_STEPS = \
-  "signoff-tile SIGNOFF_JOBS=$(SIDE_JOBS)" \
+  "signoff-tile SIGNOFF_JOBS=$(SIDE_JOBS) SIGNOFF_RECORD=--record" \
   "LEVEL=sct_tile check-floorplan" \
   "LEVEL=sct_tile scan-sim" \
   "reset-sim" \
@@ -369,7 +369,7 @@ SIGNOFF_TOP_STEPS = \
 
 SIGNOFF_TOP_SIGNOFF_STEPS = \
   "power-sources" \
-  "signoff-top" \
+  "signoff-top SIGNOFF_RECORD=--record" \
   "macro-views" \
   "check-macro-views"
 
@@ -409,14 +409,17 @@ signoff:
 
 .PHONY: signoff-tile signoff-top
 
-SIGNOFF_JOBS ?=
+# The release run writes its figures to runs/signoff.csv, which the
+# record check of later runs compares against.
+SIGNOFF_JOBS   ?=
+SIGNOFF_RECORD ?=
 SIGNOFF_J = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 signoff-tile:
-	signoff run signoff/sct_tile.toml $(SIGNOFF_J)
+	signoff run signoff/sct_tile.toml $(SIGNOFF_J) $(SIGNOFF_RECORD)
 
 signoff-top:
-	signoff run signoff/hoya_sct.toml $(SIGNOFF_J)
+	signoff run signoff/hoya_sct.toml $(SIGNOFF_J) $(SIGNOFF_RECORD)
 
 # ============================================================================
 # Top

@@ -60,10 +60,12 @@ in `signoff/pending`.
   `drain_valid` is, also in a reset (2a82027, `test=reset_drain`); in a
   block's first window each merge list starts where a binary search of the
   coordinate list finds its first target (0a2fb0f, `test=masks`); and a
-  list of a later window that passes 16 pairs before its first target in
-  range takes the same search (8e5daf3, `test=masks`), so that full
-  residency takes one weight beat a cycle in every window. None of the last
-  three changes the hit latency.
+  slot that a list passes 16 pairs on before its first target in range, or
+  48 pairs on after it, takes the same search for its own target and the
+  list resumes there (8329fd7, `test=masks` and `test=limits`), so that
+  full residency takes one weight beat a cycle in every window and a block
+  at the coordinate range's edge ends. None of the last three changes the
+  hit latency.
 - **ECO stages**: two stages on the routed database stand outside the
   build's chain and CI. The hold ECO (`make hoya_sct-eco`,
   `flow/hoya_sct/eco.tcl`) last ran at commit 0e771ff, on top-t6's route
