@@ -871,6 +871,42 @@ def case_straddle_4_10_22():
     return straddle_case("straddle_4_10_22", 43, (4, 10, 22), 300)
 
 
+# A first target far past the saved pointer: window 0 is eight rows at
+# z = 5 of an output and its +x neighbour, then a row at y = 9 that is no
+# output's neighbour, then window 1 as eight such rows, each followed by a
+# run of voxels at x = 200 and above. Every list of window 1 starts at
+# window 0's pointer, about 120 pairs before its first slot. Runs of 14
+# voxels put the later slots eight pairs apart, so window 1's lists fit in
+# window 0's 128 weight beats only if the first jump comes after 16 pairs.
+def jump_case(name, seed, offsets, row, tail):
+    case = Case(name, seed)
+    mask = 0
+    for k in offsets:
+        mask |= 1 << k
+    case.mask(mask)
+    voxels = []
+    for y in range(8):
+        voxels += [(pack(100, y, 5), 1), (pack(101, y, 5), 0)]
+    voxels += [(pack(x, 9, 5), 0) for x in range(row)]
+    for y in range(20, 28):
+        voxels += [(pack(100, y, 5), 1), (pack(101, y, 5), 0)]
+        voxels += [(pack(x, y, 5), 0) for x in range(200, 200 + tail)]
+    coords = {c for c, _ in voxels}
+    outputs = [a for a, (_, output) in enumerate(voxels) if output]
+    assert len(voxels) <= MAX_VOXELS, name
+    assert outputs[:8] == list(range(0, 16, 2)), name
+    assert outputs[8:] == [16 + row + (2 + tail) * y for y in range(8)], name
+    assert all(neighbour_target(voxels[a][0], k) in coords for a in outputs for k in offsets), name
+    case.size(len(voxels))
+    case.block(voxels)
+    case.status()
+    return case
+
+
+def case_jump_13_14():
+    return jump_case("jump_13_14", 44, (13, 14), 240, 14)
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -905,6 +941,7 @@ CASES = [
     case_straddle_13_14,
     case_straddle_all,
     case_straddle_4_10_22,
+    case_jump_13_14,
 ]
 
 

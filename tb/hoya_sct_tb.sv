@@ -901,6 +901,7 @@ module hoya_sct_tb;
       run_full_rate("straddle_13_14");
       run_full_rate("straddle_all");
       run_full_rate("straddle_4_10_22");
+      run_full_rate("jump_13_14");
 
     end else if (test_name == "drain_stall") begin
       stall_near_end = 1'b1;

@@ -106,8 +106,8 @@ earlier runs.
 | Tile clock | 200 ps plan, 100 ps skew | 178.0 ps, 52.2 ps at SS; inside the top 175.8 to 180.6 ps, skew 52.4 ps (`make flat-clock`) | babc1d2 and ad32058, rel-4 | closed in the tile |
 | Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 670.6 ps, 198.4 ps at SS; 471.1 ps, 177.6 ps at FF (`make flat-clock`, 78,054 flip-flops): 294 of the top's registers after 600 ps behind the array region's level-1 buffer, whose level-0 net also feeds two SRAM clock buffers 98 and 223 um away | ad32058, rel-4 | open |
 | Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 352.4 to 371.1 ps, 18.7 ps apart, routed and extracted (`make flat-clock`) | ad32058, rel-4 | closed |
-| Port register skew | 50 ps | 97.1 ps SS, 100.5 ps TT, 101.0 ps FF (sign-off), at 6 of 800 port registers, the latest `u_broadcast.g_row[3].row_q[5]` on the late branch (mean arrivals 504.8, 386.5 and 320.6 ps) | ad32058, rel-4 | 97.1 ps SS, 100.5 ps TT, 101.0 ps FF (sign-off), at 6 of 800 port registers, the latest `u_broadcast.g_row[3].row_q[5]` on the late branch (mean arrivals 504.8, 386.5 and 320.6 ps)STATE |
-| Clock slew | 60 ps | 139.9 ps at TT at 8 of 8,822 clock pins (`u_drain.g_column[3].row_q[1]`, sign-off) | ad32058, rel-4 | 139.9 ps at TT at 8 of 8,822 clock pins (`u_drain.g_column[3].row_q[1]`, sign-off)STATE |
+| Port register skew | 50 ps | 97.1 ps SS, 100.5 ps TT, 101.0 ps FF (sign-off), at 6 of 800 port registers, the latest `u_broadcast.g_row[3].row_q[5]` on the late branch (mean arrivals 504.8, 386.5 and 320.6 ps) | ad32058, rel-4 | open |
+| Clock slew | 60 ps | 139.9 ps at TT at 8 of 8,822 clock pins (`u_drain.g_column[3].row_q[1]`, sign-off) | ad32058, rel-4 | open |
 | SLVT share | at most 25% of cells | 11.64% of 549,311 cells (routed tile and top, `make vt-mix`) | babc1d2 and ad32058, rel-4 | closed |
 | Static IR drop | 0.8% tile, 2.2% top | tile 0.31%; top 3.25% VDD, 2.94% VSS, in the band among the weight distribution's stage registers | babc1d2 and ad32058, rel-4 | open at the top |
 | DRC, routing, LVS of the tile | no marker | 0, 0, pass | babc1d2, rel-4 | closed |
@@ -116,7 +116,7 @@ earlier runs.
 | Slew | 320 ps, the kit's limit | 52 pins over at SS (worst 456.0 ps), 28 at TT, 20 at FF; 1 to 2 pins over the capacitance limit | ad32058, rel-4 | open |
 | RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`; drain flags low with `drain_valid` in a reset (`test=reset_drain`); first-window merge lists started by a binary search (`test=masks`); later-window lists that start far behind their first target take the same search (`test=masks`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f; 8e5daf3 | closed |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from rel-4; `make check-macro-views` passes: LEF equal to the database (1,215 pins), the models' setup and hold equal to the routed top's and their clock-to-output within 1.9 ps, and the six stand-alone SDCs give the sign-off's slacks (24 figures, 0.000 ps apart); built ahead of the release run's own view step into a separate folder from the same routed top | ad32058, rel-4 | built, check passes |
-| Clean rebuild of both levels | `make signoff` from a clean checkout | rel-4: `make signoff` on an empty build folder built both levels to GDS and ran every step; tile signed off and its checks passed; the top's flow ended, its sign-off FAILS as in the Sign-off row | babc1d2 and ad32058, rel-4 | tile signed off and its checks passed; the top's flow ended, its sign-off FAILS as in the Sign-off rowSTATE |
+| Clean rebuild of both levels | `make signoff` from a clean checkout | rel-4: `make signoff` on an empty build folder built both levels to GDS and ran every step; tile signed off and its checks passed; the top's flow ended, its sign-off FAILS as in the Sign-off row | babc1d2 and ad32058, rel-4 | rebuilt; top not signed off |
 | Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS; top SIGNOFF FAIL in rel-4: 23 passed; failed lvs (only on a stale pending row, since removed) and record (figures moved, not renewed); open routing, IR, DRC, slack, clocks, electrical | babc1d2 and ad32058, rel-4 | open at the top |
 
 ## Building
