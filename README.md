@@ -85,11 +85,11 @@ earlier runs.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Function, bit-exact to the model | every run passes | 12 of 12 runs pass, with the reset cases of the drain flags and the full-residency cube, slab and gap cases | 8e5daf3, CI (`make test`) | closed on RTL |
-| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top 30 of 30, 20 of 20 | tile: 8e5daf3, tile sign-off; top: 8e5daf3 (`signoff run --only lock,design,bench,mutants,coverage`) | closed |
-| RTL line and branch coverage | 90% | tile 100% (91 lines), 100% (12 branches); top 100% (815), 100% (339); after 2 and 3 excluded points, each with its reason | 8e5daf3, tile sign-off and the top's `signoff run --only lock,design,bench,mutants,coverage` | closed |
+| Function, bit-exact to the model | every run passes | 12 of 12 runs pass, with the reset cases of the drain flags, the full-residency cube, slab, gap, straddle and jump cases and the blocks at the coordinate range's edges | 1652e78 (`signoff run --only lock,design,bench,mutants,coverage`) | closed on RTL |
+| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top 30 of 30, 20 of 20 | tile: 8e5daf3, tile sign-off; top: 1652e78 (`signoff run --only lock,design,bench,mutants,coverage`) | closed |
+| RTL line and branch coverage | 90% | tile 100% (91 lines), 100% (12 branches); top 100% (823), 100% (347); after 2 and 3 excluded points, each with its reason | tile: 8e5daf3, tile sign-off; top: 1652e78 (`signoff run --only lock,design,bench,mutants,coverage`) | closed |
 | Gate-level runs | every run passes | 24 of 24 on the tile's netlist; 24 of 24 on the top's final netlist | babc1d2 (tile), ad32058 (top), rel-4 sign-off | closed |
-| Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run); one weight beat a cycle from first to last in the cube, slab and gap cases of `test=masks` (the gap cases have full windows with voxels between them that are no output's neighbour) | 8e5daf3, CI (`make test`) | closed |
+| Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run); one weight beat a cycle from first to last in the cube, slab, gap, straddle and jump cases of `test=masks` (full windows with voxels between or inside them that are no output's neighbour) | 1652e78 (`signoff run --only lock,design,bench,mutants,coverage`) | closed |
 | Throughput over whole blocks, load included | recorded | 8.4482 | babc1d2, rel-4 tile sign-off | recorded |
 | Sparse throughput | recorded | 53.76 cycles a pair | babc1d2, rel-4 tile sign-off | recorded |
 | Latency, SRAM address to accumulator | 11 cycles | 9 (held by assertions) | fda4b58 | closed |
@@ -114,7 +114,7 @@ earlier runs.
 | Top routed | no router marker | 59 markers after 30 rounds: 34 against the detailed route's strips only, 19 between a net and a tile at seven places at the tiles' west edges and at the clock pins of tiles 1 and 5, 6 Rect_Only on two wide clock nets; LVS traces every net (its only failed item is top-t25's pending row, since removed); DRC 24 markers on M6 and M7 (2 bends on a wide clock net, 22 widths of an even multiple of the minimum) | ad32058, rel-4 | open |
 | Top timing, extracted | 0 | sign-off: setup -30.3 ps at SS on 35 endpoints (scan inputs into tile scan ports, func mode); hold -39.8 ps at FF on 272 endpoints and -7.6 ps at TT on 6 (row registers of the feature broadcast and the weight distribution), hold at SS met; every output within its budget; flat (`make flat-timing`): func SS setup -20.8 ps, hold +1.6 ps; the other modes and corners not reported when this was written | ad32058, rel-4 | open |
 | Slew | 320 ps, the kit's limit | 52 pins over at SS (worst 456.0 ps), 28 at TT, 20 at FF; 1 to 2 pins over the capacitance limit | ad32058, rel-4 | open |
-| RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`; drain flags low with `drain_valid` in a reset (`test=reset_drain`); first-window merge lists started by a binary search (`test=masks`); later-window lists that start far behind their first target take the same search (`test=masks`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f; 8e5daf3 | closed |
+| RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`; drain flags low with `drain_valid` in a reset (`test=reset_drain`); first-window merge lists started by a binary search (`test=masks`); a slot that its list walks 16 pairs on before its first target in range, or 48 after, takes the same search for its own target (`test=masks`, `test=limits`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f; 8329fd7 | closed |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from rel-4; `make check-macro-views` passes: LEF equal to the database (1,215 pins), the models' setup and hold equal to the routed top's and their clock-to-output within 1.9 ps, and the six stand-alone SDCs give the sign-off's slacks (24 figures, 0.000 ps apart); built ahead of the release run's own view step into a separate folder from the same routed top | ad32058, rel-4 | built, check passes |
 | Clean rebuild of both levels | `make signoff` from a clean checkout | rel-4: `make signoff` on an empty build folder built both levels to GDS and ran every step; tile signed off and its checks passed; the top's flow ended, its sign-off FAILS as in the Sign-off row | babc1d2 and ad32058, rel-4 | rebuilt; top not signed off |
 | Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS; top SIGNOFF FAIL in rel-4: 23 passed; failed lvs (only on a stale pending row, since removed) and record (figures moved, not renewed); open routing, IR, DRC, slack, clocks, electrical | babc1d2 and ad32058, rel-4 | open at the top |
