@@ -907,6 +907,80 @@ def case_jump_13_14():
     return jump_case("jump_13_14", 44, (13, 14), 240, 14)
 
 
+# Outputs far apart in the list: window 0 is eight rows at z = 10 of voxels
+# at x = 100 to 102 with the output in the middle, and window 1 is eight
+# such rows, each followed by a tail of voxels at x = 200 and above that is
+# no output's neighbour. Window 1's slots lie 3 + tail entries apart, and its
+# lists must pass them all within window 0's weight beats.
+def apart_case(name, seed, offsets, tail):
+    case = Case(name, seed)
+    mask = 0
+    for k in offsets:
+        mask |= 1 << k
+    case.mask(mask)
+    voxels = []
+    for y in range(8):
+        voxels += [(pack(x, y, 10), int(x == 101)) for x in range(100, 103)]
+    for y in range(20, 28):
+        voxels += [(pack(x, y, 10), int(x == 101)) for x in range(100, 103)]
+        voxels += [(pack(x, y, 10), 0) for x in range(200, 200 + tail)]
+    coords = {c for c, _ in voxels}
+    outputs = [a for a, (_, output) in enumerate(voxels) if output]
+    assert len(voxels) <= MAX_VOXELS, name
+    assert len(outputs) == 2 * SLOTS, name
+    assert outputs[:8] == list(range(1, 24, 3)), name
+    assert outputs[8:] == [25 + (3 + tail) * y for y in range(8)], name
+    assert all(neighbour_target(voxels[a][0], k) in coords for a in outputs for k in offsets), name
+    case.size(len(voxels))
+    case.block(voxels)
+    case.status()
+    return case
+
+
+def case_apart_13_14():
+    return apart_case("apart_13_14", 45, (13, 14), 58)
+
+
+def case_apart_13_14_short():
+    return apart_case("apart_13_14_short", 46, (13, 14), 40)
+
+
+def case_apart_12_13_14():
+    return apart_case("apart_12_13_14", 47, (12, 13, 14), 58)
+
+
+# The same spacing with the neighbours a row away. Every row holds a voxel
+# at x = 101. Window 0's outputs are rows 1 to 8, and window 1's are the odd
+# rows from y = 21 to 35, each followed by its tail, so the even rows between
+# them hold every neighbour at dy = -1 and +1.
+def apart_rows_case(name, seed, offsets, tail):
+    case = Case(name, seed)
+    mask = 0
+    for k in offsets:
+        mask |= 1 << k
+    case.mask(mask)
+    voxels = [(pack(101, y, 10), int(1 <= y <= 8)) for y in range(10)]
+    for y in range(20, 37):
+        voxels.append((pack(101, y, 10), y % 2))
+        if y % 2:
+            voxels += [(pack(x, y, 10), 0) for x in range(200, 200 + tail)]
+    coords = {c for c, _ in voxels}
+    outputs = [a for a, (_, output) in enumerate(voxels) if output]
+    assert len(voxels) <= MAX_VOXELS, name
+    assert len(outputs) == 2 * SLOTS, name
+    assert outputs[:8] == list(range(1, 9)), name
+    assert outputs[8:] == [11 + (2 + tail) * i for i in range(8)], name
+    assert all(neighbour_target(voxels[a][0], k) in coords for a in outputs for k in offsets), name
+    case.size(len(voxels))
+    case.block(voxels)
+    case.status()
+    return case
+
+
+def case_apart_10_16():
+    return apart_rows_case("apart_10_16", 48, (10, 16), 59)
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -942,6 +1016,10 @@ CASES = [
     case_straddle_all,
     case_straddle_4_10_22,
     case_jump_13_14,
+    case_apart_13_14,
+    case_apart_13_14_short,
+    case_apart_12_13_14,
+    case_apart_10_16,
 ]
 
 

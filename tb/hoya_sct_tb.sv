@@ -801,6 +801,7 @@ module hoya_sct_tb;
   // ==========================================================================
   initial begin
     string  test_name;
+    string  single_case;
     int     seed;
 
     rst_n           = 1'b0;
@@ -902,6 +903,15 @@ module hoya_sct_tb;
       run_full_rate("straddle_all");
       run_full_rate("straddle_4_10_22");
       run_full_rate("jump_13_14");
+      run_full_rate("apart_13_14");
+      run_full_rate("apart_13_14_short");
+      run_full_rate("apart_12_13_14");
+      run_full_rate("apart_10_16");
+
+    end else if (test_name == "full_rate") begin
+      if (!$value$plusargs("case=%s", single_case))
+        fail("test full_rate needs +case=NAME");
+      run_full_rate(single_case);
 
     end else if (test_name == "drain_stall") begin
       stall_near_end = 1'b1;
