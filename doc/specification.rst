@@ -115,6 +115,22 @@ a target far past the pointer costs at most 16 or 48 pairs and the search
 (19 cycles) rather than one cycle per pair. Each slot takes at most one such
 search, so an unsorted block still ends.
 
+A slot can also move its merge ahead in its first compare, when it would
+otherwise walk far. Three pairs are candidates. The slot's own bound is the
+pair of the output's own entry for offsets 13 to 26, whose targets lie at or
+above the output coordinate, and the pair of the entry before it for offset
+12. The bound is safe in a sorted block. The two predictions move the
+previous slot's final pointer on by the distance between the two outputs'
+addresses, or by the distance between the two previous slots' final
+pointers (from slot 2 on). The latest candidate is taken if it lies at least
+three pairs past the pair in compare, and the merge resumes there after
+two cycles. When a prediction was taken and its even entry lies above the
+target, that compare settles nothing, since the target may lie behind it,
+and the merge resumes at the bound or at the pair after the one in compare,
+whichever is later. Targets that lie apart in step with their outputs, or
+evenly apart, are so reached in about four cycles a slot. Each slot makes at
+most one such move and one return, so an unsorted block still ends.
+
 The window unit holds the 512 output flags, written in address order during
 the load, and finds the next window's output addresses by scanning 64-bit
 chunks. The eight output coordinates of a window are read in four cycles from

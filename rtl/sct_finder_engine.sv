@@ -19,6 +19,7 @@ module sct_finder_engine
   input  logic [COUNT_BITS-1:0]            active_count,
   input  logic [3:0]                       window_slots,
   input  logic [SLOTS-1:0][COORD_BITS-1:0] out_coord,
+  input  logic [SLOTS-1:0][ADDR_BITS-1:0]  out_addr,
   output logic                             ram_enable,
   output logic [7:0]                       ram_addr,
   input  logic [COORD_BITS-1:0]            ram_even_data,
@@ -111,6 +112,13 @@ module sct_finder_engine
   logic [1:0]             step_z;
   logic [5:0]             steps_q;
   logic [COORD_BITS-1:0]  source_q;
+  logic [1:0]             bound_mode_q;
+  logic [ADDR_BITS-1:0]   source_addr_q;
+  logic [7:0]             next_bound_q;
+  logic [7:0]             bound_q;
+  logic [ADDR_BITS-1:0]   next_addr_q;
+  logic [ADDR_BITS-1:0]   addr_q;
+  logic [ADDR_BITS-1:0]   gap_q;
   logic [12:0]            shifted_x;
   logic [12:0]            shifted_y;
   logic [8:0]             shifted_z;
@@ -141,6 +149,31 @@ module sct_finder_engine
                           under_z || under_y ? 12'd0 : shifted_y[11:0],
                           under_z || under_y || under_x ? 12'd0 : shifted_x[11:0]};
 
+  // Own-address bound
+  // A target at or above its output coordinate (offsets 13 to 26) lies at or
+  // after the output's own entry in a sorted list, and the dx = -1 target
+  // (offset 12) at or after the entry before it. The bound is a pair index,
+  // and 0 where an offset gives none.
+  localparam logic [1:0] BOUND_NONE  = 2'd0;
+  localparam logic [1:0] BOUND_OWN   = 2'd1;
+  localparam logic [1:0] BOUND_BELOW = 2'd2;
+
+  function automatic logic [1:0] bound_mode(logic [4:0] offset);
+    if (offset > 5'd12)
+      bound_mode = BOUND_OWN;
+    else if (offset == 5'd12)
+      bound_mode = BOUND_BELOW;
+    else
+      bound_mode = BOUND_NONE;
+  endfunction
+
+  logic [ADDR_BITS-1:0] below_addr;
+  logic [7:0]           own_bound;
+
+  assign below_addr = source_addr_q == '0 ? '0 : source_addr_q - 9'd1;
+  assign own_bound  = bound_mode_q == BOUND_OWN   ? source_addr_q[8:1] :
+                      bound_mode_q == BOUND_BELOW ? below_addr[8:1] : 8'd0;
+
   // ==========================================================================
   // Pair compare
   // ==========================================================================
@@ -167,7 +200,10 @@ module sct_finder_engine
   assign odd_less    = odd_q < target_q;
   assign odd_equal   = odd_q == target_q;
 
+  logic                  settle;
   logic                  resolve;
+  logic                  undo;
+  logic                  check_q;
   logic                  hit;
   logic [ADDR_BITS-1:0]  hit_entry;
   logic                  consume;
@@ -175,24 +211,24 @@ module sct_finder_engine
   logic                  list_done;
 
   always_comb begin
-    resolve      = 1'b0;
+    settle       = 1'b0;
     hit          = 1'b0;
     hit_entry    = entry_even[ADDR_BITS-1:0];
     consume      = 1'b0;
     pointer_next = pointer_q;
     if (!target_ok_q) begin
-      resolve = 1'b1;
+      settle = 1'b1;
     end else if (!even_behind && even_end) begin
-      resolve = 1'b1;
+      settle = 1'b1;
     end else if (!even_behind && !even_less) begin
-      resolve      = 1'b1;
+      settle       = 1'b1;
       hit          = even_equal;
       pointer_next = entry_even;
     end else if (odd_end) begin
-      resolve      = 1'b1;
+      settle       = 1'b1;
       pointer_next = entry_odd;
     end else if (!odd_less) begin
-      resolve      = 1'b1;
+      settle       = 1'b1;
       hit          = odd_equal;
       hit_entry    = entry_odd[ADDR_BITS-1:0];
       pointer_next = entry_odd;
@@ -201,6 +237,12 @@ module sct_finder_engine
       pointer_next = entry_odd + 10'd1;
     end
   end
+
+  // A merge that resumed at a predicted pair whose even entry lies above the
+  // target may have passed it, so that compare settles nothing and the merge
+  // resumes at the fallback pair instead.
+  assign undo    = run && check_q && target_ok_q && (even_end || (!even_less && !even_equal));
+  assign resolve = settle && !undo;
 
   assign list_done = resolve && {1'b0, slot_q} == window_slots - 4'd1;
 
@@ -221,6 +263,18 @@ module sct_finder_engine
   logic                  next_list;
   logic                  search_enter;
   logic                  far_jump;
+  logic                  slot_jump;
+  logic                  slot_start_q;
+  logic [COUNT_BITS-1:0] predicted;
+  logic [COUNT_BITS:0]   strided;
+  logic [COUNT_BITS-1:0] settled_q;
+  logic [COUNT_BITS-1:0] settled_before_q;
+  logic                  predict_ok;
+  logic                  stride_ok;
+  logic [7:0]            predicted_pair;
+  logic [7:0]            guess;
+  logic [7:0]            slot_target;
+  logic [7:0]            fallback_q;
   logic                  leading_q;
   logic                  jump_q;
   logic                  jumped_q;
@@ -249,7 +303,23 @@ module sct_finder_engine
   // start search for its own target and resumes at the pair found. A slot
   // jumps once, so an unsorted block still ends.
   assign jump_pairs    = leading_q ? 6'(JUMP_PAIRS - 1) : 6'(LATER_PAIRS - 1);
-  assign far_jump      = run && consume && !jumped_q && walk_pairs_q == jump_pairs;
+  // Slot jump
+  // In its first compare a slot may resume further on: at its own bound, at
+  // the previous slot's pointer moved by the distance between the two
+  // outputs, or moved by the distance between the two previous pointers,
+  // whichever lies latest. The bound is safe, and a prediction is checked by
+  // the first compare after it. The pair must lie more than two pairs past
+  // the pair in compare, which the walk reaches as soon.
+  assign predicted      = pointer_q + {1'b0, gap_q};
+  assign strided        = {pointer_q, 1'b0} - {1'b0, settled_before_q};
+  assign stride_ok      = slot_q > 3'd1 && strided[COUNT_BITS:COUNT_BITS-1] == 2'd0;
+  assign guess          = !predicted[COUNT_BITS-1] && (!stride_ok || predicted[8:1] > strided[8:1]) ?
+                            predicted[8:1] : stride_ok ? strided[8:1] : 8'd0;
+  assign predict_ok     = slot_q != 3'd0 && guess > bound_q;
+  assign predicted_pair = guess;
+  assign slot_target    = predict_ok ? predicted_pair : bound_q;
+  assign slot_jump      = run && consume && slot_start_q && {1'b0, slot_target} > pair_two_q;
+  assign far_jump       = run && consume && !slot_jump && !jumped_q && walk_pairs_q == jump_pairs;
   assign search_enter  = (first_list && fresh_q[0]) || (next_list && list_fresh) || far_jump;
 
   always_ff @(posedge clk)
@@ -283,6 +353,8 @@ module sct_finder_engine
             state_q <= START;
           else if (list_done)
             state_q <= FLUSH;
+          else if (undo || slot_jump)
+            state_q <= START;
           else if (far_jump)
             state_q <= STEP;
         FLUSH:
@@ -307,16 +379,21 @@ module sct_finder_engine
     if (state_q == IDLE) begin
       offset_q       <= own_first[4:0];
       steps_q        <= field_steps(own_first[4:0]);
+      bound_mode_q   <= bound_mode(own_first[4:0]);
       source_q       <= out_coord[0];
+      source_addr_q  <= out_addr[0];
       target_index_q <= 3'd1;
     end else if (run && list_done) begin
       offset_q       <= next_offset_q[4:0];
       steps_q        <= field_steps(next_offset_q[4:0]);
+      bound_mode_q   <= bound_mode(next_offset_q[4:0]);
       list_offset_q  <= offset_q;
       source_q       <= out_coord[0];
+      source_addr_q  <= out_addr[0];
       target_index_q <= 3'd1;
     end else if (shift_targets) begin
       source_q       <= out_coord[target_index_q];
+      source_addr_q  <= out_addr[target_index_q];
       target_index_q <= target_index_q + 3'd1;
     end
 
@@ -324,8 +401,13 @@ module sct_finder_engine
     if (shift_targets) begin
       target_q      <= next_target_q;
       target_ok_q   <= next_ok_q;
+      bound_q       <= next_bound_q;
+      addr_q        <= next_addr_q;
+      gap_q         <= next_addr_q - addr_q;
       next_target_q <= shifted;
       next_ok_q     <= shifted_ok;
+      next_bound_q  <= own_bound;
+      next_addr_q   <= source_addr_q;
     end else if (step && probe_bit_q[8] && !jump_q) begin
       target_q      <= search_target;
     end
@@ -376,7 +458,8 @@ module sct_finder_engine
 
   // Jump state
   // After a jump the list keeps its slot, hits and targets, and its merge
-  // resumes at the pair of the search rather than at its saved pointer.
+  // resumes at the pair of the search or at the slot's bound rather than at
+  // its saved pointer.
   always_ff @(posedge clk)
     if (!rst_n || begin_list) begin
       leading_q    <= 1'b1;
@@ -397,7 +480,7 @@ module sct_finder_engine
       else if (far_jump)
         jumped_q <= 1'b1;
 
-      if (far_jump)
+      if (far_jump || slot_jump || undo)
         jump_q <= 1'b1;
       else if (state_q == PRIME)
         jump_q <= 1'b0;
@@ -427,6 +510,33 @@ module sct_finder_engine
       probe_bit_q <= probe_bit_q >> 1;
       if (taken)
         base_q <= pair_q[7:0];
+    end else if (slot_jump) begin
+      base_q <= slot_target;
+    end else if (undo) begin
+      base_q <= fallback_q;
+    end
+
+  always_ff @(posedge clk)
+    if (slot_jump) begin
+      fallback_q <= {1'b0, bound_q} > pair_one_q ? bound_q : pair_one_q[7:0];
+    end
+
+  always_ff @(posedge clk)
+    if (run && resolve) begin
+      settled_q        <= pointer_next;
+      settled_before_q <= settled_q;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst_n || block_start) begin
+      check_q      <= 1'b0;
+      slot_start_q <= 1'b0;
+    end else begin
+      slot_start_q <= (run && resolve) || (state_q == PRIME && !jump_q);
+      if (slot_jump)
+        check_q <= predict_ok;
+      else if (run)
+        check_q <= 1'b0;
     end
 
   // Pair registers
