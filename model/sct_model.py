@@ -981,6 +981,57 @@ def case_apart_10_16():
     return apart_rows_case("apart_10_16", 48, (10, 16), 59)
 
 
+# Outputs and their neighbours spaced differently: rows y = 0 to 7 at z = 4
+# and 5, then rows y = 20 to 27 at z = 10 and 11, each of voxels at x = 100
+# to 102, and every row at z = 11 followed by a tail at x = 200 and above
+# that is no output's neighbour. The outputs are at x = 101 in the upper
+# plane of each pair or in the lower one. With the upper plane, window 1's
+# outputs lie 3 + tail entries apart and their neighbours at dz = -1 lie 3
+# apart. With the lower plane, the outputs lie 3 apart and their neighbours
+# at dz = +1 lie 3 + tail apart.
+def planes_case(name, seed, offsets, upper, tail):
+    case = Case(name, seed)
+    mask = 0
+    for k in offsets:
+        mask |= 1 << k
+    case.mask(mask)
+    voxels = []
+    for z, rows in ((4, range(8)), (10, range(20, 28))):
+        for plane in (0, 1):
+            flagged = plane == int(upper)
+            for y in rows:
+                voxels += [(pack(x, y, z + plane), int(flagged and x == 101)) for x in range(100, 103)]
+                if z + plane == 11:
+                    voxels += [(pack(x, y, 11), 0) for x in range(200, 200 + tail)]
+    coords = {c for c, _ in voxels}
+    outputs = [a for a, (_, output) in enumerate(voxels) if output]
+    assert len(voxels) <= MAX_VOXELS, name
+    assert len(outputs) == 2 * SLOTS, name
+    if upper:
+        assert outputs[:8] == list(range(25, 48, 3)), name
+        assert outputs[8:] == [73 + (3 + tail) * i for i in range(8)], name
+    else:
+        assert outputs[:8] == list(range(1, 24, 3)), name
+        assert outputs[8:] == list(range(49, 72, 3)), name
+    assert all(neighbour_target(voxels[a][0], k) in coords for a in outputs for k in offsets), name
+    case.size(len(voxels))
+    case.block(voxels)
+    case.status()
+    return case
+
+
+def case_apart_4_13():
+    return planes_case("apart_4_13", 49, (4, 13), True, 52)
+
+
+def case_spread_13_22():
+    return planes_case("spread_13_22", 50, (13, 22), False, 52)
+
+
+def case_spread_13_14_22():
+    return planes_case("spread_13_14_22", 51, (13, 14, 22), False, 52)
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -1020,6 +1071,9 @@ CASES = [
     case_apart_13_14_short,
     case_apart_12_13_14,
     case_apart_10_16,
+    case_apart_4_13,
+    case_spread_13_22,
+    case_spread_13_14_22,
 ]
 
 

@@ -907,6 +907,9 @@ module hoya_sct_tb;
       run_full_rate("apart_13_14_short");
       run_full_rate("apart_12_13_14");
       run_full_rate("apart_10_16");
+      run_full_rate("apart_4_13");
+      run_full_rate("spread_13_22");
+      run_full_rate("spread_13_14_22");
 
     end else if (test_name == "full_rate") begin
       if (!$value$plusargs("case=%s", single_case))
