@@ -450,6 +450,23 @@ def filler(rng, count, low, high):
     return sorted(coords)
 
 
+def offset_mask(offsets):
+    mask = 0
+    for k in offsets:
+        mask |= 1 << k
+    return mask
+
+
+def send_full_block(case, voxels, offsets):
+    coords = {c for c, _ in voxels}
+    assert len(voxels) <= MAX_VOXELS, case.name
+    assert all(neighbour_target(c, k) in coords for c, output in voxels if output for k in offsets), case.name
+    case.size(len(voxels))
+    case.block(voxels)
+    case.status()
+    return case
+
+
 # ============================================================================
 # Cases
 # ============================================================================
@@ -522,9 +539,7 @@ def case_reset_b():
 def case_backpressure():
     case = Case("backpressure", 18)
     rng = random.Random(180)
-    mask = 0
-    for k in rng.sample(range(OFFSETS), 6):
-        mask |= 1 << k
+    mask = offset_mask(rng.sample(range(OFFSETS), 6))
     case.size(100)
     case.mask(mask)
     case.block(cube((500, 600, 70), (5, 5, 4), lambda x, y, z: 0 < z < 3 and x < 4))
@@ -577,10 +592,7 @@ def case_sizes():
     case.status()
     case.status()
     case.size(24, high_bits=0x5A5A)
-    mask = 0
-    for k in (0, 4, 13, 17, 26):
-        mask |= 1 << k
-    case.mask(mask)
+    case.mask(offset_mask((0, 4, 13, 17, 26)))
     case.status()
     shape = cube((2000, 3000, 100), (2, 3, 4), lambda x, y, z: True)
     for index in (1, 7, 15, 22):
@@ -705,10 +717,7 @@ SLAB_SIZE   = (16, 16, 2)
 
 def slab_case(name, seed, offsets):
     case = Case(name, seed)
-    mask = 0
-    for k in offsets:
-        mask |= 1 << k
-    case.mask(mask)
+    case.mask(offset_mask(offsets))
     voxels = cube(SLAB_ORIGIN, SLAB_SIZE, lambda x, y, z: z == 1 and y >= 1 and 1 <= x <= 8)
     coords = {c for c, _ in voxels}
     outputs = [c for c, output in voxels if output]
@@ -741,24 +750,16 @@ GAP_CUBE = (4, 4, 4)
 
 def gap_case(name, seed, offsets, cubes, row):
     case = Case(name, seed)
-    mask = 0
-    for k in offsets:
-        mask |= 1 << k
-    case.mask(mask)
+    case.mask(offset_mask(offsets))
     voxels = []
     for number in range(cubes):
         z0 = 10 + 8 * number
         if number:
             voxels += [(pack(x, 0, z0 - 3), 0) for x in range(row)]
         voxels += cube((100, 100, z0), GAP_CUBE, core(GAP_CUBE, 1))
-    coords = {c for c, _ in voxels}
     outputs = [c for c, output in voxels if output]
     assert len(outputs) == 8 * cubes, name
-    assert all(neighbour_target(c, k) in coords for c in outputs for k in range(OFFSETS)), name
-    case.size(len(voxels))
-    case.block(voxels)
-    case.status()
-    return case
+    return send_full_block(case, voxels, range(OFFSETS))
 
 
 def case_gap_0_26():
@@ -789,11 +790,8 @@ def case_gaps_13_14():
 # one of which steps a field off its range for some outputs.
 def edge_case(name, seed, offsets, voxels):
     case = Case(name, seed)
-    mask = 0
-    for k in offsets:
-        mask |= 1 << k
     case.size(len(voxels))
-    case.mask(mask)
+    case.mask(offset_mask(offsets))
     case.block(voxels)
     case.status()
     return case
@@ -833,26 +831,18 @@ def case_edge_x_high():
 # window 1 takes four outputs from each side of the row.
 def straddle_case(name, seed, offsets, row):
     case = Case(name, seed)
-    mask = 0
-    for k in offsets:
-        mask |= 1 << k
-    case.mask(mask)
+    case.mask(offset_mask(offsets))
     middle = lambda x, y, z: z == 1 and 1 <= x <= 2 and 1 <= y <= 2
     voxels = cube((100, 100, 10), GAP_CUBE, core(GAP_CUBE, 1))
     voxels += cube((100, 100, 17), (4, 4, 3), middle)
     voxels += [(pack(x, 0, 21), 0) for x in range(row)]
     voxels += cube((100, 100, 23), (4, 4, 3), middle)
-    coords = {c for c, _ in voxels}
     outputs = [a for a, (_, output) in enumerate(voxels) if output]
     tail = 112 + row
     assert len(voxels) == 160 + row, name
     assert outputs == [21, 22, 25, 26, 37, 38, 41, 42, 85, 86, 89, 90,
                        tail + 21, tail + 22, tail + 25, tail + 26], name
-    assert all(neighbour_target(voxels[a][0], k) in coords for a in outputs for k in range(OFFSETS)), name
-    case.size(len(voxels))
-    case.block(voxels)
-    case.status()
-    return case
+    return send_full_block(case, voxels, range(OFFSETS))
 
 
 def case_straddle_0_26():
@@ -876,14 +866,12 @@ def case_straddle_4_10_22():
 # output's neighbour, then window 1 as eight such rows, each followed by a
 # run of voxels at x = 200 and above. Every list of window 1 starts at
 # window 0's pointer, about 120 pairs before its first slot. Runs of 14
-# voxels put the later slots eight pairs apart, so window 1's lists fit in
-# window 0's 128 weight beats only if the first jump comes after 16 pairs.
+# voxels put the later slots eight pairs apart. At offsets 13 and 14 each
+# slot moves straight to its own bound, so far_case below covers the far
+# jump.
 def jump_case(name, seed, offsets, row, tail):
     case = Case(name, seed)
-    mask = 0
-    for k in offsets:
-        mask |= 1 << k
-    case.mask(mask)
+    case.mask(offset_mask(offsets))
     voxels = []
     for y in range(8):
         voxels += [(pack(100, y, 5), 1), (pack(101, y, 5), 0)]
@@ -891,20 +879,49 @@ def jump_case(name, seed, offsets, row, tail):
     for y in range(20, 28):
         voxels += [(pack(100, y, 5), 1), (pack(101, y, 5), 0)]
         voxels += [(pack(x, y, 5), 0) for x in range(200, 200 + tail)]
-    coords = {c for c, _ in voxels}
     outputs = [a for a, (_, output) in enumerate(voxels) if output]
-    assert len(voxels) <= MAX_VOXELS, name
     assert outputs[:8] == list(range(0, 16, 2)), name
     assert outputs[8:] == [16 + row + (2 + tail) * y for y in range(8)], name
-    assert all(neighbour_target(voxels[a][0], k) in coords for a in outputs for k in offsets), name
-    case.size(len(voxels))
-    case.block(voxels)
-    case.status()
-    return case
+    return send_full_block(case, voxels, offsets)
 
 
 def case_jump_13_14():
     return jump_case("jump_13_14", 44, (13, 14), 240, 14)
+
+
+# A far first target at offsets below 12, which have no own bound. Window 0
+# is rows y = 0 to 7 at z = 4 and 5, then comes a row at z = 7 that is no
+# output's neighbour, then window 1 as rows y = 20 to 27 at z = 10 and 11.
+# Each row holds voxels at x = 100 to 102 with the output at x = 101 in the
+# upper plane, and window 1's rows end in tails at x = 200 and above. Every
+# list of window 1 starts at window 0's pointer, about 100 pairs before slot
+# 0's target, so slot 0 walks until the far jump. The later outputs lie 3 +
+# upper tail entries apart and their dz = -1 neighbours 3 + lower tail, so
+# each prediction lies past its target and the slot walks the whole gap.
+# With tails of 4 and 16, engine 0's list of window 1 keeps the rate with 16
+# cycles to spare, which a far jump after 48 pairs overruns.
+def far_case(name, seed, offsets, row, lower_tail, upper_tail):
+    case = Case(name, seed)
+    case.mask(offset_mask(offsets))
+    voxels = []
+    for z in (4, 5):
+        for y in range(8):
+            voxels += [(pack(x, y, z), int(z == 5 and x == 101)) for x in range(100, 103)]
+    voxels += [(pack(x, 0, 7), 0) for x in range(row)]
+    for z, tail in ((10, lower_tail), (11, upper_tail)):
+        for y in range(20, 28):
+            voxels += [(pack(x, y, z), int(z == 11 and x == 101)) for x in range(100, 103)]
+            voxels += [(pack(x, y, z), 0) for x in range(200, 200 + tail)]
+    outputs = [a for a, (_, output) in enumerate(voxels) if output]
+    upper_start = 48 + row + 8 * (3 + lower_tail)
+    assert all(k < 12 for k in offsets), name
+    assert outputs[:8] == list(range(25, 48, 3)), name
+    assert outputs[8:] == [upper_start + 1 + (3 + upper_tail) * i for i in range(8)], name
+    return send_full_block(case, voxels, offsets)
+
+
+def case_jump_4_5():
+    return far_case("jump_4_5", 52, (4, 5), 180, 4, 16)
 
 
 # Outputs far apart in the list: window 0 is eight rows at z = 10 of voxels
@@ -914,27 +931,18 @@ def case_jump_13_14():
 # lists must pass them all within window 0's weight beats.
 def apart_case(name, seed, offsets, tail):
     case = Case(name, seed)
-    mask = 0
-    for k in offsets:
-        mask |= 1 << k
-    case.mask(mask)
+    case.mask(offset_mask(offsets))
     voxels = []
     for y in range(8):
         voxels += [(pack(x, y, 10), int(x == 101)) for x in range(100, 103)]
     for y in range(20, 28):
         voxels += [(pack(x, y, 10), int(x == 101)) for x in range(100, 103)]
         voxels += [(pack(x, y, 10), 0) for x in range(200, 200 + tail)]
-    coords = {c for c, _ in voxels}
     outputs = [a for a, (_, output) in enumerate(voxels) if output]
-    assert len(voxels) <= MAX_VOXELS, name
     assert len(outputs) == 2 * SLOTS, name
     assert outputs[:8] == list(range(1, 24, 3)), name
     assert outputs[8:] == [25 + (3 + tail) * y for y in range(8)], name
-    assert all(neighbour_target(voxels[a][0], k) in coords for a in outputs for k in offsets), name
-    case.size(len(voxels))
-    case.block(voxels)
-    case.status()
-    return case
+    return send_full_block(case, voxels, offsets)
 
 
 def case_apart_13_14():
@@ -955,26 +963,17 @@ def case_apart_12_13_14():
 # them hold every neighbour at dy = -1 and +1.
 def apart_rows_case(name, seed, offsets, tail):
     case = Case(name, seed)
-    mask = 0
-    for k in offsets:
-        mask |= 1 << k
-    case.mask(mask)
+    case.mask(offset_mask(offsets))
     voxels = [(pack(101, y, 10), int(1 <= y <= 8)) for y in range(10)]
     for y in range(20, 37):
         voxels.append((pack(101, y, 10), y % 2))
         if y % 2:
             voxels += [(pack(x, y, 10), 0) for x in range(200, 200 + tail)]
-    coords = {c for c, _ in voxels}
     outputs = [a for a, (_, output) in enumerate(voxels) if output]
-    assert len(voxels) <= MAX_VOXELS, name
     assert len(outputs) == 2 * SLOTS, name
     assert outputs[:8] == list(range(1, 9)), name
     assert outputs[8:] == [11 + (2 + tail) * i for i in range(8)], name
-    assert all(neighbour_target(voxels[a][0], k) in coords for a in outputs for k in offsets), name
-    case.size(len(voxels))
-    case.block(voxels)
-    case.status()
-    return case
+    return send_full_block(case, voxels, offsets)
 
 
 def case_apart_10_16():
@@ -991,10 +990,7 @@ def case_apart_10_16():
 # at dz = +1 lie 3 + tail apart.
 def planes_case(name, seed, offsets, upper, tail):
     case = Case(name, seed)
-    mask = 0
-    for k in offsets:
-        mask |= 1 << k
-    case.mask(mask)
+    case.mask(offset_mask(offsets))
     voxels = []
     for z, rows in ((4, range(8)), (10, range(20, 28))):
         for plane in (0, 1):
@@ -1003,9 +999,7 @@ def planes_case(name, seed, offsets, upper, tail):
                 voxels += [(pack(x, y, z + plane), int(flagged and x == 101)) for x in range(100, 103)]
                 if z + plane == 11:
                     voxels += [(pack(x, y, 11), 0) for x in range(200, 200 + tail)]
-    coords = {c for c, _ in voxels}
     outputs = [a for a, (_, output) in enumerate(voxels) if output]
-    assert len(voxels) <= MAX_VOXELS, name
     assert len(outputs) == 2 * SLOTS, name
     if upper:
         assert outputs[:8] == list(range(25, 48, 3)), name
@@ -1013,11 +1007,7 @@ def planes_case(name, seed, offsets, upper, tail):
     else:
         assert outputs[:8] == list(range(1, 24, 3)), name
         assert outputs[8:] == list(range(49, 72, 3)), name
-    assert all(neighbour_target(voxels[a][0], k) in coords for a in outputs for k in offsets), name
-    case.size(len(voxels))
-    case.block(voxels)
-    case.status()
-    return case
+    return send_full_block(case, voxels, offsets)
 
 
 def case_apart_4_13():
@@ -1067,6 +1057,7 @@ CASES = [
     case_straddle_all,
     case_straddle_4_10_22,
     case_jump_13_14,
+    case_jump_4_5,
     case_apart_13_14,
     case_apart_13_14_short,
     case_apart_12_13_14,

@@ -903,6 +903,7 @@ module hoya_sct_tb;
       run_full_rate("straddle_all");
       run_full_rate("straddle_4_10_22");
       run_full_rate("jump_13_14");
+      run_full_rate("jump_4_5");
       run_full_rate("apart_13_14");
       run_full_rate("apart_13_14_short");
       run_full_rate("apart_12_13_14");
