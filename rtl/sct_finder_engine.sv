@@ -49,6 +49,8 @@ module sct_finder_engine
   logic [4:0]              list_offset_q;
   logic [COUNT_BITS-1:0]   pointer_q;
   logic [ADDR_BITS-1:0]    pair_q;
+  logic [ADDR_BITS-1:0]    pair_one_q;
+  logic [ADDR_BITS-1:0]    pair_two_q;
   logic [COORD_BITS-1:0]   even_q;
   logic [COORD_BITS-1:0]   odd_q;
   logic [2:0]              slot_q;
@@ -200,6 +202,7 @@ module sct_finder_engine
   assign odd_less    = odd_q < target_q;
   assign odd_equal   = odd_q == target_q;
 
+  logic                  run;
   logic                  settle;
   logic                  resolve;
   logic                  undo;
@@ -251,7 +254,6 @@ module sct_finder_engine
   // ==========================================================================
 
   logic                  stall;
-  logic                  run;
   logic                  load_pointer;
   logic                  begin_list;
   logic                  shift_targets;
@@ -491,8 +493,6 @@ module sct_finder_engine
   // The read address runs one pair ahead of the registered pair, so a pair
   // is compared every cycle while the pointer advances. Both candidate
   // addresses are registered to keep the adder off the compare path.
-  logic [ADDR_BITS-1:0] pair_one_q;
-  logic [ADDR_BITS-1:0] pair_two_q;
   logic [ADDR_BITS-1:0] pair_ahead;
 
   // Start search
