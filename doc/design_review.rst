@@ -49,20 +49,20 @@ DR-8   high     Far-tile buses of about 300 um had no legal  Tapped rows in the 
                 about 340 ps of slew against 320 ps.         tile row.                                    1,497 at the lanes' west mouth (run
                                                                                                           top-p7). Routed from a clean checkout,
                                                                                                           no global-route overflow (run rel-1);
-                                                                                                          52 pins over the slew limit at SS stay
-                                                                                                          open (run rel-4).
+                                                                                                          68 pins over the slew limit at SS stay
+                                                                                                          open (run rel-5).
 DR-9   medium   About 4,060 flip-flops a tile fill 10 chains 12 chains a tile, fixed from the first       Scan shift simulation: the routed tile's
                 beyond 400 each.                             synthesized flop count.                      12 chains hold 341 to 394 flip-flops
                                                                                                           (run tile-r2), and all 216 chains of the
-                                                                                                          routed top pass, its own 24 at most 368
-                                                                                                          (run rel-4)
+                                                                                                          routed top pass, its own 24 at most 378
+                                                                                                          (run rel-5)
 DR-10  medium   A 150 ps tile tree is not reachable, RVT     330 ps top and 200 ps tile, LVT first, the   Flat clock script on the tile alone:
                 puts the far tile at about 633 ps, and       layers' own clock RC, structural balance.    189.1 ps insertion and 52.5 ps skew at
                 padded branches drift about 60 ps at FF.                                                  SS, 123.3 ps and 39.9 ps at FF (run
-                                                                                                          tile-r2). On the routed macro 670.6 ps
-                                                                                                          and 198.4 ps at SS (run rel-4), over
-                                                                                                          the plan's 600 and 100, from one late
-                                                                                                          branch of the top's register tree.
+                                                                                                          tile-r2). On the routed macro 613.8 ps
+                                                                                                          and 137.6 ps at SS (run rel-5), over
+                                                                                                          the plan's 600 and 100, the latest the
+                                                                                                          weight distribution's row registers.
 ====== ======== ============================================ ============================================ ========================================
 
 2. Second review of the plan
