@@ -1022,6 +1022,50 @@ def case_spread_13_14_22():
     return planes_case("spread_13_14_22", 51, (13, 14, 22), False, 52)
 
 
+# Neighbours spaced unevenly: a voxel at x = 101 in rows y = 0 to 7 and 20
+# to 27 of each plane from z = 10. The outputs fill one of the planes z = 10
+# and 11, and in the other one the rows y = 20, 22, 24 and 26 are each
+# followed by a tail of 90 voxels at x = 200 and above that is no output's
+# neighbour. Window 1's outputs lie one entry apart and their neighbours in
+# the tail plane 91 and 1 apart by turns, so neither the outputs' distance
+# nor the previous pointers' stride predicts a far target, and slots 1, 3, 5
+# and 7 of that list each walk 45 pairs.
+def uneven_case(name, seed, offsets, output_plane, planes):
+    case = Case(name, seed)
+    case.mask(offset_mask(offsets))
+    tail_plane = 21 - output_plane
+    voxels = []
+    for z in range(10, 10 + planes):
+        for y in list(range(8)) + list(range(20, 28)):
+            voxels.append((pack(101, y, z), int(z == output_plane)))
+            if z == tail_plane and y in (20, 22, 24, 26):
+                voxels += [(pack(x, y, z), 0) for x in range(200, 290)]
+    address = {c: a for a, (c, _) in enumerate(voxels)}
+    outputs = [a for a, (_, output) in enumerate(voxels) if output]
+    tail_offset = offset_index(tail_plane - output_plane, 0, 0)
+    targets = [address[neighbour_target(voxels[a][0], tail_offset)] for a in outputs]
+    output_start = 376 if output_plane == 11 else 0
+    tail_start = 0 if tail_plane == 10 else 16
+    assert len(voxels) == 376 + 16 * (planes - 1), name
+    assert tail_offset in offsets, name
+    assert outputs == list(range(output_start, output_start + 2 * SLOTS)), name
+    assert targets[:8] == list(range(tail_start, tail_start + 8)), name
+    assert targets[8:] == [tail_start + 8 + 92 * (i // 2) + 91 * (i % 2) for i in range(8)], name
+    return send_full_block(case, voxels, offsets)
+
+
+def case_uneven_4_13():
+    return uneven_case("uneven_4_13", 53, (4, 13), 11, 2)
+
+
+def case_uneven_13_22():
+    return uneven_case("uneven_13_22", 54, (13, 22), 10, 2)
+
+
+def case_uneven_4_13_22():
+    return uneven_case("uneven_4_13_22", 55, (4, 13, 22), 11, 3)
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -1065,6 +1109,9 @@ CASES = [
     case_apart_4_13,
     case_spread_13_22,
     case_spread_13_14_22,
+    case_uneven_4_13,
+    case_uneven_13_22,
+    case_uneven_4_13_22,
 ]
 
 

@@ -911,6 +911,9 @@ module hoya_sct_tb;
       run_full_rate("apart_4_13");
       run_full_rate("spread_13_22");
       run_full_rate("spread_13_14_22");
+      run_full_rate("uneven_4_13");
+      run_full_rate("uneven_13_22");
+      run_full_rate("uneven_4_13_22");
 
     end else if (test_name == "full_rate") begin
       if (!$value$plusargs("case=%s", single_case))
