@@ -96,7 +96,7 @@ hit. The engines take the active offsets alternately in ascending order, so
 every mask is split evenly and two active offsets run in parallel. Each engine
 passes one pair of entries, or settles one slot, every cycle. The SRAM data
 is registered before the compare, so the loop from the compare to the next
-SRAM address holds only a select of two registered addresses.
+SRAM address holds only a select among registered addresses.
 
 Each list ends by saving its pointer, where the offset's list of the next
 window starts. In a block's first window no pointer has been saved, so each
@@ -107,13 +107,21 @@ registered compare), and the list's merge starts at that pair. A field of
 the target that falls below zero is cleared in the search, together with the
 fields below it, so no neighbour of a later slot lies before the start. On
 an unsorted block the search still ends after eight steps, wherever it
-lands. A list that passes 16 pairs without settling the slot it is on,
-while no slot with a target in range has settled, or 48 pairs once one has,
-takes the same search for that slot's own target. The list keeps its slot,
-hits and targets and resumes its merge at the pair that the search finds, so
-a target far past the pointer costs at most 16 or 48 pairs and the search
-(19 cycles) rather than one cycle per pair. Each slot takes at most one such
-search, so an unsorted block still ends.
+lands.
+
+A slot that walks two pairs without settling gallops. The engine goes on
+merging the two pairs already read, and meanwhile reads the pairs 4, 8, 16
+and so on past the pair where the gallop began, one a cycle, until a pair's
+even entry is not below the target or the pair lies past the end. A slot
+that settles on one of the two merged pairs goes on walking, with its next
+reads put back in order. Otherwise the merge resumes at the last pair read
+below the target. From a distance of 16 pairs on, a binary search of the
+interval behind the overshooting pair (two cycles a step) first narrows it
+to four pairs. A target 4 to 9 pairs past the slot's first pair so costs
+three cycles more than the walk, and one G pairs further on about
+2 log2 G + 8 cycles rather than G (20 cycles at 45 pairs). The list keeps
+its slot, hits and targets. Each slot gallops at most once, so an unsorted
+block still ends.
 
 A slot can also move its merge ahead in its first compare, when it would
 otherwise walk far. Three pairs are candidates. The slot's own bound is the

@@ -7,8 +7,7 @@ module sct_finder_engine
 #(
   parameter int ENGINE   = 0,
   parameter int POINTERS = 14,
-  parameter int JUMP_PAIRS = 16,
-  parameter int LATER_PAIRS = 48
+  parameter int GALLOP_PAIRS = 2
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -39,7 +38,8 @@ module sct_finder_engine
     RUN,
     FLUSH,
     READ,
-    STEP
+    STEP,
+    GALLOP
   } state_t;
 
   state_t                  state_q;
@@ -264,7 +264,17 @@ module sct_finder_engine
   logic                  first_list;
   logic                  next_list;
   logic                  search_enter;
-  logic                  far_jump;
+  logic                  gallop_enter;
+  logic                  gallop_start;
+  logic                  gallop;
+  logic                  over;
+  logic [1:0]            lead_q;
+  logic [ADDR_BITS-1:0]  gallop_base_q;
+  logic [ADDR_BITS-1:0]  gallop_low_q;
+  logic [ADDR_BITS-1:0]  gallop_mid_q;
+  logic [ADDR_BITS-1:0]  gallop_next;
+  logic [ADDR_BITS-1:0]  after_q;
+  logic [ADDR_BITS-1:0]  distance_q;
   logic                  slot_jump;
   logic                  slot_start_q;
   logic [COUNT_BITS-1:0] predicted;
@@ -277,11 +287,9 @@ module sct_finder_engine
   logic [7:0]            guess;
   logic [7:0]            slot_target;
   logic [7:0]            fallback_q;
-  logic                  leading_q;
   logic                  jump_q;
   logic                  jumped_q;
   logic [5:0]            walk_pairs_q;
-  logic [5:0]            jump_pairs;
   logic [POINTERS-1:0]   fresh_q;
   logic [3:0]            list_index_q;
 
@@ -292,6 +300,7 @@ module sct_finder_engine
   assign shift_targets = begin_list || (state_q == PRIME && !jump_q) || (run && resolve);
   assign searching     = state_q == READ || state_q == STEP;
   assign step          = state_q == STEP;
+  assign gallop        = state_q == GALLOP;
   assign taken         = !even_end && even_less;
   assign list_push     = (state_q == START || state_q == FLUSH || searching) && pending_q && list_space;
   assign busy          = state_q != IDLE;
@@ -301,10 +310,6 @@ module sct_finder_engine
   assign list_fresh    = fresh_q[list_index_q];
   assign first_list    = state_q == IDLE && window_start && !own_first[5];
   assign next_list     = run && list_done && !next_offset_q[5];
-  // A slot that has passed its share of pairs without settling takes the
-  // start search for its own target and resumes at the pair found. A slot
-  // jumps once, so an unsorted block still ends.
-  assign jump_pairs    = leading_q ? 6'(JUMP_PAIRS - 1) : 6'(LATER_PAIRS - 1);
   // Slot jump
   // In its first compare a slot may resume further on: at its own bound, at
   // the previous slot's pointer moved by the distance between the two
@@ -321,8 +326,22 @@ module sct_finder_engine
   assign predicted_pair = guess;
   assign slot_target    = predict_ok ? predicted_pair : bound_q;
   assign slot_jump      = run && consume && slot_start_q && {1'b0, slot_target} > pair_two_q;
-  assign far_jump       = run && consume && !slot_jump && !jumped_q && walk_pairs_q == jump_pairs;
-  assign search_enter  = (first_list && fresh_q[0]) || (next_list && list_fresh) || far_jump;
+  assign search_enter   = (first_list && fresh_q[0]) || (next_list && list_fresh);
+
+  // Gallop
+  // A slot that walks GALLOP_PAIRS pairs without settling goes on to read
+  // pairs 4, 8, 16 and on past the pair in compare, one a cycle, until one's
+  // even entry is not below the target or lies past the end. Pairs 1 and 2,
+  // already read, are still merged in RUN (the lead), and a slot that settles
+  // there has its next reads put back in order. The merge resumes at the
+  // last pair read below the target, or from a distance of 16 on at the
+  // start of four pairs that a binary search narrows the interval to. A slot
+  // gallops once, so an unsorted block still ends.
+  assign gallop_enter   = run && consume && !slot_jump && !jumped_q && lead_q == 2'd0 &&
+                          walk_pairs_q == 6'(GALLOP_PAIRS - 1);
+  assign gallop_start   = run && consume && lead_q == 2'd1;
+  assign over           = even_end || !even_less;
+  assign gallop_next    = pair_two_q[8] ? 9'h100 : {pair_two_q[7:0], 1'b0} - gallop_base_q;
 
   always_ff @(posedge clk)
     if (!rst_n || block_start) begin
@@ -357,18 +376,23 @@ module sct_finder_engine
             state_q <= FLUSH;
           else if (undo || slot_jump)
             state_q <= START;
-          else if (far_jump)
-            state_q <= STEP;
+          else if (gallop_start)
+            state_q <= GALLOP;
         FLUSH:
           if (list_space)
             state_q <= IDLE;
         READ:
           state_q <= STEP;
         STEP:
-          if (probe_bit_q[0])
+          if (probe_bit_q[0] || (jump_q && probe_bit_q[2]))
             state_q <= START;
           else
             state_q <= READ;
+        GALLOP:
+          if (over && distance_q[ADDR_BITS-1:4] != '0)
+            state_q <= READ;
+          else if (over)
+            state_q <= START;
         default:
           state_q <= IDLE;
       endcase
@@ -460,18 +484,14 @@ module sct_finder_engine
 
   // Jump state
   // After a jump the list keeps its slot, hits and targets, and its merge
-  // resumes at the pair of the search or at the slot's bound rather than at
-  // its saved pointer.
+  // resumes at the pair that a gallop found, at a prediction or at the
+  // slot's bound rather than at its saved pointer.
   always_ff @(posedge clk)
     if (!rst_n || begin_list) begin
-      leading_q    <= 1'b1;
       walk_pairs_q <= '0;
       jumped_q     <= 1'b0;
       jump_q       <= 1'b0;
     end else begin
-      if (run && resolve && target_ok_q)
-        leading_q <= 1'b0;
-
       if (load_pointer || (run && resolve))
         walk_pairs_q <= '0;
       else if (run && consume)
@@ -479,10 +499,10 @@ module sct_finder_engine
 
       if (run && resolve)
         jumped_q <= 1'b0;
-      else if (far_jump)
+      else if (gallop_enter)
         jumped_q <= 1'b1;
 
-      if (far_jump || slot_jump || undo)
+      if (gallop_start || slot_jump || undo)
         jump_q <= 1'b1;
       else if (state_q == PRIME)
         jump_q <= 1'b0;
@@ -501,7 +521,9 @@ module sct_finder_engine
   // reads, registers and compares, so it takes two cycles, and the next
   // probe is one of two registered candidates as in the merge. The first
   // step only loads the target and reads pair 128, because both candidates
-  // are 128 and pair_q is 0, so its compare changes nothing.
+  // are 128 and pair_q is 0, so its compare changes nothing. A gallop's
+  // search starts lower, at a probe bit below its distance, and adds the
+  // bits to a base that need not be aligned.
   always_ff @(posedge clk)
     if (search_enter) begin
       base_q      <= '0;
@@ -514,7 +536,35 @@ module sct_finder_engine
       base_q <= slot_target;
     end else if (undo) begin
       base_q <= fallback_q;
+    end else if (gallop && over) begin
+      base_q      <= gallop_low_q[7:0];
+      probe_bit_q <= distance_q >> 2;
     end
+
+  always_ff @(posedge clk)
+    if (!rst_n || begin_list)
+      lead_q <= '0;
+    else if (gallop_enter)
+      lead_q <= 2'd2;
+    else if (run && (resolve || consume) && lead_q != 2'd0)
+      lead_q <= resolve ? 2'd0 : lead_q - 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (gallop_enter)
+      gallop_base_q <= pair_q;
+
+    if (run && consume && lead_q == 2'd2)
+      after_q <= pair_one_q + 9'd1;
+
+    if (gallop_start) begin
+      gallop_low_q <= after_q;
+      distance_q   <= 9'd4;
+    end else if (gallop && !over) begin
+      gallop_low_q <= pair_q;
+      gallop_mid_q <= pair_q + (distance_q >> 1);
+      distance_q   <= distance_q << 1;
+    end
+  end
 
   always_ff @(posedge clk)
     if (slot_jump) begin
@@ -559,26 +609,43 @@ module sct_finder_engine
         pair_q     <= '0;
         pair_one_q <= 9'h080;
         pair_two_q <= 9'h080;
+      end else if (gallop_enter) begin
+        pair_q     <= pair_one_q;
+        pair_one_q <= pair_two_q;
+        pair_two_q <= pair_two_q + 9'd2;
       end else if (run && consume) begin
         pair_q     <= pair_one_q;
         pair_one_q <= pair_two_q;
-        pair_two_q <= pair_two_q + 9'd1;
+        pair_two_q <= lead_q != 2'd0 ? gallop_next : pair_two_q + 9'd1;
+      end else if (run && resolve && lead_q == 2'd2) begin
+        pair_two_q <= pair_one_q + 9'd1;
+      end else if (run && resolve && lead_q == 2'd1) begin
+        pair_one_q <= after_q;
+        pair_two_q <= after_q + 9'd1;
+      end else if (gallop && over) begin
+        pair_q     <= gallop_mid_q;
+      end else if (gallop) begin
+        pair_q     <= pair_one_q;
+        pair_one_q <= pair_two_q;
+        pair_two_q <= gallop_next;
       end else if (state_q == READ) begin
-        pair_one_q <= {1'b0, base_q | probe_bit_q[8:1]};
-        pair_two_q <= {1'b0, pair_q[7:0] | probe_bit_q[8:1]};
+        pair_one_q <= {1'b0, base_q} + {1'b0, probe_bit_q[8:1]};
+        pair_two_q <= pair_q + {1'b0, probe_bit_q[8:1]};
       end else if (step) begin
         pair_q     <= taken ? pair_two_q : pair_one_q;
       end
     end
 
   always_ff @(posedge clk)
-    if (state_q == PRIME || state_q == READ || (run && consume)) begin
+    if (state_q == PRIME || state_q == READ || gallop || (run && consume)) begin
       even_q <= ram_even_data;
       odd_q  <= ram_odd_data;
     end
 
-  assign pair_ahead = (run && consume) || (step && taken) ? pair_two_q : pair_one_q;
-  assign ram_enable = load_pointer || state_q == PRIME || run || step;
+  assign pair_ahead = gallop && over ? gallop_mid_q :
+                      run && resolve && lead_q == 2'd1 ? after_q :
+                      (run && consume) || (step && taken) || gallop ? pair_two_q : pair_one_q;
+  assign ram_enable = load_pointer || state_q == PRIME || run || step || gallop;
   assign ram_addr   = state_q == START ? start_pointer[8:1] : pair_ahead[7:0];
 
   // ==========================================================================

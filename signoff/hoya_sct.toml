@@ -45,11 +45,6 @@ module = "sct_check_enable"
 text   = ["end else if (reset_cycles != 3'd4) begin"]
 reason = "the count clears only where a reset ends before its fourth edge, and the specification's reset lasts at least 16 edges"
 
-[[coverage.exclude]]
-module = "sct_finder_engine"
-text   = ["default:"]
-reason = "no input leads to the unused state code"
-
 # ------------------------------------------------------------------ faults
 # The four-state reset simulation must fail on a control register left
 # without its reset.
