@@ -867,8 +867,8 @@ def case_straddle_4_10_22():
 # run of voxels at x = 200 and above. Every list of window 1 starts at
 # window 0's pointer, about 120 pairs before its first slot. Runs of 14
 # voxels put the later slots eight pairs apart. At offsets 13 and 14 each
-# slot moves straight to its own bound, so far_case below covers the far
-# jump.
+# slot moves straight to its own bound, so far_case below covers the
+# gallop from a far pointer.
 def jump_case(name, seed, offsets, row, tail):
     case = Case(name, seed)
     case.mask(offset_mask(offsets))
@@ -895,11 +895,9 @@ def case_jump_13_14():
 # Each row holds voxels at x = 100 to 102 with the output at x = 101 in the
 # upper plane, and window 1's rows end in tails at x = 200 and above. Every
 # list of window 1 starts at window 0's pointer, about 100 pairs before slot
-# 0's target, so slot 0 walks until the far jump. The later outputs lie 3 +
-# upper tail entries apart and their dz = -1 neighbours 3 + lower tail, so
-# each prediction lies past its target and the slot walks the whole gap.
-# With tails of 4 and 16, engine 0's list of window 1 keeps the rate with 16
-# cycles to spare, which a far jump after 48 pairs overruns.
+# 0's target, so slot 0 gallops. The later outputs lie 3 + upper tail
+# entries apart and their dz = -1 neighbours 3 + lower tail, so each
+# prediction lies past its target and the slot walks the whole gap.
 def far_case(name, seed, offsets, row, lower_tail, upper_tail):
     case = Case(name, seed)
     case.mask(offset_mask(offsets))
@@ -1024,13 +1022,14 @@ def case_spread_13_14_22():
 
 # Neighbours spaced unevenly: a voxel at x = 101 in rows y = 0 to 7 and 20
 # to 27 of each plane from z = 10. The outputs fill one of the planes z = 10
-# and 11, and in the other one the rows y = 20, 22, 24 and 26 are each
-# followed by a tail of 90 voxels at x = 200 and above that is no output's
-# neighbour. Window 1's outputs lie one entry apart and their neighbours in
-# the tail plane 91 and 1 apart by turns, so neither the outputs' distance
-# nor the previous pointers' stride predicts a far target, and slots 1, 3, 5
-# and 7 of that list each walk 45 pairs.
-def uneven_case(name, seed, offsets, output_plane, planes):
+# and 11, and in the other one each row from y = 20 to 27 is followed by a
+# tail of voxels at x = 200 and above that is no output's neighbour, with
+# tails[i] voxels after row 20 + i. Window 1's outputs lie one entry apart
+# and their neighbours in the tail plane 1 + tails[i] apart. With tails of
+# 90 and 0 by turns, neither the outputs' distance nor the previous
+# pointers' stride predicts a far target, and slots 1, 3, 5 and 7 of that
+# list each gallop to a target 45 pairs on.
+def uneven_case(name, seed, offsets, output_plane, planes, tails):
     case = Case(name, seed)
     case.mask(offset_mask(offsets))
     tail_plane = 21 - output_plane
@@ -1038,32 +1037,47 @@ def uneven_case(name, seed, offsets, output_plane, planes):
     for z in range(10, 10 + planes):
         for y in list(range(8)) + list(range(20, 28)):
             voxels.append((pack(101, y, z), int(z == output_plane)))
-            if z == tail_plane and y in (20, 22, 24, 26):
-                voxels += [(pack(x, y, z), 0) for x in range(200, 290)]
+            if z == tail_plane and y >= 20:
+                voxels += [(pack(x, y, z), 0) for x in range(200, 200 + tails[y - 20])]
     address = {c: a for a, (c, _) in enumerate(voxels)}
     outputs = [a for a, (_, output) in enumerate(voxels) if output]
     tail_offset = offset_index(tail_plane - output_plane, 0, 0)
     targets = [address[neighbour_target(voxels[a][0], tail_offset)] for a in outputs]
-    output_start = 376 if output_plane == 11 else 0
+    output_start = 16 + sum(tails) if output_plane == 11 else 0
     tail_start = 0 if tail_plane == 10 else 16
-    assert len(voxels) == 376 + 16 * (planes - 1), name
+    assert len(tails) == SLOTS, name
+    assert len(voxels) == 16 * planes + sum(tails), name
     assert tail_offset in offsets, name
     assert outputs == list(range(output_start, output_start + 2 * SLOTS)), name
     assert targets[:8] == list(range(tail_start, tail_start + 8)), name
-    assert targets[8:] == [tail_start + 8 + 92 * (i // 2) + 91 * (i % 2) for i in range(8)], name
+    assert targets[8:] == [tail_start + 8 + i + sum(tails[:i]) for i in range(8)], name
     return send_full_block(case, voxels, offsets)
 
 
+ALTERNATE_TAILS = (90, 0) * 4
+
+
 def case_uneven_4_13():
-    return uneven_case("uneven_4_13", 53, (4, 13), 11, 2)
+    return uneven_case("uneven_4_13", 53, (4, 13), 11, 2, ALTERNATE_TAILS)
 
 
 def case_uneven_13_22():
-    return uneven_case("uneven_13_22", 54, (13, 22), 10, 2)
+    return uneven_case("uneven_13_22", 54, (13, 22), 10, 2, ALTERNATE_TAILS)
 
 
 def case_uneven_4_13_22():
-    return uneven_case("uneven_4_13_22", 55, (4, 13, 22), 11, 3)
+    return uneven_case("uneven_4_13_22", 55, (4, 13, 22), 11, 3, ALTERNATE_TAILS)
+
+
+# A tail after every neighbour row of window 1, widening to 160 and back in
+# one case and 30 and 90 by turns in the other. The engine misses the full
+# rate on both, so they run in test=uneven_probe and not in test=masks.
+def case_uneven_widen_4_13():
+    return uneven_case("uneven_widen_4_13", 56, (4, 13), 11, 2, (10, 20, 40, 80, 160, 40, 20, 10))
+
+
+def case_uneven_alternate_4_13():
+    return uneven_case("uneven_alternate_4_13", 57, (4, 13), 11, 2, (30, 90) * 4)
 
 
 CASES = [
@@ -1112,6 +1126,8 @@ CASES = [
     case_uneven_4_13,
     case_uneven_13_22,
     case_uneven_4_13_22,
+    case_uneven_widen_4_13,
+    case_uneven_alternate_4_13,
 ]
 
 
