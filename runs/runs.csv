@@ -84,3 +84,4 @@ top-t27a,b843376,hoya_sct,global route (later-window start search and edge strip
 top-t27,babc1d2,hoya_sct,final (development build from top-t27a's clock tree with the routed rule at double width on M6; no overflow in its six routes and 464 delay cells; 42 router markers of which 27 against the strips; flow extraction: setup -81.7 ps SS and hold -27.0 ps FF and 109.6 ps skew over all flip-flops at SS; sign-off cut off when the build machine was replaced),-81.7,-563.8,-27.0,0,42,,top_t27.rst
 rel-4,ad32058,hoya_sct,sign-off (release run from an empty build folder; tile at babc1d2 SIGNOFF PASS; top 951 delay cells and 59 router markers; flat clock 670.6 ps and 198.4 ps skew at SS from two SRAM clock buffers on the array region's level-0 net; sign-off: lvs traces every net and fails only on a stale pending row; slack and clocks and electrical and ir and drc open; routing open with 25 markers; record fails on moved figures; SIGNOFF FAIL with 23 passed),-30.3,,-39.8,0,59,,top_rel4.rst
 rel-5,1a1ac52,hoya_sct,sign-off (release run from an empty build folder; tile at 2aef480 SIGNOFF PASS; top with the finder's far jump and slot moves and the SRAM clock chains; 484 delay cells and 61 router markers; flat clock 613.8 ps and 137.6 ps skew at SS; sign-off: lvs passes; faults failed on an Icarus compile of the finder engine mended at 1e48a88; slack and clocks and electrical and ir and drc and routing open; SIGNOFF FAIL with 23 passed),-50.6,-385.2,-41.8,0,61,7926.1,top_rel5.rst
+rel-6,ad2aecd,hoya_sct,sign-off (release run of the top with the finder's gallop; tile of 2aef480 laid out again and SIGNOFF PASS; 554 delay cells and 54 router markers; flat clock 588.2 ps and 117.5 ps skew at SS; sign-off: lvs and faults pass; slack and clocks and electrical and ir and drc and routing open; SIGNOFF OPEN with 24 passed),-74.2,-449.5,-28.1,0,54,8059.4,top_rel6.rst
