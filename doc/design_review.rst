@@ -49,19 +49,19 @@ DR-8   high     Far-tile buses of about 300 um had no legal  Tapped rows in the 
                 about 340 ps of slew against 320 ps.         tile row.                                    1,497 at the lanes' west mouth (run
                                                                                                           top-p7). Routed from a clean checkout,
                                                                                                           no global-route overflow (run rel-1);
-                                                                                                          68 pins over the slew limit at SS stay
-                                                                                                          open (run rel-5).
+                                                                                                          64 pins over the slew limit at SS stay
+                                                                                                          open (run rel-6).
 DR-9   medium   About 4,060 flip-flops a tile fill 10 chains 12 chains a tile, fixed from the first       Scan shift simulation: the routed tile's
                 beyond 400 each.                             synthesized flop count.                      12 chains hold 341 to 394 flip-flops
                                                                                                           (run tile-r2), and all 216 chains of the
-                                                                                                          routed top pass, its own 24 at most 378
-                                                                                                          (run rel-5)
+                                                                                                          routed top pass, its own 24 at most 382
+                                                                                                          (run rel-6)
 DR-10  medium   A 150 ps tile tree is not reachable, RVT     330 ps top and 200 ps tile, LVT first, the   Flat clock script on the tile alone:
                 puts the far tile at about 633 ps, and       layers' own clock RC, structural balance.    189.1 ps insertion and 52.5 ps skew at
                 padded branches drift about 60 ps at FF.                                                  SS, 123.3 ps and 39.9 ps at FF (run
-                                                                                                          tile-r2). On the routed macro 613.8 ps
-                                                                                                          and 137.6 ps at SS (run rel-5), over
-                                                                                                          the plan's 600 and 100, the latest the
+                                                                                                          tile-r2). On the routed macro 588.2 ps
+                                                                                                          and 117.5 ps at SS (run rel-6), the
+                                                                                                          skew over the plan's 100, the latest the
                                                                                                           weight distribution's row registers.
 ====== ======== ============================================ ============================================ ========================================
 

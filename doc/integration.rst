@@ -13,17 +13,16 @@ Hoya-SCT is delivered as one hard ASAP7 macro (``hoya_sct``) for the
 perception SoC, which carries four of them. The macro holds 16 hardened tiles
 (``sct_tile``), the top's own logic and eight SRAMs, and runs from one clock
 at 1.0 GHz. This is release 1.0. Its views come from the routed top of the
-release run rel-5 (tile at commit 2aef480, top at 1a1ac52). Every figure in
-this document comes from rel-5, its sign-off run and the project's checks
+release run rel-6 (tile of commit 2aef480, top at ad2aecd). Every figure in
+this document comes from rel-6, its sign-off runs and the project's checks
 on it, unless another run is named beside it.
 
 The macro is **not signed off**. The tile passes its sign-off run. The
-top's run fails or leaves open the items of section 9, among them slack
-(hold misses of up to 41.8 ps at FF on the row registers of the weight
-distribution, and setup -50.6 ps at SS on scan inputs into tiles in
-functional mode), the clock (613.8 ps of insertion and 137.6 ps of skew
-over all flip-flops at SS, against 600 and 100), slew at 68 pins and
-routing (61 router markers). Each miss stands with its
+top's run leaves open the items of section 9, among them slack (hold
+misses of up to 28.1 ps at FF on the row registers of the weight
+distribution, and setup -74.2 ps at SS from the drain's slot registers into
+tiles), the clock skew (117.5 ps over all flip-flops at SS, against 100),
+slew at 64 pins and routing (54 router markers). Each miss stands with its
 figure in the project's list of open sign-off items.
 The views below are taken from this routed database as it is, so the
 markers are also in the GDS.
@@ -115,28 +114,28 @@ name that register's clock pin at each corner. The chip's flip-flops
 that drive and receive the streams must therefore be clocked that much later
 than the macro's ``clk`` pin, and for clock tree synthesis the pin is a sink
 with that insertion. The clock figures of the following table come from the
-sign-off run, from the flat clock check (``make flat-clock``, all 78,298
+sign-off run, from the flat clock check (``make flat-clock``, all 78,384
 flip-flops of the top and the tiles) and from the timing models.
 
 ====================================================== ============= ============= =============
 Figure (ps)                                            SS            TT            FF
 ====================================================== ============= ============= =============
-Mean arrival at the top's registers (sign-off)         509.5         389.2         321.6
-Port register skew (sign-off, limit 50)                77.1          80.5          80.7
-Insertion over all flip-flops, flat (limit 600)        613.8         not run       436.1
-Skew over all flip-flops, flat (limit 100)             137.6         not run       140.4
-Clock tree path in the Liberty, min, rise and fall     343.9, 357.3  353.7, 369.7  289.4, 299.4
-Clock tree path in the Liberty, max, rise and fall     626.1, 669.5  510.7, 554.9  445.6, 488.3
+Mean arrival at the top's registers (sign-off)         506.8         385.8         318.1
+Port register skew (sign-off, limit 50)                under 50      55.1          61.2
+Insertion over all flip-flops, flat (limit 600)        588.2         not run       399.0
+Skew over all flip-flops, flat (limit 100)             117.5         not run       106.7
+Clock tree path in the Liberty, min, rise and fall     455.7, 357.5  346.8, 362.9  285.4, 296.1
+Clock tree path in the Liberty, max, rise and fall     600.3, 634.8  477.3, 510.4  407.3, 438.9
 ====================================================== ============= ============= =============
 
 The sign-off's arrivals include the BUFx4 driver on ``clk`` and the 5%
-derates. The Liberty's clock tree path arcs are not ordered (at TT the minimum
-lies above the SS one), so they are not the insertion to balance to. The
-requirements ask for the insertion and skew of the neighbouring engines,
-at most 600 ps and 100 ps over all flip-flops. This macro misses both at
-SS and the skew at FF: the latest of the top's own registers, the row
-registers of the weight distribution, are clocked up to 613.8 ps at SS
-(section 9). The chip's
+derates. The Liberty's clock tree path arcs are not ordered (at SS the
+minimum rise lies above the fall by 98.2 ps), so they are not the
+insertion to balance to. The requirements ask for the insertion and skew
+of the neighbouring engines, at most 600 ps and 100 ps over all
+flip-flops. This macro meets the insertion and misses the skew at SS and
+FF: the top's own registers are clocked from 470.7 ps to 588.2 ps at SS,
+the latest the row registers of the weight distribution (section 9). The chip's
 tree is balanced to the mean arrivals of the table.
 
 5. Port timing
@@ -158,25 +157,25 @@ is the smallest.
 ================================== ========== ========== ==========
 Figure (ps)                        SS         TT         FF
 ================================== ========== ========== ==========
-``vox_*`` inputs, setup            -201.9     -171.9     -155.8
-``vox_*`` inputs, hold             393.9      303.9      256.0
-``wgt_*`` inputs, setup            -210.4     -160.7     -132.0
-``wgt_*`` inputs, hold             433.6      328.5      273.0
-``drain_ready``, setup             -199.5     -165.4     -144.7
-``drain_ready``, hold              370.9      296.5      255.6
-``vox_ready``, clock to output     795.9      585.9      465.3
-``wgt_ready``, clock to output     772.5      576.8      464.5
-``drain_*``, clock to output       702.1      528.1      428.9
-``vox_ready``, early (STA only)    760.1      560.2      444.6
-``wgt_ready``, early (STA only)    735.0      549.2      443.0
-``drain_*``, early (STA only)      588.4      449.2      369.5
+``vox_*`` inputs, setup            -188.1     -161.1     -146.3
+``vox_*`` inputs, hold             415.3      307.2      253.4
+``wgt_*`` inputs, setup            -211.4     -158.0     -130.3
+``wgt_*`` inputs, hold             420.1      315.7      262.7
+``drain_ready``, setup             -209.8     -174.7     -153.0
+``drain_ready``, hold              376.5      300.8      259.5
+``vox_ready``, clock to output     777.0      575.4      462.4
+``wgt_ready``, clock to output     776.1      572.0      455.6
+``drain_*``, clock to output       680.1      516.7      424.0
+``vox_ready``, early (STA only)    735.0      547.8      438.3
+``wgt_ready``, early (STA only)    744.1      550.1      438.1
+``drain_*``, early (STA only)      583.7      445.8      366.4
 ================================== ========== ========== ==========
 
 The models carry only the late clock-to-output, which OpenSTA's
 ``write_timing_model`` also uses as the early one. Hold at the chip's
 receivers is therefore optimistic with the models alone. At SS the early
-clock-to-output of ``vox_ready`` lies 35.8 ps below its late one, and the
-earliest ``drain_*`` output 113.7 ps below the latest, so hold must be
+clock-to-output of ``vox_ready`` lies 42.2 ps below its late one, and the
+earliest ``drain_*`` output 97.9 ps below the latest, so hold must be
 checked against the early figures of the table. The large hold constraints
 and the negative setup constraints follow from the insertion of section 4.
 
@@ -189,9 +188,9 @@ the top in an STA session on the routed database with the corner's
 parasitics, under the same conditions, and passes when every setup, hold
 and late clock-to-output figure of every ``vox_*``, ``wgt_*`` and
 ``drain_*`` pin and edge lies within 5 ps of the model's, half the hold
-uncertainty. On rel-5 setup and hold agree to 0.0 ps, the
-clock-to-output of ``vox_ready`` and ``wgt_ready`` within 0.4 ps and that
-of ``drain_*`` within 2.6 ps (``drain_data[33]`` at SS). The check reads
+uncertainty. On rel-6 setup and hold agree to 0.0 ps, the
+clock-to-output of ``vox_ready`` and ``wgt_ready`` within 0.3 ps and that
+of ``drain_*`` within 1.7 ps (``drain_data[15]`` at SS). The check reads
 the parasitics of the sign-off's extraction, exported by ``make
 flat-inputs``. The same check compares the LEF's outline and every pin's name, use,
 direction, layer and shape with the routed database, and passed for all
@@ -230,10 +229,10 @@ worst setup slack and the worst hold slack of the paths from the inputs
 and of the paths to the outputs each equal, within 0.01 ps, those that the
 project's SDC gives on the routed database in a session set up as the
 sign-off's. A missing SDC or SPEF, an unannotated net or a session that
-fails is a failure. On rel-5 the six SDCs agree with the project's to
+fails is a failure. On rel-6 the six SDCs agree with the project's to
 0.000 ps in all 24 figures, which are the sign-off's own worst slacks of
-those paths (at SS in functional mode: inputs -50.64 ps setup at
-``scan_in[33]`` and -6.71 ps hold at ``wgt_last``). On the clock-tree
+those paths (at SS in functional mode: inputs -35.10 ps setup at
+``scan_in[44]`` and +2.64 ps hold at ``rst_n``). On the clock-tree
 database of run top-t23 the check failed on the project's SDCs copied
 unchanged (``source`` refused), on budgets counted from the ``clk`` pin
 (715.7 ps apart at SS) and on an ideal ``clk`` (137.3 ps apart at SS).
@@ -265,16 +264,16 @@ Power, top's sequential cells                7.9 mW
 Power, top's combinational cells             11.5 mW
 Power, 16 tiles (14.46 mW each, tile's run)  231.3 mW
 Power, SRAMs                                 54.6 mW
-Static drop on ``VDD``                       3.39% (23.7 mV)     2.2%
-Static drop on ``VSS``                       2.96% (20.7 mV)     2.2%
+Static drop on ``VDD``                       3.23% (22.6 mV)     2.2%
+Static drop on ``VSS``                       3.17% (22.2 mV)     2.2%
 ============================================ =================== ===========
 
 The power figures of the table come from the sign-off run of top-t25, an
-earlier build of the same RTL but for the finder's later-window search;
-rel-5's power check passed with 315.2 mW for the whole macro, and its
-split was not read into this table. The static drop is rel-5's. The worst
-drop lies in the band, among the weight distribution's clock buffers
-(148.6, 201.7 um on ``VDD`` and 169.9, 212.2 um on ``VSS``). The
+earlier build with an older finder;
+rel-6's power check passed with 315.4 mW for the whole macro, and its
+split was not read into this table. The static drop is rel-6's. The worst
+drop of both rails lies in the band, at a clock buffer of the weight
+distribution's rows (171.3, 214.7 um). The
 3% static drop of the
 requirements is shared as 0.8% in the tile and 2.2% at the top, and counts
 from the bumps. The drop in the chip's bumps and package comes on top of it.
@@ -312,11 +311,11 @@ odd length delivers its input inverted.
 Chains              Bits                     Flip-flops   Inverting
 =================== ======================== ============ ==================
 Tile chains         ``[191:0]``, 12 a tile   341 to 394   112 of 192
-Top's own chains    ``[215:192]``            366 to 368   0 of 24
+Top's own chains    ``[215:192]``            380 to 382   6 of 24
 =================== ======================== ============ ==================
 
 The scan shift simulation (``make scan-sim``) passed all 216 chains and
-78,054 flip-flops on the routed netlist. ``scan_en`` must be held low in
+78,384 flip-flops on the routed netlist. ``scan_en`` must be held low in
 functional operation. The tile chain outputs ``scan_out[191:0]`` are ANDed
 with ``scan_en``, so they are low in functional mode (Hoya-SCT interface
 document, section 2), and no output misses its budget there.
@@ -342,13 +341,13 @@ check counts. The macro's own models carry no transition limit at their
 inputs and outputs. The timing models hold no power data, and the flat
 clock check was not run at TT.
 
-The open items of rel-5 that reach the integrator are the 61 router
-markers in the layout (21 between a net and a tile at the tiles' edges,
-9 on two clock nets, and 31 against the router's temporary strips, which
-lie outside the tiles), 24 DRC markers on M6 and M7, the clock of
-section 4 (613.8 ps of insertion and 137.6 ps of skew at SS, and a port
-register skew of up to 80.7 ps against 50), hold misses at the weight
-distribution's row registers (worst -41.8 ps at FF, 336 endpoints), setup
-misses on the scan inputs into tiles in functional mode (-50.6 ps at SS),
-68 pins over the slew limit at SS and the static drop of section 6. Until they
+The open items of rel-6 that reach the integrator are the 54 router
+markers in the layout (14 between a net and a tile at the tiles' edges,
+6 on two clock nets, and 34 against the router's temporary strips, which
+lie outside the tiles), 21 DRC markers on M6 and M7, the clock skew of
+section 4 (117.5 ps over all flip-flops at SS, and a port register skew of
+up to 61.2 ps against 50), hold misses at the weight distribution's row
+registers (worst -28.1 ps at FF, 168 endpoints), setup misses from the
+drain's slot registers into tiles (-74.2 ps at SS, 20 endpoints), 64 pins
+over the slew limit at SS and the static drop of section 6. Until they
 are closed, the views describe a macro that has not passed sign-off.
