@@ -240,7 +240,10 @@ minutes:
             setup_slack_ns=-0.074171 hold_slack_ns=-0.028079
    SIGNOFF OPEN hoya_sct (not signed off): 24 passed; open: routing, ir, drc, slack, clocks, electrical
 
-The bench, coverage and mutant checks pass on the gallop, and the fault
+The release run ended with ``signoff: failed steps: flat-clock
+flat-timing`` (section 6); the sign-off step itself did not fail, since
+its items are open with their pending rows rather than failed. The bench,
+coverage and mutant checks pass on the gallop, and the fault
 check passes, with the four-state simulation compiled in Icarus. Every
 open item stands with its figure in the pending list. The slack check's
 figures:
