@@ -311,7 +311,7 @@ uneven-probe:
 # Stage balance, Vt mix and flat checks
 # ============================================================================
 
-.PHONY: stage-balance stage-balance-fault vt-mix flat-clock flat-timing
+.PHONY: stage-balance stage-balance-fault markers-read vt-mix flat-clock flat-timing
 
 CHECK_CPUS ?= 14
 CHECKS     ?= build/checks
@@ -333,6 +333,11 @@ stage-balance:
 # must pass
 stage-balance-fault:
 	taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads 1 -exit tests/cases/balance_round_hold.tcl
+
+# The top's marker reader on a written report, where it must find one
+# marker of each class, and on a broken one, which it must refuse
+markers-read:
+	taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads 1 -exit tests/cases/read_markers.tcl
 
 vt-mix:
 	@echo 'set argv {-tile $(VT_TILE_DB) -top $(VT_TOP_DB)}; source scripts/vt_mix.tcl' | \

@@ -102,31 +102,12 @@ puts "detail_route: [dict size $tile_tree] trunk and tile tree nets routed alone
 # ============================================================================
 # Strips at the tiles' west edges
 # ============================================================================
-# The tile's input pins lie on M4 at its west edge, 0.2 um deep, under the
-# tile's obstruction on M1 to M6, which reaches the edge. Top-t25 left 8
-# of its 14 markers there: vias and pads on M5 and M6 of nets reaching
-# those pins at or over the edge, and net53, whose run along the west edge
-# of tile column 2 went 0.42 um into tile 14 on M4 and up to M6 there. A
-# strip 0.3 um wide outside each tile's west edge on M3, M5 and M6, the
-# layers of the vias above and below the pins, keeps every via off the
-# edge, so that a pin is reached on M4 from outside the strip. The strips
-# are for the router alone and are removed after it. They are narrow
-# against a gcell, so the global route's guides stand.
-set strip_width [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-set edge_strips {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sct_tile"} {
-    continue
-  }
-  if {[$inst getOrient] ne "R0"} {
-    error "detail_route: [$inst getName] is placed [$inst getOrient], and the strip assumes R0"
-  }
-  set box [$inst getBBox]
-  foreach name {M3 M5 M6} {
-    lappend edge_strips [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
-                           [expr {[$box xMin] - $strip_width}] [$box yMin] [$box xMin] [$box yMax]]
-  }
-}
+# Top-t25 left 8 of its 14 markers at the tiles' west edges without the
+# strips: vias and pads on M5 and M6 of nets reaching the tile pins at or
+# over the edge, and net53, whose run along the west edge of tile column 2
+# went 0.42 um into tile 14 on M4 and up to M6 there (strips.tcl).
+source [file dirname [info script]]/strips.tcl
+set edge_strips [create_edge_strips]
 puts "detail_route: [llength $edge_strips] strips on M3, M5 and M6 at the tiles' west edges"
 
 # ============================================================================
@@ -138,10 +119,9 @@ source [file dirname [info script]]/route.tcl
 set drc_report $reports/5_2_route_drc.rpt
 set markers [route_detailed $drc_report]
 puts "detail_route: $markers router markers"
+report_markers detail_route "route" [read_markers $drc_report]
 
-foreach strip $edge_strips {
-  odb::dbObstruction_destroy $strip
-}
+destroy_edge_strips $edge_strips
 
 # Wire length by layer of the trunk and the tile tree, whose nets must keep
 # to M6 and M7 between their pins

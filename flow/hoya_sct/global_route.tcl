@@ -19,6 +19,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 source [file dirname [info script]]/routing_layers.tcl
 
+# The strips that the detailed route lays outside the tiles' west edges
+# stand through this stage's routes too (strips.tcl): laid for the
+# detailed route alone, they would take tracks on M3 and M5 that this
+# stage had counted in the gcells along the edges.
+source [file dirname [info script]]/strips.tcl
+set edge_strips [create_edge_strips]
+puts "global_route: [llength $edge_strips] strips on M3, M5 and M6 at the tiles' west edges"
+
 # The clock layers hold the trunk, the tile tree and the hops to the
 # register regions. The router holds every clock net that drives no
 # register to the clock layers, and at each route it first marks every net
@@ -410,4 +418,5 @@ if {$antenna_nets} {
 
 report_stage_timing "global route"
 
+destroy_edge_strips $edge_strips
 write_db $::env(HOYA_SCT_OUTPUT)

@@ -116,6 +116,23 @@ hoya_sct-congestion: $(HOYA_SCT_BUILD)/3_4_detail_place.odb
 	  taskset -c $(HOYA_SCT_CPUS) openroad -no_init -no_splash -threads $(HOYA_SCT_THREADS) \
 	  -log $(HOYA_SCT_BUILD)/logs/congestion.log -exit $(HOYA_SCT_DIR)/congestion.tcl
 
+# The same route with and without the strips at the tiles' west edges,
+# read in the gcells that the strips cross (edge_gcells.tcl); for
+# judgment only, on the given CPUs
+EDGE_CPUS ?= 8-11
+EDGE_THREADS ?= 4
+
+.PHONY: hoya_sct-edge-gcells
+
+hoya_sct-edge-gcells: $(HOYA_SCT_BUILD)/3_4_detail_place.odb
+	for strips in 0 1; do \
+	  cd $(HOYA_SCT_ROOT) && \
+	  HOYA_SCT_INPUT=$< HOYA_SCT_BUILD=$(HOYA_SCT_BUILD) VIEWS_DIR=$(VIEWS_DIR) EDGE_STRIPS=$$strips \
+	  taskset -c $(EDGE_CPUS) openroad -no_init -no_splash -threads $(EDGE_THREADS) \
+	  -log $(HOYA_SCT_BUILD)/logs/edge_gcells_$$strips.log -exit $(HOYA_SCT_DIR)/edge_gcells.tcl > /dev/null || exit 1; \
+	done
+	grep -h '^edge_gcells: strips' $(HOYA_SCT_BUILD)/logs/edge_gcells_0.log $(HOYA_SCT_BUILD)/logs/edge_gcells_1.log
+
 # ============================================================================
 # Early sign-off
 # ============================================================================
@@ -130,16 +147,16 @@ hoya_sct-early: $(HOYA_SCT_BUILD)/3_4_detail_place.odb
 # its log.
 
 $(eval $(call hoya_sct_stage,4_1_cts,$(HOYA_SCT_BUILD)/3_4_detail_place.odb,clock_tree))
-$(eval $(call hoya_sct_stage,5_1_grt,$(HOYA_SCT_BUILD)/4_1_cts.odb,global_route,$(HOYA_SCT_DIR)/hold_cells.tcl))
-$(eval $(call hoya_sct_stage,5_2_route,$(HOYA_SCT_BUILD)/5_1_grt.odb,detail_route,$(HOYA_SCT_DIR)/route.tcl))
-$(eval $(call hoya_sct_stage,6_final,$(HOYA_SCT_BUILD)/5_2_route.odb,final))
+$(eval $(call hoya_sct_stage,5_1_grt,$(HOYA_SCT_BUILD)/4_1_cts.odb,global_route,$(HOYA_SCT_DIR)/hold_cells.tcl $(HOYA_SCT_DIR)/strips.tcl))
+$(eval $(call hoya_sct_stage,5_2_route,$(HOYA_SCT_BUILD)/5_1_grt.odb,detail_route,$(HOYA_SCT_DIR)/route.tcl $(HOYA_SCT_DIR)/strips.tcl))
 
-# The hold ECO and the marker stage on the routed database stand beside the
-# chain, and the final stage reads the route. The marker stage routes the
-# nets of the route's markers again on their own guides, with every other
-# wire kept; on top-t25's route it left 10 of 14 (run top-t26).
+# The marker stage routes again the nets around each marker that the
+# detailed route left in a tile or between two nets (markers.tcl), and the
+# final stage reads its database. The hold ECO on the routed database
+# stands beside the chain.
+$(eval $(call hoya_sct_stage,5_3_markers,$(HOYA_SCT_BUILD)/5_2_route.odb,markers,$(HOYA_SCT_DIR)/route.tcl $(HOYA_SCT_DIR)/strips.tcl))
+$(eval $(call hoya_sct_stage,6_final,$(HOYA_SCT_BUILD)/5_3_markers.odb,final))
 $(eval $(call hoya_sct_stage,5_3_eco,$(HOYA_SCT_BUILD)/5_2_route.odb,eco,$(HOYA_SCT_DIR)/hold_cells.tcl $(HOYA_SCT_DIR)/route.tcl))
-$(eval $(call hoya_sct_stage,5_3_markers,$(HOYA_SCT_BUILD)/5_2_route.odb,markers,$(HOYA_SCT_DIR)/route.tcl))
 
 $(HOYA_SCT_BUILD)/6_final.def $(HOYA_SCT_BUILD)/6_final.v $(HOYA_SCT_BUILD)/6_final.spef: \
   $(HOYA_SCT_BUILD)/6_final.odb

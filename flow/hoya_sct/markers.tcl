@@ -1,67 +1,70 @@
 # ============================================================================
-# markers.tcl: reroute the nets of the router's markers
+# markers.tcl: route again around the detailed route's markers
 # ============================================================================
+# A top wire that reaches into a tile lies over the tile's own metal,
+# which the abstract hides under its obstruction, and the sign-off's LVS
+# reads each such wire that touches tile metal as a short between a top
+# net and a tile net. The detailed route's markers name every such place:
+# a marker whose box reaches into a tile. This stage reads the markers,
+# takes the wires off every net that the router may lay near each of them
+# (the nets that it names, and the nets whose guides cross the marker's
+# box grown by one gcell on each side) and routes those nets again with
+# every other wire kept and the strips laid (strips.tcl), so that the
+# router can move the nets around the place as a group. Routing the
+# marker's own nets alone on the same guides had left them where they
+# were. Up to two passes run while a marker in a tile or between two nets
+# is left; each takes up the nets around every marker but those against a
+# strip alone.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set reports  $::env(HOYA_SCT_BUILD)/reports
 
 read_db $::env(HOYA_SCT_INPUT)
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 source [file dirname [info script]]/routing_layers.tcl
 source [file dirname [info script]]/route.tcl
+source [file dirname [info script]]/strips.tcl
+
+set passes_max 2
 
 # ============================================================================
-# Nets named in the detailed route's report
+# Passes
 # ============================================================================
-# The report escapes the brackets of a bus bit, and some nets keep the
-# backslashes in their database name (tile_drain_data\[557\]), so each
-# name is looked up as written first.
 
-set marker_report $reports/5_2_route_drc.rpt
-set names {}
-if {[file exists $marker_report]} {
-  set report [open $marker_report]
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
-    lappend names $name
+file delete {*}[glob -nocomplain $reports/5_3_markers_drc_*.rpt]
+set report_in $reports/5_2_route_drc.rpt
+set markers [read_markers $report_in]
+set counts [report_markers markers "detailed route" $markers]
+
+for {set pass 1} {$pass <= $passes_max} {incr pass} {
+  if {[dict get $counts tile] + [dict get $counts nets] == 0} {
+    break
   }
-  close $report
+  set nets [nets_around $markers]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "markers: pass $pass: [llength $nets] nets routed again"
+  set strips [create_edge_strips]
+  set report_out $reports/5_3_markers_drc_$pass.rpt
+  set left [route_detailed $report_out]
+  destroy_edge_strips $strips
+  set markers [read_markers $report_out]
+  if {[llength $markers] != $left} {
+    error "markers: the router counted $left markers and its report holds [llength $markers]"
+  }
+  set counts [report_markers markers "pass $pass" $markers]
 }
-set names [lsort -unique $names]
 
-set nets {}
-foreach name $names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ ""} $name]]
-  }
-  if {$net eq "NULL"} {
-    error "markers: no net $name in the routed database"
-  }
-  lappend nets $net
-}
-
-# ============================================================================
-# Route
-# ============================================================================
-# The nets lose their wires and keep their guides. Every other net keeps
-# its wires, so the router's first round finds no work outside the
-# markers' regions.
-
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "markers: [$net getName] routed again, [llength [$net getGuides]] guides"
-}
-puts "markers: [llength $nets] nets routed again"
-
-if {[llength $nets]} {
-  set markers [route_detailed $reports/5_3_markers_drc.rpt]
-  puts "markers: $markers router markers"
-  if {$markers} {
-    puts "markers: WARNING $markers router markers left, see $reports/5_3_markers_drc.rpt"
-  }
+# Markers left do not stop the flow, so that the routed top reaches
+# sign-off, whose routing and LVS checks fail on them.
+if {[dict get $counts tile] + [dict get $counts nets]} {
+  puts "markers: WARNING [dict get $counts tile] markers in a tile and [dict get $counts nets]\
+        between nets left"
 }
 
 write_db $::env(HOYA_SCT_OUTPUT)
