@@ -85,3 +85,7 @@ top-t27,babc1d2,hoya_sct,final (development build from top-t27a's clock tree wit
 rel-4,ad32058,hoya_sct,sign-off (release run from an empty build folder; tile at babc1d2 SIGNOFF PASS; top 951 delay cells and 59 router markers; flat clock 670.6 ps and 198.4 ps skew at SS from two SRAM clock buffers on the array region's level-0 net; sign-off: lvs traces every net and fails only on a stale pending row; slack and clocks and electrical and ir and drc open; routing open with 25 markers; record fails on moved figures; SIGNOFF FAIL with 23 passed),-30.3,,-39.8,0,59,,top_rel4.rst
 rel-5,1a1ac52,hoya_sct,sign-off (release run from an empty build folder; tile at 2aef480 SIGNOFF PASS; top with the finder's far jump and slot moves and the SRAM clock chains; 484 delay cells and 61 router markers; flat clock 613.8 ps and 137.6 ps skew at SS; sign-off: lvs passes; faults failed on an Icarus compile of the finder engine mended at 1e48a88; slack and clocks and electrical and ir and drc and routing open; SIGNOFF FAIL with 23 passed),-50.6,-385.2,-41.8,0,61,7926.1,top_rel5.rst
 rel-6,ad2aecd,hoya_sct,sign-off (release run of the top with the finder's gallop; tile of 2aef480 laid out again and SIGNOFF PASS; 554 delay cells and 54 router markers; flat clock 588.2 ps and 117.5 ps skew at SS; sign-off: lvs and faults pass; slack and clocks and electrical and ir and drc and routing open; SIGNOFF OPEN with 24 passed),-74.2,-449.5,-28.1,0,54,8059.4,top_rel6.rst
+top-j2,a470770,hoya_sct,global route (judgment of top-t28's placement without the strips; in the 3498 gcells that the strips cross 13316 M3 and 10553 M5 guides; 311 and 365 gcells with more guides than tracks west of the strips),,,,,,,top_t28.rst
+top-j3,a470770,hoya_sct,global route (judgment of top-t28's placement with the strips; 6855 M3 and 6261 M5 guides in the same gcells; 51 and 50 gcells over those tracks),,,,,,,top_t28.rst
+tile-m1,a470770,sct_tile,detailed route (routed tile of top-t28's build; 120 nets around two made-up markers routed again with every other wire kept; 547 180 177 0 markers by round in 3459 s at 4 threads),,,,,0,,top_t28.rst
+top-t28,a470770,hoya_sct,detailed route (both levels from an empty build folder on a new build machine; tile to GDS; top global route stage with the strips: no overflow and 89 delay cells; detailed route not ended when recorded; marker stage and sign-off not run),1.7,0.0,-11.2,0,,,top_t28.rst

@@ -16,7 +16,25 @@ This is **release 1.0**, and the design is **not signed off**. The tile
 passes its sign-off run. The top is routed with the current RTL (the
 finder's gallop of ad2aecd) and leaves its sign-off run open on the
 closure items below, each of which stands with its figure in
-`signoff/pending`.
+`signoff/pending`. Its routing flow has changed since its last release
+run (a470770, below), and the changed flow has not yet reached the
+top's sign-off.
+
+- **LVS at the tiles' edges**: `make signoff` at 518260b (the flow of
+  rel-6) failed on two other build machines on two LVS shorts between
+  top nets and tile input nets (`net25200` to `tile_in_10_272_net`,
+  `net34625` to `tile_in_15_525_net`), which the pending list does not
+  cover; rel-6 on this project's build machine passed LVS. Such a short
+  is a top wire that reaches into a tile, over tile metal that the
+  abstract hides. Since a470770 the global route counts the detailed
+  route's strips at the tiles' west edges, and the marker stage, now in
+  the chain, routes again the nets around every marker in a tile or
+  between nets (record `runs/top_t28.rst`). Run top-t28 (a470770, on a new build
+  machine) built both levels from an empty build folder and ran the top's
+  global route stage with the strips without a gcell over (setup +1.7 ps
+  at SS, hold -11.2 ps at FF, 89 delay cells); its detailed route had not
+  ended when this was written, so the changed flow has no marker count
+  and no LVS figure yet, and whether it clears the shorts is not known.
 
 - **Release run rel-6** (`make signoff` at ad2aecd; record
   `runs/top_rel6.rst`) built the top from synthesis to GDS with the
@@ -63,15 +81,16 @@ closure items below, each of which stands with its figure in
   except for the two spacings under Known weaknesses. None of the last
   four changes the hit latency. 1e48a88 only moves three declarations of
   the finder engine ahead of their first use, which Icarus needs.
-- **ECO stages**: two stages on the routed database stand outside the
-  build's chain and CI. The hold ECO (`make hoya_sct-eco`,
-  `flow/hoya_sct/eco.tcl`) last ran at commit 0e771ff, on top-t6's route
-  (run top-e3, stopped before its route ended), and has not run on a later
+- **ECO stages**: the hold ECO on the routed database (`make
+  hoya_sct-eco`, `flow/hoya_sct/eco.tcl`) stands outside the build's
+  chain and CI. It last ran at commit 0e771ff, on top-t6's route (run
+  top-e3, stopped before its route ended), and has not run on a later
   top, rel-6's among them. The marker stage (`make hoya_sct-markers`,
-  `flow/hoya_sct/markers.tcl`) ran at commit 490ee4a on top-t25's route
-  (run top-t26) and left 10 of the 14 markers, with net53 still shorted to
-  a neighbouring net at tile 14; it has not run on a later route, rel-6's
-  among them.
+  `flow/hoya_sct/markers.tcl`) stands in the chain since a470770, between
+  the detailed route and the final stage; rel-6's route did not pass
+  through it. It has not run on a route of a470770 yet; on the routed tile it routed
+  120 nets around two made-up markers again to no marker in 58 minutes
+  at 4 threads (run tile-m1).
 
 ![Routed top (run rel-6, final stage at commit ad2aecd, converted as `make pictures` does): signal layers M2 to M7; the drain runs south over the tile array on M7 and the channels between tile rows carry the lanes](runs/hoya_sct_routed.png)
 
@@ -110,6 +129,7 @@ earlier runs.
 | Static IR drop | 0.8% tile, 2.2% top | tile passes its IR check; top 3.23% VDD, 3.17% VSS, both worst at a clock buffer of the weight distribution's rows in the band | 2aef480 and ad2aecd, rel-6 | open at the top |
 | DRC, routing, LVS of the tile | no marker | 0, 0, pass | 2aef480, rel-6 | closed |
 | Top routed | no router marker | 54 markers after 30 rounds: 34 against the detailed route's strips only, 14 between a net and a tile at five places at the tiles' edges, 6 Rect_Only on two clock nets; 20 in the sign-off's read; LVS traces every net; DRC 21 markers on M6 and M7 (2 bends on a clock net, 19 widths of an even multiple of the minimum) | ad2aecd, rel-6 | open |
+| Top LVS | every pin on its net, no short | rel-6 on this build machine: passes; `make signoff` at 518260b on two other build machines: 2 shorts, top nets to tile input nets at tiles 10 and 15; the flow of a470770 not yet through LVS; top-t28 had not ended its detailed route | ad2aecd, rel-6; 518260b, reported; a470770, top-t28 | open |
 | Top timing, extracted | 0 | sign-off: setup -74.2 ps at SS on 20 endpoints (`u_drain.row_slot` into tiles, func mode); hold -28.1 ps at FF on 168 endpoints and -6.2 ps at TT on 7 (row registers of the weight distribution); hold at SS passes; every port within its budget; flat (`make flat-timing`): func SS setup -62.5 ps, func FF hold -28.1 ps | ad2aecd, rel-6 | open |
 | Slew | 320 ps, the kit's limit | 64 pins over at SS (worst 488.9 ps), 37 at TT, 52 at FF; capacitance passes | ad2aecd, rel-6 | open |
 | RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`; drain flags low with `drain_valid` in a reset (`test=reset_drain`); first-window merge lists started by a binary search (`test=masks`); a slot that its list walks far takes the same search for its own target (`test=limits`); a slot moves its merge to its own entry or a checked prediction (`test=masks`); a slot whose walk passes two pairs gallops to its target, in place of the search for its own target (`test=masks`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f; 8329fd7; 1a1ac52; ad2aecd | closed |
@@ -119,6 +139,13 @@ earlier runs.
 
 ## Known weaknesses
 
+- The top's detailed route differs between build machines at the same
+  thread count, and on two of them the flow of 518260b left two top wires
+  shorted to tile metal at the tiles' west edges (LVS). The changes of
+  a470770 (strips in the global route, marker stage in the chain) have
+  not yet been through a detailed route and LVS; a route can still leave
+  a marker in a tile that two passes of the marker stage do not clear,
+  which the stage then reports with a warning.
 - Two spacings of a full window's targets still keep the engine below one
   weight beat a cycle, against interface section 8. In `test=uneven_probe`
   (`make uneven-probe`), window 1's targets at offset 4 lie 11, 21, 41, 81,
@@ -156,7 +183,8 @@ Flow runs are pinned at 8 threads (`THREADS`).
     make hoya_sct-congestion  # top: global route of the placement, for judgment
     make hoya_sct-final     # top: clock tree, routes, final database and GDS
     make hoya_sct-eco       # top: hold ECO on the routed database (not in the chain)
-    make hoya_sct-markers   # top: the nets of the router's markers routed again (not in the chain)
+    make hoya_sct-markers   # top: the nets around the router's markers routed again (in the chain)
+    make hoya_sct-edge-gcells  # top: global route of the placement with and without the strips, read at the tiles' edges
     make signoff            # both levels to GDS, both sign-off runs, every own check
     make macro-views        # hand-off views of the routed macro in build/macro_views
     make uneven-probe       # test=uneven_probe, the two spacings under Known weaknesses (fails)
@@ -180,6 +208,7 @@ The project's own checks, for what the sign-off command does not measure:
     make scan-sim LEVEL=sct_tile          # scan shift through every chain (also LEVEL=hoya_sct)
     make reset-sim                        # four-state reset simulation in Icarus
     make stage-balance                    # tile's multiply-to-accumulate stage slacks
+    make markers-read                     # the top's marker reader on a written and a broken report
     make vt-mix                           # SLVT share of the whole macro
     make flat-inputs                      # each level's netlist and parasitics, for the flat checks
     make flat-clock                       # insertion and skew over all flip-flops, flat
