@@ -88,4 +88,4 @@ rel-6,ad2aecd,hoya_sct,sign-off (release run of the top with the finder's gallop
 top-j2,a470770,hoya_sct,global route (judgment of top-t28's placement without the strips; in the 3498 gcells that the strips cross 13316 M3 and 10553 M5 guides; 311 and 365 gcells with more guides than tracks west of the strips),,,,,,,top_t28.rst
 top-j3,a470770,hoya_sct,global route (judgment of top-t28's placement with the strips; 6855 M3 and 6261 M5 guides in the same gcells; 51 and 50 gcells over those tracks),,,,,,,top_t28.rst
 tile-m1,a470770,sct_tile,detailed route (routed tile of top-t28's build; 120 nets around two made-up markers routed again with every other wire kept; 547 180 177 0 markers by round in 3459 s at 4 threads),,,,,0,,top_t28.rst
-top-t28,a470770,hoya_sct,detailed route (both levels from an empty build folder on a new build machine; tile to GDS; top global route stage with the strips: no overflow and 89 delay cells; detailed route not ended when recorded; marker stage and sign-off not run),1.7,0.0,-11.2,0,,,top_t28.rst
+top-t28,a470770,hoya_sct,detailed route (both levels from an empty build folder on a new build machine; tile to GDS; top global route stage with the strips: no overflow and 89 delay cells; detailed route not ended when recorded (113 markers after 14 of 30 rounds; rel-6 126); marker stage and sign-off not run),1.7,0.0,-11.2,0,,,top_t28.rst

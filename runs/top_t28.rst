@@ -154,11 +154,20 @@ Skew, all flip-flops, SS            90.2 ps        82.6 ps
 Every route of the stage ended without a gcell over.
 
 The detailed route started at 17:27 on the global route stage's database
-and had not ended at 19:25, when this record was written; its log is
-written in blocks and showed the pin access (5 minutes 23 seconds) and
-the track assignment only. The marker stage, the final stage, the
-project's checks and the sign-off did not run on top-t28, so the changed
-flow has neither a marker count nor an LVS figure.
+and had not ended at 19:59, when this record was written. Its log then
+held 14 of its 30 rounds, against rel-6's first 14 (record of rel-6,
+section 5):
+
+.. code-block:: text
+
+   top-t28  16474, 2202, 1162, 182, 154, 145, 142, 140, 133, 128, 123, 122, 113, 113
+   rel-6    20531, 2460, 1216, 221, 154, 154, 150, 150, 149, 147, 142, 136, 128, 126
+
+The round counts do not say where the markers lie, and the classes
+(in a tile, between nets, against a strip, other) are read only once
+the route ends. The marker stage, the final stage, the project's checks
+and the sign-off did not run on top-t28, so the changed flow has neither
+a final marker count nor an LVS figure.
 
 5. Open
 =======
