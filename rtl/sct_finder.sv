@@ -236,24 +236,8 @@ module sct_finder
     assign out_coord[s] = coord_q;
   end
 
-  // Output addresses
-  // The window unit moves on to the next window once this one is taken, so
-  // the engines' copy of the addresses is loaded at the first fetch step.
-  logic [SLOTS-1:0][ADDR_BITS-1:0] out_addr;
-  logic                            addr_gated_clk;
-
-  sct_clock_gate u_addr_gate (
-    .clk       (clk),
-    .enable    (fetch && fetch_index_q == 2'd0),
-    .scan_en   (scan_en),
-    .gated_clk (addr_gated_clk)
-  );
-
-  always_ff @(posedge addr_gated_clk)
-    out_addr <= window_addr;
-
   // ==========================================================================
-  // Merge engines
+  // Search engines
   // ==========================================================================
 
   logic                            ram_enable_a;
@@ -284,7 +268,6 @@ module sct_finder
     .active_count   (count_q),
     .window_slots   (window_slots_q),
     .out_coord      (out_coord),
-    .out_addr       (out_addr),
     .ram_enable     (ram_enable_a),
     .ram_addr       (ram_addr_a),
     .ram_even_data  (coord_a0_data),
@@ -310,7 +293,6 @@ module sct_finder
     .active_count   (count_q),
     .window_slots   (window_slots_q),
     .out_coord      (out_coord),
-    .out_addr       (out_addr),
     .ram_enable     (ram_enable_b),
     .ram_addr       (ram_addr_b),
     .ram_even_data  (coord_b0_data),
