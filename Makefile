@@ -374,8 +374,8 @@ flat-timing:
 
 .PHONY: signoff
 
-SIDE_CPUS ?= 8-13
-SIDE_JOBS ?= 6
+SIDE_CPUS ?= 12-14
+SIDE_JOBS ?= 3
 
 SIGNOFF_TILE_STEPS = \
   "signoff-tile SIGNOFF_JOBS=$(SIDE_JOBS) SIGNOFF_RECORD=--record" \

@@ -5,8 +5,8 @@
 HOYA_SCT_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 HOYA_SCT_ROOT    := $(abspath $(HOYA_SCT_DIR)/../..)
 HOYA_SCT_BUILD   ?= $(HOYA_SCT_ROOT)/build/hoya_sct
-HOYA_SCT_CPUS    ?= 0-7
-HOYA_SCT_THREADS ?= 8
+HOYA_SCT_CPUS    ?= 0-11
+HOYA_SCT_THREADS ?= 12
 HOYA_SCT_ORFS     = $(HOYA_SCT_BUILD)/orfs/results/asap7/hoya_sct/base
 HOYA_SCT_SDC      = $(HOYA_SCT_ROOT)/constraints/hoya_sct.func.sdc \
                     $(HOYA_SCT_ROOT)/constraints/hoya_sct.shift.sdc
