@@ -1069,9 +1069,9 @@ def case_uneven_4_13_22():
     return uneven_case("uneven_4_13_22", 55, (4, 13, 22), 11, 3, ALTERNATE_TAILS)
 
 
-# A tail after every neighbour row of window 1, widening to 160 and back in
-# one case and 30 and 90 by turns in the other. The engine misses the full
-# rate on both, so they run in test=uneven_probe and not in test=masks.
+# Tails after window 1's neighbour rows that widen to 160 voxels and narrow
+# again in one case, and are 30 and 90 by turns in the other, so each slot
+# of that list after the first lies 11 to 161 entries past the one before.
 def case_uneven_widen_4_13():
     return uneven_case("uneven_widen_4_13", 56, (4, 13), 11, 2, (10, 20, 40, 80, 160, 40, 20, 10))
 

@@ -914,15 +914,8 @@ module hoya_sct_tb;
       run_full_rate("uneven_4_13");
       run_full_rate("uneven_13_22");
       run_full_rate("uneven_4_13_22");
-
-    end else if (test_name == "uneven_probe") begin
-      // The engine misses the full rate on both cases, so this test is left
-      // out of the sign-off's bench list. A slow case counts as a miss and
-      // the second case still runs.
       run_full_rate("uneven_widen_4_13");
-      print_figure("uneven_widen_4_13_cycles_per_pair", compute_cycles);
       run_full_rate("uneven_alternate_4_13");
-      print_figure("uneven_alternate_4_13_cycles_per_pair", compute_cycles);
 
     end else if (test_name == "full_rate") begin
       if (!$value$plusargs("case=%s", single_case))
