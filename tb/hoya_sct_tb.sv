@@ -696,6 +696,7 @@ module hoya_sct_tb;
         fail($sformatf("block %0d has %0d active offset, too few for the full rate", b, block_offsets[b]));
     if (weight_beats != longint'(SET_BEATS) * pairs)
       fail($sformatf("case is not at full residency: %0d weight beats for %0d pairs", weight_beats, pairs));
+    $display("SPAN %s %0d cycles for %0d weight beats", case_name, compute_cycles, weight_beats);
     if (compute_cycles != weight_beats)
       miss($sformatf("full residency: %0d weight beats took %0d cycles from first to last, %0.4f cycles a pair",
                      weight_beats, compute_cycles, real'(compute_cycles) / real'(pairs)));
