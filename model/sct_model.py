@@ -1020,37 +1020,46 @@ def case_spread_13_14_22():
     return planes_case("spread_13_14_22", 51, (13, 14, 22), False, 52)
 
 
-# Neighbours spaced unevenly: a voxel at x = 101 in rows y = 0 to 7 and 20
-# to 27 of each plane from z = 10. The outputs fill one of the planes z = 10
-# and 11, and in the other one each row from y = 20 to 27 is followed by a
-# tail of voxels at x = 200 and above that is no output's neighbour, with
-# tails[i] voxels after row 20 + i. Window 1's outputs lie one entry apart
-# and their neighbours in the tail plane 1 + tails[i] apart. With tails of
-# 90 and 0 by turns, neither the outputs' distance nor the previous
-# pointers' stride predicts a far target, and slots 1, 3, 5 and 7 of that
-# list each gallop to a target 45 pairs on.
+# Neighbours spaced unevenly: a voxel at x = 101 in rows y = 0 to 7 (window
+# 0) and from y = 20 on (window 1 and later) of each plane from z = 10. The
+# outputs fill one plane, and their neighbours at offsets 4, 13 and 22 lie
+# in the planes below, at and above it. In a plane that tails names, window
+# w's row i is followed by tails[z][8 (w - 1) + i] voxels at x = 200 and
+# above that are no output's neighbour, so consecutive rows of that plane
+# lie 1 + tail entries apart. With tails of 90 and 0 by turns, neither the
+# outputs' distance nor the previous pointers' stride predicts a far target,
+# and slots 1, 3, 5 and 7 of that list each gallop to a target 45 pairs on.
 def uneven_case(name, seed, offsets, output_plane, planes, tails):
     case = Case(name, seed)
     case.mask(offset_mask(offsets))
-    tail_plane = 21 - output_plane
+    later_rows = len(next(iter(tails.values())))
+    rows = list(range(SLOTS)) + list(range(20, 20 + later_rows))
     voxels = []
     for z in range(10, 10 + planes):
-        for y in list(range(8)) + list(range(20, 28)):
+        for y in rows:
             voxels.append((pack(101, y, z), int(z == output_plane)))
-            if z == tail_plane and y >= 20:
-                voxels += [(pack(x, y, z), 0) for x in range(200, 200 + tails[y - 20])]
+            if z in tails and y >= 20:
+                voxels += [(pack(x, y, z), 0) for x in range(200, 200 + tails[z][y - 20])]
+
+    # row addresses from the tail lengths
+    row_address = {}
+    start = 0
+    for z in range(10, 10 + planes):
+        lengths = (0,) * SLOTS + tuple(tails.get(z, (0,) * later_rows))
+        row_address[z] = [start + i + sum(lengths[:i]) for i in range(len(rows))]
+        start += len(rows) + sum(lengths)
+
     address = {c: a for a, (c, _) in enumerate(voxels)}
     outputs = [a for a, (_, output) in enumerate(voxels) if output]
-    tail_offset = offset_index(tail_plane - output_plane, 0, 0)
-    targets = [address[neighbour_target(voxels[a][0], tail_offset)] for a in outputs]
-    output_start = 16 + sum(tails) if output_plane == 11 else 0
-    tail_start = 0 if tail_plane == 10 else 16
-    assert len(tails) == SLOTS, name
-    assert len(voxels) == 16 * planes + sum(tails), name
-    assert tail_offset in offsets, name
-    assert outputs == list(range(output_start, output_start + 2 * SLOTS)), name
-    assert targets[:8] == list(range(tail_start, tail_start + 8)), name
-    assert targets[8:] == [tail_start + 8 + i + sum(tails[:i]) for i in range(8)], name
+    assert later_rows % SLOTS == 0, name
+    assert all(len(lengths) == later_rows for lengths in tails.values()), name
+    assert len(voxels) == start, name
+    assert outputs == row_address[output_plane], name
+    for k in offsets:
+        dz, dy, dx = offset_delta(k)
+        assert dy == 0 and dx == 0, name
+        targets = [address[neighbour_target(voxels[a][0], k)] for a in outputs]
+        assert targets == row_address[output_plane + dz], name
     return send_full_block(case, voxels, offsets)
 
 
@@ -1058,26 +1067,26 @@ ALTERNATE_TAILS = (90, 0) * 4
 
 
 def case_uneven_4_13():
-    return uneven_case("uneven_4_13", 53, (4, 13), 11, 2, ALTERNATE_TAILS)
+    return uneven_case("uneven_4_13", 53, (4, 13), 11, 2, {10: ALTERNATE_TAILS})
 
 
 def case_uneven_13_22():
-    return uneven_case("uneven_13_22", 54, (13, 22), 10, 2, ALTERNATE_TAILS)
+    return uneven_case("uneven_13_22", 54, (13, 22), 10, 2, {11: ALTERNATE_TAILS})
 
 
 def case_uneven_4_13_22():
-    return uneven_case("uneven_4_13_22", 55, (4, 13, 22), 11, 3, ALTERNATE_TAILS)
+    return uneven_case("uneven_4_13_22", 55, (4, 13, 22), 11, 3, {10: ALTERNATE_TAILS})
 
 
 # Tails after window 1's neighbour rows that widen to 160 voxels and narrow
 # again in one case, and are 30 and 90 by turns in the other, so each slot
 # of that list after the first lies 11 to 161 entries past the one before.
 def case_uneven_widen_4_13():
-    return uneven_case("uneven_widen_4_13", 56, (4, 13), 11, 2, (10, 20, 40, 80, 160, 40, 20, 10))
+    return uneven_case("uneven_widen_4_13", 56, (4, 13), 11, 2, {10: (10, 20, 40, 80, 160, 40, 20, 10)})
 
 
 def case_uneven_alternate_4_13():
-    return uneven_case("uneven_alternate_4_13", 57, (4, 13), 11, 2, (30, 90) * 4)
+    return uneven_case("uneven_alternate_4_13", 57, (4, 13), 11, 2, {10: (30, 90) * 4})
 
 
 CASES = [
