@@ -1089,6 +1089,15 @@ def case_uneven_alternate_4_13():
     return uneven_case("uneven_alternate_4_13", 57, (4, 13), 11, 2, {10: (30, 90) * 4})
 
 
+# Unevenly spaced neighbours at both dz = -1 and dz = +1 of window 1, each
+# 11 to 71 entries past the one before. Engine 0 takes the first and third
+# active offsets, so it has both lists within one window's 192 weight
+# cycles.
+def case_uneven_both_4_13_22():
+    tails = {10: (10, 30, 60, 20, 45, 15, 50, 0), 12: (50, 20, 12, 70, 25, 40, 12, 0)}
+    return uneven_case("uneven_both_4_13_22", 58, (4, 13, 22), 11, 3, tails)
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -1137,6 +1146,7 @@ CASES = [
     case_uneven_4_13_22,
     case_uneven_widen_4_13,
     case_uneven_alternate_4_13,
+    case_uneven_both_4_13_22,
 ]
 
 
