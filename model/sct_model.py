@@ -1098,6 +1098,39 @@ def case_uneven_both_4_13_22():
     return uneven_case("uneven_both_4_13_22", 58, (4, 13, 22), 11, 3, tails)
 
 
+# Random tails from window 1 on in the given planes, with N = 512. Each
+# plane's share of the spare voxels is one long tail of 101 to 140 and a
+# random split of the rest among its other rows, so the gaps of each of
+# its lists run from 0 to over 100 entries and differ from window to
+# window.
+def random_case(name, seed, offsets, output_plane, planes, windows, tailed):
+    rng = random.Random(seed)
+    later_rows = SLOTS * (windows - 1)
+    spare = MAX_VOXELS - planes * SLOTS * windows
+    tails = {}
+    for number, z in enumerate(tailed):
+        share = spare // len(tailed) + int(number < spare % len(tailed))
+        long_tail = rng.randint(101, 140)
+        rest = share - long_tail
+        cuts = sorted(rng.randint(0, rest) for _ in range(later_rows - 2))
+        lengths = [high - low for low, high in zip([0] + cuts, cuts + [rest])]
+        lengths.insert(rng.randrange(later_rows), long_tail)
+        tails[z] = tuple(lengths)
+
+        # gaps between the plane's rows, the tail after its last row left out
+        gaps = lengths[:-1]
+        assert min(gaps) == 0 and max(gaps) > 100, name
+    return uneven_case(name, seed, offsets, output_plane, planes, tails)
+
+
+def case_random_4_13():
+    return random_case("random_4_13", 59, (4, 13), 11, 2, 4, (10,))
+
+
+def case_random_4_13_22():
+    return random_case("random_4_13_22", 60, (4, 13, 22), 11, 3, 3, (10, 11, 12))
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -1147,6 +1180,8 @@ CASES = [
     case_uneven_widen_4_13,
     case_uneven_alternate_4_13,
     case_uneven_both_4_13_22,
+    case_random_4_13,
+    case_random_4_13_22,
 ]
 
 
