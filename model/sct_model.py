@@ -1131,6 +1131,15 @@ def case_random_4_13_22():
     return random_case("random_4_13_22", 60, (4, 13, 22), 11, 3, 3, (10, 11, 12))
 
 
+# Window 2's neighbours at dz = +1 packed at the end of a 512-voxel list
+# (addresses 504 to 511), 325 entries and more past window 1's, which are
+# themselves spaced unevenly.
+def case_end_13_22():
+    tails = {11: (0, 40, 0, 90, 0, 10, 0, 324) + (0,) * SLOTS}
+    assert 2 * 3 * SLOTS + sum(tails[11]) == MAX_VOXELS
+    return uneven_case("end_13_22", 61, (13, 22), 10, 2, tails)
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -1182,6 +1191,7 @@ CASES = [
     case_uneven_both_4_13_22,
     case_random_4_13,
     case_random_4_13_22,
+    case_end_13_22,
 ]
 
 

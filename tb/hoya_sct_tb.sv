@@ -920,6 +920,7 @@ module hoya_sct_tb;
       run_full_rate("uneven_both_4_13_22");
       run_full_rate("random_4_13");
       run_full_rate("random_4_13_22");
+      run_full_rate("end_13_22");
 
     end else if (test_name == "full_rate") begin
       if (!$value$plusargs("case=%s", single_case))
