@@ -696,6 +696,7 @@ module hoya_sct_tb;
         fail($sformatf("block %0d has %0d active offset, too few for the full rate", b, block_offsets[b]));
     if (weight_beats != longint'(SET_BEATS) * pairs)
       fail($sformatf("case is not at full residency: %0d weight beats for %0d pairs", weight_beats, pairs));
+    $display("SPAN %s %0d cycles for %0d weight beats", case_name, compute_cycles, weight_beats);
     if (compute_cycles != weight_beats)
       miss($sformatf("full residency: %0d weight beats took %0d cycles from first to last, %0.4f cycles a pair",
                      weight_beats, compute_cycles, real'(compute_cycles) / real'(pairs)));
@@ -914,15 +915,12 @@ module hoya_sct_tb;
       run_full_rate("uneven_4_13");
       run_full_rate("uneven_13_22");
       run_full_rate("uneven_4_13_22");
-
-    end else if (test_name == "uneven_probe") begin
-      // The engine misses the full rate on both cases, so this test is left
-      // out of the sign-off's bench list. A slow case counts as a miss and
-      // the second case still runs.
       run_full_rate("uneven_widen_4_13");
-      print_figure("uneven_widen_4_13_cycles_per_pair", compute_cycles);
       run_full_rate("uneven_alternate_4_13");
-      print_figure("uneven_alternate_4_13_cycles_per_pair", compute_cycles);
+      run_full_rate("uneven_both_4_13_22");
+      run_full_rate("random_4_13");
+      run_full_rate("random_4_13_22");
+      run_full_rate("end_13_22");
 
     end else if (test_name == "full_rate") begin
       if (!$value$plusargs("case=%s", single_case))
