@@ -291,22 +291,6 @@ ci-flow:
 	$(MAKE) --no-print-directory -f flow/hoya_sct/hoya_sct.mk $(CI_TILE_VIEWS) views hoya_sct-synth
 	signoff run signoff/hoya_sct.toml --early build/hoya_sct/1_synth.v --out build/signoff/hoya_sct.early
 
-# Full windows whose targets at one offset lie apart by spacings that the
-# finder still takes below one weight beat a cycle. The test stays out of
-# the sign-off's bench list while it fails (README, Known weaknesses).
-PROBE := build/uneven_probe
-PROBE_FILES = $(shell python3 -c 'import json; d = json.load(open("designs/hoya_sct.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-
-.PHONY: uneven-probe
-
-uneven-probe:
-	sh scripts/sim_models.sh $(PROBE)/models
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
-	  --top-module hoya_sct_tb -Mdir $(PROBE)/obj \
-	  $(PROBE)/models/*.v sim/models/ICGx1_ASAP7_75t_L.v $(PROBE_FILES) > $(PROBE)/build.log 2>&1
-	$(PROBE)/obj/Vhoya_sct_tb +test=uneven_probe | tee $(PROBE)/run.log
-	grep -q '^BENCH PASS' $(PROBE)/run.log
-
 # ============================================================================
 # Stage balance, Vt mix and flat checks
 # ============================================================================

@@ -269,9 +269,8 @@ takes weights only as fast as the drain frees the tiles' drain buffers. The
 weight-span figure of such a block leaves out its last window's drain and so
 lies below 16 cycles a pair. Sparse windows take at least the same eight
 cycles for each weight set, and longer where the neighbour search for the
-set's offset has not finished (each of the two merge engines passes two
-entries a cycle), so their rate falls toward one weight set per eight cycles,
-or below it where a window's outputs lie far apart in the list.
+set's offset has not finished, so their rate falls toward one weight set per
+eight cycles.
 
 The throughput figures are measured as follows:
 

@@ -68,7 +68,7 @@ Unit                 Function
 ==================== ==========================================================
 ``sct_ingest``       Stream parser, configuration, SRAM writes, status requests
 ``sct_window``       Output flags, next window's output addresses
-``sct_finder``       Two merge engines with the offsets' pointers, hit lists
+``sct_finder``       Two search engines with the offsets' pointers, hit lists
 ``sct_sequencer``    Weight-set schedule, bank swaps, hit issue, start tokens,
                      drain start
 ``sct_broadcast``    Feature read select, ``feat_q``, row registers
@@ -88,56 +88,40 @@ field, and a field that leaves its range has no neighbour. It advances p_k
 while coord[p_k] < target and records a hit when they are equal. Translation
 keeps the sorted order, so every pointer only moves forward through a block.
 
-Each of the two merge engines has its own copy of the coordinate list, split
-into even and odd entries across two SRAMs, so one read returns the pair of
-entries 2i and 2i+1 from the same word address of both SRAMs. The entry at
-N and above is ignored, so stale entries of an earlier, larger block never
-hit. The engines take the active offsets alternately in ascending order, so
-every mask is split evenly and two active offsets run in parallel. Each engine
-passes one pair of entries, or settles one slot, every cycle. The SRAM data
-is registered before the compare, so the loop from the compare to the next
-SRAM address holds only a select among registered addresses.
+Each of the two search engines has its own copy of the coordinate list,
+split into even and odd entries across two SRAMs, so one read returns the
+pair of entries 2i and 2i+1 from the same word address of both SRAMs. The
+entry at N and above is ignored, so stale entries of an earlier, larger
+block never hit. The engines take the active offsets alternately in
+ascending order, so every mask is split evenly and two active offsets run in
+parallel.
 
-Each list ends by saving its pointer, where the offset's list of the next
-window starts. In a block's first window no pointer has been saved, so each
-list is preceded by a binary search of the engine's own copy for slot 0's
-target. The search finds the last pair whose even entry lies below the
-target and is in the block, in eight steps of two cycles (a read and a
-registered compare), and the list's merge starts at that pair. A field of
-the target that falls below zero is cleared in the search, together with the
-fields below it, so no neighbour of a later slot lies before the start. On
-an unsorted block the search still ends after eight steps, wherever it
-lands.
+An engine works through one list at a time, the eight slots of the window at
+one offset. It forms the eight targets at once and keeps for each slot the
+interval of entries in which the slot's result lies, the first entry at or
+above the target from the offset's pointer on. Every pair read is compared
+with all eight targets and narrows the interval of every slot that it falls
+in. A slot has settled when its interval is empty, and it has a hit when the
+entry at its result equals the target. The list ends when every slot has
+settled. The pointer then moves to the result of the last live slot (one
+that holds an output and whose target is in range), which is where a merge
+through the list would stop, and is saved for the offset's
+list of the next window. In a block's first window every pointer starts at
+entry 0.
 
-A slot that walks two pairs without settling gallops. The engine goes on
-merging the two pairs already read, and meanwhile reads the pairs 4, 8, 16
-and so on past the pair where the gallop began, one a cycle, until a pair's
-even entry is not below the target or the pair lies past the end. A slot
-that settles on one of the two merged pairs goes on walking, with its next
-reads put back in order. Otherwise the merge resumes at the last pair read
-below the target. From a distance of 16 pairs on, a binary search of the
-interval behind the overshooting pair (two cycles a step) first narrows it
-to four pairs. A target 4 to 9 pairs past the slot's first pair so costs
-three cycles more than the walk, and one G pairs further on about
-2 log2 G + 8 cycles rather than G (20 cycles at 45 pairs). The list keeps
-its slot, hits and targets. Each slot gallops at most once, so an unsorted
-block still ends.
-
-A slot can also move its merge ahead in its first compare, when it would
-otherwise walk far. Three pairs are candidates. The slot's own bound is the
-pair of the output's own entry for offsets 13 to 26, whose targets lie at or
-above the output coordinate, and the pair of the entry before it for offset
-12. The bound is safe in a sorted block. The two predictions move the
-previous slot's final pointer on by the distance between the two outputs'
-addresses, or by the distance between the two previous slots' final
-pointers (from slot 2 on). The latest candidate is taken if it lies at least
-three pairs past the pair in compare, and the merge resumes there after
-two cycles. When a prediction was taken and its even entry lies above the
-target, that compare settles nothing, since the target may lie behind it,
-and the merge resumes at the bound or at the pair after the one in compare,
-whichever is later. Targets that lie apart in step with their outputs, or
-evenly apart, are so reached in about four cycles a slot. Each slot makes at
-most one such move and one return, so an unsorted block still ends.
+The reads of a list come in two parts. The engine first reads the pairs 0 to
+4, 8, 16, 32, 64 and 128 past the pointer's pair, one a cycle, as long as an
+open slot reaches past the next one. Targets within four pairs of the pointer
+settle there, as in a merge, and every other slot is left within one of the
+doubling steps. Then in each cycle the first open slot that no read in
+flight can narrow takes a read at the middle of its interval. The SRAM data
+is registered before the compare and the intervals after it, so no path runs
+from the SRAM data to the next address, and a read narrows the intervals in
+the third cycle after its address. Up to three reads for different slots are
+in flight. Each read that a slot takes at least halves its interval, which
+the first part leaves at most 254 entries wide, so a list takes at most 10
+reads in its first part and 7 for each slot, whatever the spacing of its
+targets. An unsorted block therefore ends as well.
 
 The window unit holds the 512 output flags, written in address order during
 the load, and finds the next window's output addresses by scanning 64-bit
@@ -571,7 +555,7 @@ mapped on its own, so an inversion that crosses a module port keeps its
 inverter, where the flat synthesis absorbs it into the gate on the other
 side. The flat synthesis also has 17 fewer flip-flops, because it merges
 registers of two instances that hold the same value, such as the first
-active offset that both merge engines register. The split by unit is therefore a close guide, and only the flat
+active offset that both finder engines register. The split by unit is therefore a close guide, and only the flat
 count is held to the limit. ``sct_pkg`` holds parameters only.
 
 12.3 Outline
@@ -644,11 +628,12 @@ sign-off.
 ``make test`` runs the sign-off's bench, mutant and coverage checks on the
 RTL of both levels. The tile's mutants are drawn in its RTL and run in the
 top's testbench, which reaches the tile only through the top. Coverage
-excludes points of two kinds (2 of 36 in the tile, 3 of 439 in the top),
-each with its reason in the sign-off configuration:
-the clear of the enable check's counter in ``sct_check_enable``, which only
-a reset shorter than four edges reaches, and the ``default`` arm of the
-finder engine's state decode, which no input reaches.
+excludes the clear of the enable check's counter in ``sct_check_enable``,
+which only a reset shorter than four edges reaches, with its reason in the
+sign-off configuration (2 of 36 points in the tile, 2 of 457 in the top at
+commit 210e00e). The ``default`` arm of the finder engine's state decode is
+the one point of the top left uncovered, since the state register only
+takes its five named values.
 
 Two control mutants of the tile survive and stay listed. Both hold the
 tile's registered reset (``rst_n_q``) inactive, one in ``feat_start_q`` and

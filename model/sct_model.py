@@ -867,8 +867,8 @@ def case_straddle_4_10_22():
 # run of voxels at x = 200 and above. Every list of window 1 starts at
 # window 0's pointer, about 120 pairs before its first slot. Runs of 14
 # voxels put the later slots eight pairs apart. At offsets 13 and 14 each
-# slot moves straight to its own bound, so far_case below covers the
-# gallop from a far pointer.
+# slot's neighbour is its own output or the next entry, and far_case below
+# covers a far first target at offsets below 12.
 def jump_case(name, seed, offsets, row, tail):
     case = Case(name, seed)
     case.mask(offset_mask(offsets))
@@ -895,9 +895,9 @@ def case_jump_13_14():
 # Each row holds voxels at x = 100 to 102 with the output at x = 101 in the
 # upper plane, and window 1's rows end in tails at x = 200 and above. Every
 # list of window 1 starts at window 0's pointer, about 100 pairs before slot
-# 0's target, so slot 0 gallops. The later outputs lie 3 + upper tail
-# entries apart and their dz = -1 neighbours 3 + lower tail, so each
-# prediction lies past its target and the slot walks the whole gap.
+# 0's target. The later outputs lie 3 + upper tail entries apart and their
+# dz = -1 neighbours 3 + lower tail, so the outputs' distance overstates
+# the distance between their neighbours.
 def far_case(name, seed, offsets, row, lower_tail, upper_tail):
     case = Case(name, seed)
     case.mask(offset_mask(offsets))
@@ -1026,9 +1026,10 @@ def case_spread_13_14_22():
 # in the planes below, at and above it. In a plane that tails names, window
 # w's row i is followed by tails[z][8 (w - 1) + i] voxels at x = 200 and
 # above that are no output's neighbour, so consecutive rows of that plane
-# lie 1 + tail entries apart. With tails of 90 and 0 by turns, neither the
-# outputs' distance nor the previous pointers' stride predicts a far target,
-# and slots 1, 3, 5 and 7 of that list each gallop to a target 45 pairs on.
+# lie 1 + tail entries apart. With tails of 90 and 0 by turns, the targets
+# of slots 1, 3, 5 and 7 of that list lie 45 pairs past the slot before,
+# and neither the outputs' distance nor the previous targets' distance
+# gives the next one.
 def uneven_case(name, seed, offsets, output_plane, planes, tails):
     case = Case(name, seed)
     case.mask(offset_mask(offsets))
