@@ -169,6 +169,12 @@ the route ends. The marker stage, the final stage, the project's checks
 and the sign-off did not run on top-t28, so the changed flow has neither
 a final marker count nor an LVS figure.
 
+The detailed route ended with the session that started it. It was
+started again from the global route database at 20:35 on the next day,
+as ``make signoff`` at 34465e6, and stopped after 12 minutes, still in
+pin access, to give the build machine to top-t29 (record of top-t29),
+which lays out the top with the finder's search and the same flow.
+
 5. Open
 =======
 

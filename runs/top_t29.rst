@@ -91,3 +91,54 @@ the RTL.
 The search costs 5,337 cells of the top's synthesis (eight 32-bit
 targets, sixteen 32-bit compares and eight intervals in each engine),
 which the sign-off's size check allows.
+
+2. Layout of the top
+====================
+
+Top-t29 ran ``make signoff`` at 62a24a0 (the RTL of 210e00e and the flow
+of a470770, with the top's flow at 12 threads on CPUs 0 to 11 and the
+side streams on CPUs 12 to 14). The tile's stamps were current, so the
+tile is top-t28's layout of the inputs of 2aef480 and was not built
+again. The top ran from synthesis as follows.
+
+=============================== ========== ==================================
+Stage                           Ended      Figures
+=============================== ========== ==================================
+Synthesis                       20:49      42,248 cells with the 24 macros
+                                           (36,911 at ad2aecd)
+Floorplan, grid, scan           20:50
+Global placement                21:37
+Placement repair                21:39      setup +19.5 ps at SS, worst
+                                           reg2reg at ``u_coord_ram_a1``'s
+                                           address; hold +7.5 ps
+Clock tree                      21:56      insertion 564.6 ps, skew
+                                           70.9 ps at SS
+Global route stage              23:16      no gcell over in any route (the
+                                           first route after 43 extra
+                                           rounds); 472 delay cells; setup
+                                           +5.4 ps at SS, hold -29.9 ps at
+                                           FF; clock 648.2 ps, skew
+                                           146.0 ps at SS
+Detailed route                  stopped    started 23:16; 13,679
+                                           violations at 30% of its first
+                                           round, 29.0 GB
+=============================== ========== ==================================
+
+The worst setup path after the global route stage runs from the drain's
+read pointer into the hit-list head of engine 1 (``u_fifo_b.head[17]``)::
+
+   Startpoint: u_drain.read_ptr_q[0]$_SDFFE_PN0N_
+   Endpoint: u_finder.u_fifo_b.head[17]$_DFF_P_
+                               5.4   slack (MET)
+
+The one hold miss is ``scan_en`` into tile 15, where the hold stage finds
+no setup room for a delay cell::
+
+   hold_cells: no setup room for a delay cell at tile[15].u_tile/scan_en (hold FF -29.9 SS -2.2, setup -758.5 ps)
+
+The detailed route was stopped with the landing of this release, before
+its first round ended, so the run has no marker count, no marker stage,
+no GDS and no sign-off figure, and the LVS question of the record of
+top-t28 is still open. The clock figures of the global route stage, over
+the limits at SS, were not traced further; they are estimates before the
+detailed route.

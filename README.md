@@ -12,39 +12,48 @@ every 8 cycles (512 multiply-accumulates a cycle).
 
 ![Placed top (run rel-6, commit ad2aecd, converted as `make pictures` does): feature SRAMs in the west column, coordinate SRAMs, control and the weight stages in the band, the 4 x 4 tile array in the east with a lane of row registers along tile column 0 in each channel and the tiles' input drivers in the channel crossings, the drain FIFO and collectors in the strip below it](runs/hoya_sct_placed.png)
 
-This is **release 1.0**, and the design is **not signed off**. The tile
-passes its sign-off run. The top is routed with the current RTL (the
-finder's gallop of ad2aecd) and leaves its sign-off run open on the
-closure items below, each of which stands with its figure in
-`signoff/pending`. Its routing flow has changed since its last release
-run (a470770, below), and the changed flow has not yet reached the
-top's sign-off.
+This is **release 1.0**, and the design is **not signed off**. The last
+finished layout is rel-6's (tile at 2aef480, top at ad2aecd), and the
+hand-off views are of it. That layout has neither of the two changes
+below, so it holds the finder's gallop and the routing flow of rel-5.
 
+- **Finder**: at 210e00e each engine searches the eight slots of a list at
+  once, one pair read a cycle compared with every target (specification,
+  section 3.1), in place of the merge walk with its start search,
+  predictions and gallop. `uneven_widen_4_13` and
+  `uneven_alternate_4_13`, which took 264 and 268 cycles for 256 weight
+  beats with the gallop, take 256 and now run in `test=masks`, the
+  sign-off's list, with four new full-rate cases of uneven, random and
+  end-of-list spacings (record `runs/top_t29.rst`, section 1). The hit
+  latency is unchanged. The top's synthesis grows from 36,911 to 42,248
+  cells.
 - **LVS at the tiles' edges**: `make signoff` at 518260b (the flow of
   rel-6) failed on two other build machines on two LVS shorts between
   top nets and tile input nets (`net25200` to `tile_in_10_272_net`,
-  `net34625` to `tile_in_15_525_net`), which the pending list does not
-  cover; rel-6 on this project's build machine passed LVS. Such a short
-  is a top wire that reaches into a tile, over tile metal that the
-  abstract hides. Since a470770 the global route counts the detailed
-  route's strips at the tiles' west edges, and the marker stage, now in
-  the chain, routes again the nets around every marker in a tile or
-  between nets (record `runs/top_t28.rst`). Run top-t28 (a470770, on a new build
-  machine) built both levels from an empty build folder and ran the top's
-  global route stage with the strips without a gcell over (setup +1.7 ps
-  at SS, hold -11.2 ps at FF, 89 delay cells); its detailed route had not
-  ended when this was written, so the changed flow has no marker count
-  and no LVS figure yet, and whether it clears the shorts is not known.
-
+  `net34625` to `tile_in_15_525_net`); rel-6 on this project's build
+  machine passed LVS. Such a short is a top wire that reaches into a
+  tile, over tile metal that the abstract hides. Since a470770 the
+  global route counts the detailed route's strips at the tiles' west
+  edges, and the marker stage, in the chain, routes again the nets around
+  every marker in a tile or between nets (record `runs/top_t28.rst`).
+  No route of that flow has ended yet, so there is no marker count and
+  no LVS figure for it.
+- **Run top-t29** (`make signoff` at 62a24a0, both changes, tile of
+  top-t28's build with inputs unchanged since 2aef480; record
+  `runs/top_t29.rst`, section 2) placed the top at setup +19.5 ps and
+  ended its global route stage with no gcell over in any route, setup
+  +5.4 ps at SS, hold -29.9 ps at FF at one endpoint (`scan_en` into tile
+  15) and 472 delay cells. Its detailed route started at 23:16 at 12
+  threads and was stopped with this release's landing before it ended,
+  so top-t29 has no routed top and no sign-off figure. The next top
+  layout starts again from its global route database.
 - **Release run rel-6** (`make signoff` at ad2aecd; record
   `runs/top_rel6.rst`) built the top from synthesis to GDS with the
-  gallop and ran both sign-off runs and every own check. The top's flow
-  is that of rel-5.
+  gallop and ran both sign-off runs and every own check.
 - **Tile**: the tile is rel-5's design (inputs unchanged since 2aef480),
-  laid out again from those inputs in the build folder of rel-6. In rel-6
-  `SIGNOFF PASS sct_tile` (setup +152.8 ps at SS, hold +5.1 ps at FF), and
-  its floorplan, scan, stage-balance (spread 51.9 ps) and four-state reset
-  checks pass.
+  and neither change touches it. In rel-6 `SIGNOFF PASS sct_tile` (setup
+  +152.8 ps at SS, hold +5.1 ps at FF), and its floorplan, scan,
+  stage-balance (spread 51.9 ps) and four-state reset checks pass.
 - **Top**: routed in rel-6 with 54 router markers (34 against the
   detailed route's strips only, 14 between a net and a tile at five
   places at the tiles' edges, none at a tile clock pin, and 6 Rect_Only on
@@ -61,36 +70,24 @@ top's sign-off.
 - **Hand-off views**: `make macro-views` builds them from rel-6's routed
   top, and `make check-macro-views` passes on them (integration notes,
   section 5).
-- **RTL**: frozen at 1164a8e (latency 9 cycles), with six changes since,
-  each made for a failing test: the tile chains' scan outputs gated by
-  `scan_en` (5e456a8); `drain_last` and `drain_status` low whenever
-  `drain_valid` is, also in a reset (2a82027, `test=reset_drain`); in a
-  block's first window each merge list starts where a binary search of the
-  coordinate list finds its first target (0a2fb0f, `test=masks`); a slot
-  that its list walks far takes a search for its own target, so a block at
-  the coordinate range's edge ends (8329fd7, `test=limits`; the gallop
-  below has since taken the search's place); a slot moves its merge ahead
-  in its first compare, to its own entry's pair (offsets 12 to 26) or to a
-  prediction from the outputs' distance or the previous pointers' stride,
-  which its first compare checks (1a1ac52, `test=masks`); and a slot whose
-  walk passes two pairs gallops, reading the pairs 4, 8, 16 and so on past
-  it one a cycle, and resumes its merge just before its target (ad2aecd,
-  `test=masks` with `uneven_4_13`, `uneven_13_22` and `uneven_4_13_22`).
-  Full residency so takes one weight beat a cycle where a window's
-  outputs or their neighbours lie far apart in the list, evenly or not,
-  except for the two spacings under Known weaknesses. None of the last
-  four changes the hit latency. 1e48a88 only moves three declarations of
-  the finder engine ahead of their first use, which Icarus needs.
+- **RTL**: frozen at 1164a8e (latency 9 cycles), with these changes
+  since, each made for a failing test: the tile chains' scan outputs
+  gated by `scan_en` (5e456a8); `drain_last` and `drain_status` low
+  whenever `drain_valid` is, also in a reset (2a82027,
+  `test=reset_drain`); the finder's first-window start search (0a2fb0f),
+  its search for a far slot's own target (8329fd7), its predictions
+  (1a1ac52) and its gallop (ad2aecd), all replaced at 210e00e by the
+  search of all eight slots above (`test=masks`). None changes the hit
+  latency.
 - **ECO stages**: the hold ECO on the routed database (`make
   hoya_sct-eco`, `flow/hoya_sct/eco.tcl`) stands outside the build's
   chain and CI. It last ran at commit 0e771ff, on top-t6's route (run
   top-e3, stopped before its route ended), and has not run on a later
-  top, rel-6's among them. The marker stage (`make hoya_sct-markers`,
+  top. The marker stage (`make hoya_sct-markers`,
   `flow/hoya_sct/markers.tcl`) stands in the chain since a470770, between
-  the detailed route and the final stage; rel-6's route did not pass
-  through it. It has not run on a route of a470770 yet; on the routed tile it routed
-  120 nets around two made-up markers again to no marker in 58 minutes
-  at 4 threads (run tile-m1).
+  the detailed route and the final stage. It has not run on a route of
+  the top yet; on the routed tile it routed 120 nets around two made-up
+  markers again to no marker in 58 minutes at 4 threads (run tile-m1).
 
 ![Routed top (run rel-6, final stage at commit ad2aecd, converted as `make pictures` does): signal layers M2 to M7; the drain runs south over the tile array on M7 and the channels between tile rows carry the lanes](runs/hoya_sct_routed.png)
 
@@ -102,24 +99,24 @@ earlier runs.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Function, bit-exact to the model | every run passes | 15 of 15 runs of the sign-off's list pass, with the full-residency cube, slab, gap, straddle, jump, apart, spread and uneven cases and the blocks at the coordinate range's edges; `test=uneven_probe`, outside the list, gives correct results and fails on its rate (Known weaknesses) | ad2aecd, rel-6 top sign-off; e9bbbfd (`make uneven-probe`) | closed on RTL |
-| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top: the mutation items pass with no survivor | tile: 2aef480, rel-6 tile sign-off; top: ad2aecd, rel-6 top sign-off | closed |
-| RTL line and branch coverage | 90% | tile and top pass the coverage check, with 2 of the top's 544 points excluded, with their reason | 2aef480 (tile) and ad2aecd (top), rel-6 sign-off | closed |
+| Function, bit-exact to the model | every run passes | 12 of 12 runs of the sign-off's list pass on the RTL, with the full-residency cube, slab, gap, straddle, jump, apart, spread, uneven, random and end cases of `test=masks` and the blocks at the coordinate range's edges | 210e00e, Verilator (record top_t29, section 1) | closed on RTL |
+| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top: the mutation items pass, with six survivors in the finder engine (Known weaknesses) | tile: 2aef480, rel-6 tile sign-off; top: 210e00e with the tests of c52780b, `make test`'s top items | passes; six survivors open |
+| RTL line and branch coverage | 90% | tile and top pass the coverage check; top 2 of 457 points excluded with their reason, and the finder engine's `default` state arm the one point left uncovered | 2aef480 (tile, rel-6); 210e00e (top, `make test`'s top items) | closed |
 | Gate-level runs | every run passes | 24 of 24 on the tile's netlist; 24 of 24 on the top's final netlist | 2aef480 (tile) in rel-6's tile sign-off; ad2aecd (top), rel-6 sign-off | closed |
-| Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run); one weight beat a cycle from first to last in the cube, slab, gap, straddle, jump, apart, spread and uneven cases of `test=masks` (full windows with voxels between or inside them that are no output's neighbour, or with outputs or neighbours far apart in the list, evenly or not); 264 and 268 cycles for 256 beats in the two cases of `test=uneven_probe` | ad2aecd, rel-6 top sign-off; e9bbbfd (`make uneven-probe`) | closed but for the two spacings of `test=uneven_probe` |
-| Throughput over whole blocks, load included | recorded | 8.4482 | ad2aecd, rel-6 top sign-off | recorded |
-| Sparse throughput | recorded | 53.76 cycles a pair | ad2aecd, rel-6 top sign-off | recorded |
+| Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run); one weight beat a cycle from first to last in every full-rate case of `test=masks`, among them `uneven_widen_4_13` and `uneven_alternate_4_13` (256 cycles for 256 beats; 264 and 268 with the gallop of ad2aecd) and the random spacings at N = 512 | 210e00e, Verilator (record top_t29, section 1) | closed on RTL |
+| Throughput over whole blocks, load included | recorded | 8.4446 (8.4482 at ad2aecd) | 210e00e, Verilator | recorded |
+| Sparse throughput | recorded | 53.76 cycles a pair (unchanged) | 210e00e, Verilator | recorded |
 | Latency, SRAM address to accumulator | 11 cycles | 9 (held by assertions) | fda4b58 | closed |
 | Tile size | about 25,000 cells | 25,700 synthesized | 2aef480, rel-6 | closed |
-| Top's own size | about 17,000 cells; the sign-off's size check allows 1.5 times the configuration's 34,000 | 36,911 cells with the 24 macros synthesized; the sign-off's size check passes | ad2aecd, rel-6 | over the estimate, inside the check |
+| Top's own size | about 17,000 cells; the sign-off's size check allows 1.5 times the configuration's 34,000 | 42,248 cells with the 24 macros synthesized (36,911 at ad2aecd); the size check last ran in rel-6 | 62a24a0, top-t29 synthesis | over the estimate, inside the check's figure |
 | Tile setup and hold, routed | 0 | +152.8 ps SS, +5.1 ps hold FF (sign-off) | 2aef480, rel-6 | closed in the tile |
-| Top setup slack at placement | -50 ps | +14.3 ps (after the placement's repair) | ad2aecd, rel-6 | closed |
-| Top global-route overflow | 0 before detailed routing | 0 in the routes of the global route stage | ad2aecd, rel-6 | closed |
+| Top setup slack at placement | -50 ps | +19.5 ps (after the placement's repair), worst at a coordinate SRAM's address | 62a24a0, top-t29 | closed |
+| Top global-route overflow | 0 before detailed routing | 0 in every route of the global route stage | 62a24a0, top-t29 | closed |
 | Stage balance, multiply to accumulate | within 60 ps | 51.9 ps routed (`make stage-balance`) | 2aef480, rel-6 | closed |
 | Clone list | each clone with fanout and slack before and after | 73 registers into 304 flip-flops, worst slack through them 175.6 ps before and 224.8 ps after, at SS on placement (runs/rel2_clone_list.txt) | 4adf5ff, rel-2 | delivered |
 | Chains | at most 400 flip-flops | tile 394; top's own 380 to 382 (`make check-floorplan`, `make scan-sim`) | 2aef480 and ad2aecd, rel-6 | closed |
 | Scan shift through every chain | every chain passes | tile 12 of 12; top 216 of 216, 78,384 flip-flops, on the routed netlists (`make scan-sim`) | 2aef480 and ad2aecd, rel-6 | closed |
-| Four-state reset simulation | no control output unknown | passes (`make reset-sim` in Icarus, with the gallop) | ad2aecd, rel-6 | closed |
+| Four-state reset simulation | no control output unknown | passes (`make reset-sim` in Icarus) | 210e00e | closed on RTL |
 | Tile clock | 200 ps plan, 100 ps skew | 177.8 ps mean, 52.6 ps at SS on the tile alone (rel-5); inside the top 178.5 to 181.4 ps, skew 52.8 ps (`make flat-clock`) | 2aef480 and ad2aecd, rel-6 | closed in the tile |
 | Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 588.2 ps, 117.5 ps at SS; 399.0 ps, 106.7 ps at FF (`make flat-clock`, 78,384 flip-flops); the skew comes from the top's own registers (470.7 to 588.2 ps at SS), the latest the weight distribution's row registers | ad2aecd, rel-6 | insertion closed, skew open |
 | Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 353.7 to 369.3 ps, 15.6 ps apart, routed and extracted (`make flat-clock`) | ad2aecd, rel-6 | closed |
@@ -129,10 +126,10 @@ earlier runs.
 | Static IR drop | 0.8% tile, 2.2% top | tile passes its IR check; top 3.23% VDD, 3.17% VSS, both worst at a clock buffer of the weight distribution's rows in the band | 2aef480 and ad2aecd, rel-6 | open at the top |
 | DRC, routing, LVS of the tile | no marker | 0, 0, pass | 2aef480, rel-6 | closed |
 | Top routed | no router marker | 54 markers after 30 rounds: 34 against the detailed route's strips only, 14 between a net and a tile at five places at the tiles' edges, 6 Rect_Only on two clock nets; 20 in the sign-off's read; LVS traces every net; DRC 21 markers on M6 and M7 (2 bends on a clock net, 19 widths of an even multiple of the minimum) | ad2aecd, rel-6 | open |
-| Top LVS | every pin on its net, no short | rel-6 on this build machine: passes; `make signoff` at 518260b on two other build machines: 2 shorts, top nets to tile input nets at tiles 10 and 15; the flow of a470770 not yet through LVS; top-t28 had not ended its detailed route | ad2aecd, rel-6; 518260b, reported; a470770, top-t28 | open |
+| Top LVS | every pin on its net, no short | rel-6 on this build machine: passes; `make signoff` at 518260b on two other build machines: 2 shorts, top nets to tile input nets at tiles 10 and 15; the flow of a470770 not yet through a finished route: top-t29's detailed route was stopped before it ended | ad2aecd, rel-6; 518260b, reported; 62a24a0, top-t29 | open |
 | Top timing, extracted | 0 | sign-off: setup -74.2 ps at SS on 20 endpoints (`u_drain.row_slot` into tiles, func mode); hold -28.1 ps at FF on 168 endpoints and -6.2 ps at TT on 7 (row registers of the weight distribution); hold at SS passes; every port within its budget; flat (`make flat-timing`): func SS setup -62.5 ps, func FF hold -28.1 ps | ad2aecd, rel-6 | open |
 | Slew | 320 ps, the kit's limit | 64 pins over at SS (worst 488.9 ps), 37 at TT, 52 at FF; capacitance passes | ad2aecd, rel-6 | open |
-| RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`; drain flags low with `drain_valid` in a reset (`test=reset_drain`); first-window merge lists started by a binary search (`test=masks`); a slot that its list walks far takes the same search for its own target (`test=limits`); a slot moves its merge to its own entry or a checked prediction (`test=masks`); a slot whose walk passes two pairs gallops to its target, in place of the search for its own target (`test=masks`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f; 8329fd7; 1a1ac52; ad2aecd | closed |
+| RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`; drain flags low with `drain_valid` in a reset (`test=reset_drain`); the finder's start search, own-target search, predictions and gallop, each for a failing case of `test=masks` or `test=limits`, all replaced by the search of all eight slots of a list (`test=masks`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f, 8329fd7, 1a1ac52, ad2aecd; 210e00e | closed |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from rel-6; `make check-macro-views` passes: port timing of the models within 1.7 ps of the routed top's, and the six stand-alone SDCs give the sign-off's slacks (0.000 ps apart); built beside the release run's own view step into a separate folder from the same routed top | ad2aecd, rel-6 | built, check passes |
 | Clean rebuild of both levels | `make signoff` from a clean checkout | rel-5 (2aef480 and 1a1ac52): `make signoff` on an empty build folder built both levels to GDS and ran every step; rel-6 (ad2aecd): the same run with the tile's stamps current, the top built again from synthesis | rel-5; rel-6 | rebuilt; top not signed off |
 | Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS; top SIGNOFF OPEN in rel-6: 24 passed; open routing, IR, DRC, slack, clocks, electrical, each in `signoff/pending` | 2aef480 and ad2aecd, rel-6 | open at the top |
@@ -146,25 +143,24 @@ earlier runs.
   not yet been through a detailed route and LVS; a route can still leave
   a marker in a tile that two passes of the marker stage do not clear,
   which the stage then reports with a warning.
-- Two spacings of a full window's targets still keep the engine below one
-  weight beat a cycle, against interface section 8. In `test=uneven_probe`
-  (`make uneven-probe`), window 1's targets at offset 4 lie 11, 21, 41, 81,
-  161, 41, 21 and 11 entries apart in `uneven_widen_4_13`, which takes 264
-  cycles for 256 weight beats, and 31 and 91 apart by turns in
-  `uneven_alternate_4_13`, which takes 268. The results are correct. Each
-  gallop costs a slot about 2 log2 G + 8 cycles for a target G pairs on,
-  and with one read a cycle the eight gallops of such a list take longer
-  than the 128 cycles of the previous window's weights. The test fails and
-  is not in the sign-off's bench list. Of 30 blocks of that form run
-  outside the testbench (15 spacings, each at offsets 4 and 13 and mirrored
-  at 13 and 22), these two are the only ones below one beat a cycle
-  (record of rel-6).
-- A target 4 to 9 pairs past a slot's first pair costs three cycles more
-  with the gallop than with a walk (counted from the engine's states, not
-  measured alone); every case of the testbench keeps one beat a cycle.
-- A prediction that lies past its target costs its slot about six cycles,
-  the move and the return. In `apart_4_13` every slot of window 1 on
-  offset 4 returns, and the case keeps full rate.
+- Six mutants of the finder engine survive the sign-off's mutant check
+  at 210e00e (the check passes on its limits): the walk's condition on
+  open slots inverted (engine 1), the read request held high in the
+  search (engine 0), slot 3 never counted as open in the read request
+  (engine 0), a slot's low bound taken without its maximum (engine 1),
+  and two terms of the test whether the read just sent narrows a slot
+  (engine 1). All but the third change only how many reads or cycles a
+  list takes, or add reads whose results cannot differ on a sorted block;
+  the third would stop a list whose slot 3 is left as its only open slot,
+  which no case of the testbench produces. No test catches them yet.
+- The cycles that a list takes rest on the engine's bound of reads
+  (specification, section 3.1) and on a cycle model run outside the
+  project, which gave at most 65 cycles of search on 200,000 spacings; the
+  RTL itself has been run only on the testbench's cases.
+- Top-t29's global route stage reads the clock at 648.2 ps insertion and
+  146.0 ps skew at SS over all flip-flops (limits 600 and 100 ps), against
+  593.9 and 82.6 ps in top-t28's stage with the gallop's placement; this
+  is an estimate before the detailed route and was not traced further.
 
 ## Building
 
@@ -174,7 +170,8 @@ OpenSTA (`sta`), Yosys (with `read_slang`), OpenROAD-flow-scripts in
 KLayout, ImageMagick (`convert`, for the small pictures only) and the
 `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` is
 signed off. Make `build/` a link to a scratch folder before the first run.
-Flow runs are pinned at 8 threads (`THREADS`).
+The tile's flow runs are pinned at 8 threads (`THREADS`) and the top's at 12
+(`HOYA_SCT_THREADS`, on CPUs 0 to 11).
 
     make test               # testbench, mutants, coverage and lock of both levels (the CI test)
     make tile-final         # tile: synthesis to GDS, with the stage-balance stage
@@ -187,7 +184,6 @@ Flow runs are pinned at 8 threads (`THREADS`).
     make hoya_sct-edge-gcells  # top: global route of the placement with and without the strips, read at the tiles' edges
     make signoff            # both levels to GDS, both sign-off runs, every own check
     make macro-views        # hand-off views of the routed macro in build/macro_views
-    make uneven-probe       # test=uneven_probe, the two spacings under Known weaknesses (fails)
 
 `make signoff` is the release run. Once the tile is built, the tile's
 sign-off run and checks go on beside the top's flow (on `SIDE_CPUS`, log in
