@@ -20,9 +20,9 @@ hoya_sct,synth_cells,36911
 hoya_sct,timed_endpoints,43780
 hoya_sct,top_aspect,1.30054
 hoya_sct,wire_length_um,1.23707e+06
-sct_tile,bench_block_cycles_per_pair,8.4482
+sct_tile,bench_block_cycles_per_pair,8.4446
 sct_tile,bench_channels_per_step,8
-sct_tile,bench_cycles,98789
+sct_tile,bench_cycles,98747
 sct_tile,bench_cycles_per_pair,8
 sct_tile,bench_one_offset_cycles_per_pair,13.3333
 sct_tile,bench_sparse_cycles_per_pair,53.76
@@ -32,11 +32,11 @@ sct_tile,core_area_um2,6473.81
 sct_tile,die_area_um2,6826.06
 sct_tile,excepted_endpoints,0
 sct_tile,exceptions,2
-sct_tile,hold_slack_ns,0.005061
+sct_tile,hold_slack_ns,0.005063
 sct_tile,period_ns,1
-sct_tile,power_mw,14.4549
-sct_tile,setup_slack_ns,0.152791
+sct_tile,power_mw,14.46
+sct_tile,setup_slack_ns,0.152729
 sct_tile,synth_cells,25700
 sct_tile,tile_aspect,1
 sct_tile,timed_endpoints,17624
-sct_tile,wire_length_um,130386
+sct_tile,wire_length_um,130400

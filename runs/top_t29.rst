@@ -124,6 +124,17 @@ Detailed route                  stopped    started 23:16; 13,679
                                            round, 29.0 GB
 =============================== ========== ==================================
 
+The tile's stream ran beside the top on CPUs 12 to 14, on top-t28's tile
+layout of the inputs of 2aef480, and every step passed::
+
+   SIGNOFF PASS sct_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+   spread 51.8 ps, limit 60 ps; setup slack of the whole tile 152.7 ps
+
+The sign-off's figures for the tile are setup +152.7 ps at SS and hold
++5.1 ps at FF; ``make check-floorplan``, ``make scan-sim`` (12 chains),
+``make reset-sim`` and ``make stage-balance`` pass. The release run wrote
+these figures to ``runs/signoff.csv``.
+
 The worst setup path after the global route stage runs from the drain's
 read pointer into the hit-list head of engine 1 (``u_fifo_b.head[17]``)::
 

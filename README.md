@@ -51,9 +51,12 @@ below, so it holds the finder's gallop and the routing flow of rel-5.
   `runs/top_rel6.rst`) built the top from synthesis to GDS with the
   gallop and ran both sign-off runs and every own check.
 - **Tile**: the tile is rel-5's design (inputs unchanged since 2aef480),
-  and neither change touches it. In rel-6 `SIGNOFF PASS sct_tile` (setup
-  +152.8 ps at SS, hold +5.1 ps at FF), and its floorplan, scan,
-  stage-balance (spread 51.9 ps) and four-state reset checks pass.
+  and neither change touches it, so rel-6's tile stands. Its layout in
+  this build folder (top-t28's) passed its sign-off run in top-t29:
+  `SIGNOFF PASS sct_tile` (setup +152.7 ps at SS, hold +5.1 ps at FF),
+  and its floorplan, scan, stage-balance (spread 51.8 ps) and four-state
+  reset checks pass; rel-6's own layout of it had passed the same way
+  (setup +152.8 ps, spread 51.9 ps).
 - **Top**: routed in rel-6 with 54 router markers (34 against the
   detailed route's strips only, 14 between a net and a tile at five
   places at the tiles' edges, none at a tile clock pin, and 6 Rect_Only on
