@@ -1141,6 +1141,33 @@ def case_end_13_22():
     return uneven_case("end_13_22", 61, (13, 22), 10, 2, tails)
 
 
+# A last window of four outputs: a voxel at x = 101 in rows y = 0 to 7
+# (window 0) and 20 to 23 (window 1) of planes z = 10 and 11, with the
+# outputs in plane 11, and 150 voxels at x = 200 and above after row 22 of
+# plane 10 that are no output's neighbour. Window 1's list at offset 4
+# starts at entry 7, finds slots 0 to 2 at entries 8 to 10 in its first
+# reads and slot 3 at entry 161. Slots 4 to 7 hold no output, so slot 3 is
+# the last open slot, and only its own reads fall past entry 135.
+def case_last_four_4_13():
+    case = Case("last_four_4_13", 62)
+    offsets = (4, 13)
+    case.mask(offset_mask(offsets))
+    voxels = []
+    for z in (10, 11):
+        for y in list(range(SLOTS)) + list(range(20, 24)):
+            voxels.append((pack(101, y, z), int(z == 11)))
+            if z == 10 and y == 22:
+                voxels += [(pack(x, 22, 10), 0) for x in range(200, 350)]
+    address = {c: a for a, (c, _) in enumerate(voxels)}
+    outputs = [a for a, (_, output) in enumerate(voxels) if output]
+    targets = [address[neighbour_target(voxels[a][0], 4)] for a in outputs]
+    assert len(voxels) == 174
+    assert outputs == list(range(162, 174))
+    assert targets == list(range(11)) + [161]
+    case.size(len(voxels))
+    return send_full_block(case, voxels, offsets)
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -1193,6 +1220,7 @@ CASES = [
     case_random_4_13,
     case_random_4_13_22,
     case_end_13_22,
+    case_last_four_4_13,
 ]
 
 

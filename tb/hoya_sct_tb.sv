@@ -722,6 +722,15 @@ module hoya_sct_tb;
   endtask
 
   // ==========================================================================
+  // Finder bounds
+  // ==========================================================================
+  // In last_four_4_13 one slot of a list stays open after every other slot
+  // has settled, and the progress watchdog ends the run if the list stops.
+  task automatic run_finder_bounds();
+    run_case("last_four_4_13");
+  endtask
+
+  // ==========================================================================
   // Reset sweeps
   // ==========================================================================
   // Every iteration interrupts one short case and then runs the other in
@@ -968,6 +977,7 @@ module hoya_sct_tb;
       run_case("stale");
       run_case("sizes");
       run_edges();
+      run_finder_bounds();
 
     end else if (test_name == "edges") begin
       run_edges();
