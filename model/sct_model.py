@@ -1168,6 +1168,57 @@ def case_last_four_4_13():
     return send_full_block(case, voxels, offsets)
 
 
+# Two full windows whose lists share one plane: window 0's outputs in plane
+# z = 10 and window 1's in plane z = 12, so at offsets 4 and 22 engine 0
+# finds window 0's neighbours in plane 9 (entries 0 to 7) and window 1's in
+# plane 11, and engine 1 finds window 0's in plane 11 and window 1's in
+# plane 13. Plane 11 fills entries 16 to 495, and first and second give the
+# entries of window 0's and window 1's neighbours there. Each neighbour has
+# its own row, followed by voxels at x = 200 and above up to the next one,
+# which are no output's neighbour, and row 0 holds the voxels before the
+# first. Engine 1's first list and engine 0's second are both spread over
+# the plane. These two lists have the least time of any at full residency:
+# at 210e00e the weights keep one beat a cycle as long as engine 1's first
+# list searches for at most 64 cycles more than engine 0's first, and the
+# two together for at most 119 more.
+def shared_case(name, seed, first, second):
+    case = Case(name, seed)
+    offsets = (4, 22)
+    case.mask(offset_mask(offsets))
+    marks = sorted(first + second)
+    row = {entry: 1 + rank for rank, entry in enumerate(marks)}
+    voxels = [(pack(101, row[e], 9), 0) for e in first]
+    voxels += [(pack(101, row[e], 10), 1) for e in first]
+    voxels += [(pack(x, 0, 11), 0) for x in range(200, 200 + marks[0] - 16)]
+    for rank, entry in enumerate(marks):
+        following = marks[rank + 1] if rank + 1 < len(marks) else 496
+        voxels.append((pack(101, row[entry], 11), 0))
+        voxels += [(pack(x, row[entry], 11), 0) for x in range(200, 200 + following - entry - 1)]
+    voxels += [(pack(101, row[e], 12), 1) for e in second]
+    voxels += [(pack(101, row[e], 13), 0) for e in second]
+    address = {c: a for a, (c, _) in enumerate(voxels)}
+    outputs = [a for a, (_, output) in enumerate(voxels) if output]
+    assert len(voxels) == MAX_VOXELS and len(set(marks)) == 2 * SLOTS and 16 <= marks[0], name
+    assert outputs == list(range(8, 16)) + list(range(496, 504)), name
+    assert [address[neighbour_target(voxels[a][0], 22)] for a in outputs[:SLOTS]] == first, name
+    assert [address[neighbour_target(voxels[a][0], 4)] for a in outputs[SLOTS:]] == second, name
+    return send_full_block(case, voxels, offsets)
+
+
+# At 210e00e engine 0's first list searches for 7 cycles, engine 1's first
+# for 52 and engine 0's second for 65, 9 cycles inside the bound.
+def case_shared_4_22():
+    return shared_case("shared_4_22", 63, [125, 132, 176, 243, 267, 356, 358, 398],
+                       [141, 148, 177, 238, 282, 334, 384, 467])
+
+
+# At 210e00e engine 1's first list searches for 61 cycles and engine 0's
+# second for 65, exactly the bound.
+def case_shared_4_22_edge():
+    return shared_case("shared_4_22_edge", 64, [172, 180, 228, 259, 309, 326, 364, 395],
+                       [158, 192, 202, 221, 299, 314, 349, 454])
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -1221,6 +1272,8 @@ CASES = [
     case_random_4_13_22,
     case_end_13_22,
     case_last_four_4_13,
+    case_shared_4_22,
+    case_shared_4_22_edge,
 ]
 
 

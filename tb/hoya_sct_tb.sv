@@ -726,8 +726,13 @@ module hoya_sct_tb;
   // ==========================================================================
   // In last_four_4_13 one slot of a list stays open after every other slot
   // has settled, and the progress watchdog ends the run if the list stops.
+  // The shared cases give the two lists with the least time at full
+  // residency (engine 1's first and engine 0's second) long searches at
+  // once, so a slower search shows as a missed weight beat.
   task automatic run_finder_bounds();
     run_case("last_four_4_13");
+    run_full_rate("shared_4_22");
+    run_full_rate("shared_4_22_edge");
   endtask
 
   // ==========================================================================
