@@ -1219,6 +1219,14 @@ def case_shared_4_22_edge():
                        [158, 192, 202, 221, 299, 314, 349, 454])
 
 
+# At 210e00e engine 1's first list and engine 0's second search for 65
+# cycles each, 4 over the bound, so the block takes 260 cycles for its 256
+# weight beats.
+def case_shared_4_22_over():
+    return shared_case("shared_4_22_over", 65, [135, 187, 223, 228, 302, 332, 363, 448],
+                       [146, 161, 184, 225, 279, 299, 354, 436])
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -1274,6 +1282,7 @@ CASES = [
     case_last_four_4_13,
     case_shared_4_22,
     case_shared_4_22_edge,
+    case_shared_4_22_over,
 ]
 
 
