@@ -722,6 +722,20 @@ module hoya_sct_tb;
   endtask
 
   // ==========================================================================
+  // Finder bounds
+  // ==========================================================================
+  // In last_four_4_13 one slot of a list stays open after every other slot
+  // has settled, and the progress watchdog ends the run if the list stops.
+  // The shared cases give the two lists with the least time at full
+  // residency (engine 1's first and engine 0's second) long searches at
+  // once, so a slower search shows as a missed weight beat.
+  task automatic run_finder_bounds();
+    run_case("last_four_4_13");
+    run_full_rate("shared_4_22");
+    run_full_rate("shared_4_22_edge");
+  endtask
+
+  // ==========================================================================
   // Reset sweeps
   // ==========================================================================
   // Every iteration interrupts one short case and then runs the other in
@@ -968,6 +982,7 @@ module hoya_sct_tb;
       run_case("stale");
       run_case("sizes");
       run_edges();
+      run_finder_bounds();
 
     end else if (test_name == "edges") begin
       run_edges();
