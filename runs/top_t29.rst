@@ -84,9 +84,29 @@ engine no longer has. Coverage leaves one point of the top uncovered, the
 ``default`` arm of the engine's state decode. A cycle model of the search,
 written for this change and not kept in the project, ran 200,000 random
 and hill-climbed spacings of eight targets in a 512-entry list and gave at
-most 65 cycles of search per list, against the 96 or 128 cycles that a list
-has at three or two active offsets. The figure rests on that model, not on
+most 65 cycles of search per list. The figure rests on that model, not on
 the RTL.
+
+The lists of a window all end before the finder fetches the next window,
+so at two active offsets engine 1's first list and engine 0's second
+follow each other within what window 0's weights leave after engine 0's
+first list. Three further cases test that: ``shared_4_22`` and
+``shared_4_22_edge`` in ``test=limits`` spread window 0's dz = +1
+neighbours and window 1's dz = -1 neighbours over one plane of 480 entries,
+and pass with 9 and 0 cycles to spare (52 and 65, 61 and 65 cycles of
+search). ``shared_4_22_over`` adds other rows to that plane, and both lists
+search for 65 cycles, 130 against 126::
+
+   SPAN shared_4_22_over 260 cycles for 256 weight beats
+   BENCH FAIL shared_4_22_over: full residency: 256 weight beats took 260 cycles from first to last, 8.1250 cycles a pair
+
+The case meets every condition of interface section 8, so the engine of
+210e00e still misses the full rate on it, by 4 cycles, with correct
+results. It runs in ``make full-rate-miss``, outside the sign-off's list,
+and stands in ``signoff/pending`` as ``full_rate_miss``. A mend has to
+shorten the worst list or let an engine start the next window's list
+while the other still searches. ``last_four_4_13`` in ``test=limits``
+leaves slot 3 as the only open slot of a list and passes.
 
 The search costs 5,337 cells of the top's synthesis (eight 32-bit
 targets, sixteen 32-bit compares and eight intervals in each engine),

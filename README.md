@@ -24,9 +24,12 @@ below, so it holds the finder's gallop and the routing flow of rel-5.
   `uneven_alternate_4_13`, which took 264 and 268 cycles for 256 weight
   beats with the gallop, take 256 and now run in `test=masks`, the
   sign-off's list, with four new full-rate cases of uneven, random and
-  end-of-list spacings (record `runs/top_t29.rst`, section 1). The hit
-  latency is unchanged. The top's synthesis grows from 36,911 to 42,248
-  cells.
+  end-of-list spacings (record `runs/top_t29.rst`, section 1). One full
+  window still runs below one beat a cycle: `shared_4_22_over` takes 260
+  cycles for 256 beats (`make full-rate-miss`, outside the sign-off's
+  list, and `full_rate_miss` in `signoff/pending`; Known weaknesses). The
+  hit latency is unchanged. The top's synthesis grows from 36,911 to
+  42,248 cells.
 - **LVS at the tiles' edges**: `make signoff` at 518260b (the flow of
   rel-6) failed on two other build machines on two LVS shorts between
   top nets and tile input nets (`net25200` to `tile_in_10_272_net`,
@@ -102,11 +105,11 @@ earlier runs.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Function, bit-exact to the model | every run passes | 12 of 12 runs of the sign-off's list pass on the RTL, with the full-residency cube, slab, gap, straddle, jump, apart, spread, uneven, random and end cases of `test=masks` and the blocks at the coordinate range's edges | 210e00e, Verilator (record top_t29, section 1) | closed on RTL |
+| Function, bit-exact to the model | every run passes | 12 of 12 runs of the sign-off's list pass on the RTL, with the full-residency cube, slab, gap, straddle, jump, apart, spread, uneven, random and end cases of `test=masks`, the shared and last-four cases of `test=limits` and the blocks at the coordinate range's edges; `shared_4_22_over` outside the list gives correct results | 210e00e, Verilator (record top_t29, section 1) | closed on RTL |
 | Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top: the mutation items pass, with six survivors in the finder engine (Known weaknesses) | tile: 2aef480, rel-6 tile sign-off; top: 210e00e with the tests of c52780b, `make test`'s top items | passes; six survivors open |
 | RTL line and branch coverage | 90% | tile and top pass the coverage check; top 2 of 457 points excluded with their reason, and the finder engine's `default` state arm the one point left uncovered | 2aef480 (tile, rel-6); 210e00e (top, `make test`'s top items) | closed |
 | Gate-level runs | every run passes | 24 of 24 on the tile's netlist; 24 of 24 on the top's final netlist | 2aef480 (tile) in rel-6's tile sign-off; ad2aecd (top), rel-6 sign-off | closed |
-| Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run); one weight beat a cycle from first to last in every full-rate case of `test=masks`, among them `uneven_widen_4_13` and `uneven_alternate_4_13` (256 cycles for 256 beats; 264 and 268 with the gallop of ad2aecd) and the random spacings at N = 512 | 210e00e, Verilator (record top_t29, section 1) | closed on RTL |
+| Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run); one weight beat a cycle from first to last in every full-rate case of the sign-off's list, among them `uneven_widen_4_13` and `uneven_alternate_4_13` (256 cycles for 256 beats; 264 and 268 with the gallop of ad2aecd), the random spacings at N = 512 and `shared_4_22`; `shared_4_22_over` takes 260 cycles for 256 beats (`make full-rate-miss`) | 210e00e, Verilator, tests of 64f72d3 (record top_t29, section 1) | open: one listed miss |
 | Throughput over whole blocks, load included | recorded | 8.4446 (8.4482 at ad2aecd) | 210e00e, Verilator | recorded |
 | Sparse throughput | recorded | 53.76 cycles a pair (unchanged) | 210e00e, Verilator | recorded |
 | Latency, SRAM address to accumulator | 11 cycles | 9 (held by assertions) | fda4b58 | closed |
@@ -156,10 +159,22 @@ earlier runs.
   list takes, or add reads whose results cannot differ on a sorted block;
   the third would stop a list whose slot 3 is left as its only open slot,
   which no case of the testbench produces. No test catches them yet.
-- The cycles that a list takes rest on the engine's bound of reads
-  (specification, section 3.1) and on a cycle model run outside the
-  project, which gave at most 65 cycles of search on 200,000 spacings; the
-  RTL itself has been run only on the testbench's cases.
+- One full window still runs below one weight beat a cycle, against
+  interface section 8. In `shared_4_22_over` (offsets 4 and 22), window
+  0's dz = +1 neighbours and window 1's dz = -1 neighbours are spread over
+  one plane of 480 entries. A window's lists all end before the finder
+  fetches the next window, so engine 1's first list (65 cycles of search)
+  and engine 0's second (65) follow each other within the 126 cycles that
+  window 0's weights leave after engine 0's first list, and the second
+  window's first weight set waits 4 cycles: 260 cycles for 256 beats, with
+  correct results. `make full-rate-miss` runs the case and fails; it stays
+  out of the sign-off's bench list, and `full_rate_miss` in
+  `signoff/pending` gives its figure. `shared_4_22` and
+  `shared_4_22_edge` in `test=limits`, with 9 and 0 cycles to spare, pass.
+- The longest search of a list found so far is 65 cycles, in the RTL on
+  `shared_4_22_over` and in a cycle model run outside the project on
+  200,000 spacings; the engine's bound is given in reads, not cycles
+  (specification, section 3.1).
 - Top-t29's global route stage reads the clock at 648.2 ps insertion and
   146.0 ps skew at SS over all flip-flops (limits 600 and 100 ps), against
   593.9 and 82.6 ps in top-t28's stage with the gallop's placement; this
@@ -187,6 +202,7 @@ The tile's flow runs are pinned at 8 threads (`THREADS`) and the top's at 12
     make hoya_sct-edge-gcells  # top: global route of the placement with and without the strips, read at the tiles' edges
     make signoff            # both levels to GDS, both sign-off runs, every own check
     make macro-views        # hand-off views of the routed macro in build/macro_views
+    make full-rate-miss     # shared_4_22_over, the full window under Known weaknesses (fails)
 
 `make signoff` is the release run. Once the tile is built, the tile's
 sign-off run and checks go on beside the top's flow (on `SIDE_CPUS`, log in
