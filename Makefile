@@ -291,22 +291,6 @@ ci-flow:
 	$(MAKE) --no-print-directory -f flow/hoya_sct/hoya_sct.mk $(CI_TILE_VIEWS) views hoya_sct-synth
 	signoff run signoff/hoya_sct.toml --early build/hoya_sct/1_synth.v --out build/signoff/hoya_sct.early
 
-# A full-residency block that the engine takes below one weight beat a
-# cycle. The run stays out of the sign-off's bench list while it fails, and
-# the pending list gives its figure.
-FULL_RATE_MISS ?= build/full_rate_miss
-BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("designs/hoya_sct.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-
-.PHONY: full-rate-miss
-
-full-rate-miss:
-	sh scripts/sim_models.sh $(FULL_RATE_MISS)/models
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
-	  --top-module hoya_sct_tb -Mdir $(FULL_RATE_MISS)/obj \
-	  $(FULL_RATE_MISS)/models/*.v sim/models/ICGx1_ASAP7_75t_L.v $(BENCH_FILES) > $(FULL_RATE_MISS)/build.log 2>&1
-	$(FULL_RATE_MISS)/obj/Vhoya_sct_tb +test=full_rate +case=shared_4_22_over | tee $(FULL_RATE_MISS)/run.log
-	grep -q '^BENCH PASS' $(FULL_RATE_MISS)/run.log
-
 # ============================================================================
 # Stage balance, Vt mix and flat checks
 # ============================================================================

@@ -125,9 +125,14 @@ targets. An unsorted block therefore ends as well.
 
 The window unit holds the 512 output flags, written in address order during
 the load, and finds the next window's output addresses by scanning 64-bit
-chunks. The eight output coordinates of a window are read in four cycles from
-all four coordinate SRAMs. Each engine keeps two finished hit lists ahead of
-the sequencer.
+chunks. Each engine reads the output coordinates of a window through its own
+copy into its own registers, one even and one odd entry a cycle, so four
+cycles for a window of consecutive addresses and at most eight. An engine
+that has ended its lists of a window starts the next one while the other
+engine still searches; the window unit offers the next window once both
+engines have read the current one, so the engines are at most one window
+apart. Each engine keeps two finished hit lists ahead of the sequencer, and
+the sequencer takes the lists in offset order, the two engines in turn.
 
 3.2 Sequencer
 -------------

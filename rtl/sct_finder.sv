@@ -82,7 +82,6 @@ module sct_finder
   logic                            window_take;
   logic                            window_valid;
   logic                            window_done;
-  logic                            window_last;
   logic [3:0]                      window_slots;
   logic [SLOTS-1:0][ADDR_BITS-1:0] window_addr;
 
@@ -98,7 +97,6 @@ module sct_finder
     .window_take   (window_take),
     .window_valid  (window_valid),
     .window_done   (window_done),
-    .window_last   (window_last),
     .window_slots  (window_slots),
     .window_addr   (window_addr)
   );
@@ -107,52 +105,53 @@ module sct_finder
   // Block control
   // ==========================================================================
 
-  typedef enum logic [2:0] {
+  // Each window is offered to both engines, and the window unit moves on to
+  // the next once both have read its coordinates. An engine that has ended
+  // its lists of a window starts the next while the other still searches.
+  // The offer waits three cycles after the block starts, until the engines'
+  // first offsets are known.
+  typedef enum logic [1:0] {
     IDLE,
-    SCAN,
-    FETCH,
+    START,
     RUN,
     FINISH
   } state_t;
 
   state_t     state_q;
-  logic [1:0] fetch_index_q;
-  logic [3:0] window_slots_q;
-  logic       window_last_q;
+  logic [1:0] start_count_q;
+  logic       fetched_a_q;
+  logic       fetched_b_q;
+  logic       fetched_a;
+  logic       fetched_b;
+  logic       offer_a;
+  logic       offer_b;
   logic       busy_a;
   logic       busy_b;
-  logic       window_start;
   logic       empty_a;
   logic       empty_b;
   logic       load_end;
 
-  assign window_start = state_q == FETCH && fetch_index_q == 2'd3;
-  assign window_take  = window_start;
+  assign offer_a     = state_q == RUN && window_valid && !fetched_a_q;
+  assign offer_b     = state_q == RUN && window_valid && !fetched_b_q;
+  assign window_take = state_q == RUN && window_valid && fetched_a_q && fetched_b_q;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       state_q       <= IDLE;
-      fetch_index_q <= '0;
+      start_count_q <= '0;
     end else if (compute_start) begin
-      state_q       <= SCAN;
-      fetch_index_q <= '0;
+      state_q       <= START;
+      start_count_q <= '0;
     end else begin
       case (state_q)
-        SCAN:
-          if (window_valid)
-            state_q <= FETCH;
-          else if (window_done)
-            state_q <= FINISH;
-        FETCH: begin
-          fetch_index_q <= fetch_index_q + 2'd1;
-          if (fetch_index_q == 2'd3)
+        START: begin
+          start_count_q <= start_count_q + 2'd1;
+          if (start_count_q == 2'd2)
             state_q <= RUN;
         end
         RUN:
-          if (!busy_a && !busy_b && window_last_q)
+          if (window_done && !busy_a && !busy_b)
             state_q <= FINISH;
-          else if (!busy_a && !busy_b)
-            state_q <= SCAN;
         FINISH:
           if (load_end)
             state_q <= IDLE;
@@ -162,92 +161,34 @@ module sct_finder
     end
 
   always_ff @(posedge clk)
-    if (state_q == SCAN) begin
-      window_slots_q <= window_slots;
-      window_last_q  <= window_last;
-    end
-
-  // ==========================================================================
-  // Output coordinate fetch
-  // ==========================================================================
-
-  // Fetch step c reads slot 2c through copy A and slot 2c+1 through copy B,
-  // each from the SRAM that holds the parity of its address.
-  logic                  fetch;
-  logic [ADDR_BITS-1:0]  fetch_even_addr;
-  logic [ADDR_BITS-1:0]  fetch_odd_addr;
-  logic                  fetch_even_valid;
-  logic                  fetch_odd_valid;
-  logic [1:0]            capture_index_q;
-  logic                  capture_even_q;
-  logic                  capture_odd_q;
-  logic                  capture_even_parity_q;
-  logic                  capture_odd_parity_q;
-
-  assign fetch            = state_q == FETCH;
-  assign fetch_even_addr  = window_addr[{fetch_index_q, 1'b0}];
-  assign fetch_odd_addr   = window_addr[{fetch_index_q, 1'b1}];
-  assign fetch_even_valid = fetch && {1'b0, fetch_index_q, 1'b0} < window_slots_q;
-  assign fetch_odd_valid  = fetch && {1'b0, fetch_index_q, 1'b1} < window_slots_q;
-
-  always_ff @(posedge clk)
-    if (!rst_n) begin
-      capture_even_q <= 1'b0;
-      capture_odd_q  <= 1'b0;
+    if (!rst_n || compute_start || window_take) begin
+      fetched_a_q <= 1'b0;
+      fetched_b_q <= 1'b0;
     end else begin
-      capture_even_q <= fetch_even_valid;
-      capture_odd_q  <= fetch_odd_valid;
+      if (fetched_a)
+        fetched_a_q <= 1'b1;
+      if (fetched_b)
+        fetched_b_q <= 1'b1;
     end
-
-  always_ff @(posedge clk) begin
-    capture_index_q       <= fetch_index_q;
-    capture_even_parity_q <= fetch_even_addr[0];
-    capture_odd_parity_q  <= fetch_odd_addr[0];
-  end
-
-  logic [SLOTS-1:0][COORD_BITS-1:0] out_coord;
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_out
-    logic                  capture;
-    logic                  gated_clk;
-    logic [COORD_BITS-1:0] coord_q;
-
-    if (s % 2 == 0) begin : g_even
-      assign capture = capture_even_q && capture_index_q == 2'(s / 2);
-    end else begin : g_odd
-      assign capture = capture_odd_q && capture_index_q == 2'(s / 2);
-    end
-
-    sct_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (capture),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
-    );
-
-    if (s % 2 == 0) begin : g_even_load
-      always_ff @(posedge gated_clk)
-        coord_q <= capture_even_parity_q ? coord_a1_data : coord_a0_data;
-    end else begin : g_odd_load
-      always_ff @(posedge gated_clk)
-        coord_q <= capture_odd_parity_q ? coord_b1_data : coord_b0_data;
-    end
-
-    assign out_coord[s] = coord_q;
-  end
 
   // ==========================================================================
   // Search engines
   // ==========================================================================
 
-  logic                            ram_enable_a;
-  logic [7:0]                      ram_addr_a;
-  logic                            ram_enable_b;
-  logic [7:0]                      ram_addr_b;
+  logic                            ram_even_enable_a;
+  logic [7:0]                      ram_even_addr_a;
+  logic                            ram_odd_enable_a;
+  logic [7:0]                      ram_odd_addr_a;
+  logic                            ram_even_enable_b;
+  logic [7:0]                      ram_even_addr_b;
+  logic                            ram_odd_enable_b;
+  logic [7:0]                      ram_odd_addr_b;
   logic                            full_a;
   logic                            full_b;
   logic                            push_a;
   logic                            push_b;
+  logic [3:0]                      slots_a;
+  logic [3:0]                      slots_b;
   logic [4:0]                      offset_a;
   logic [4:0]                      offset_b;
   logic [SLOTS-1:0]                hit_valid_a;
@@ -259,64 +200,72 @@ module sct_finder
     .ENGINE   (0),
     .POINTERS (OFFSETS - OFFSETS / 2)
   ) u_engine_a (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .block_start    (compute_start),
-    .window_start   (window_start),
-    .offset_mask    (mask_q),
-    .active_count   (count_q),
-    .window_slots   (window_slots_q),
-    .out_coord      (out_coord),
-    .ram_enable     (ram_enable_a),
-    .ram_addr       (ram_addr_a),
-    .ram_even_data  (coord_a0_data),
-    .ram_odd_data   (coord_a1_data),
-    .list_space     (!full_a),
-    .list_push      (push_a),
-    .list_offset    (offset_a),
-    .list_hit_valid (hit_valid_a),
-    .list_hit_addr  (hit_addr_a),
-    .busy           (busy_a)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .block_start     (compute_start),
+    .window_offer    (offer_a),
+    .window_slots    (window_slots),
+    .window_addr     (window_addr),
+    .window_fetched  (fetched_a),
+    .offset_mask     (mask_q),
+    .active_count    (count_q),
+    .ram_even_enable (ram_even_enable_a),
+    .ram_even_addr   (ram_even_addr_a),
+    .ram_odd_enable  (ram_odd_enable_a),
+    .ram_odd_addr    (ram_odd_addr_a),
+    .ram_even_data   (coord_a0_data),
+    .ram_odd_data    (coord_a1_data),
+    .list_space      (!full_a),
+    .list_push       (push_a),
+    .list_slots      (slots_a),
+    .list_offset     (offset_a),
+    .list_hit_valid  (hit_valid_a),
+    .list_hit_addr   (hit_addr_a),
+    .busy            (busy_a)
   );
 
   sct_finder_engine #(
     .ENGINE   (1),
     .POINTERS (OFFSETS / 2)
   ) u_engine_b (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .block_start    (compute_start),
-    .window_start   (window_start),
-    .offset_mask    (mask_q),
-    .active_count   (count_q),
-    .window_slots   (window_slots_q),
-    .out_coord      (out_coord),
-    .ram_enable     (ram_enable_b),
-    .ram_addr       (ram_addr_b),
-    .ram_even_data  (coord_b0_data),
-    .ram_odd_data   (coord_b1_data),
-    .list_space     (!full_b),
-    .list_push      (push_b),
-    .list_offset    (offset_b),
-    .list_hit_valid (hit_valid_b),
-    .list_hit_addr  (hit_addr_b),
-    .busy           (busy_b)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .block_start     (compute_start),
+    .window_offer    (offer_b),
+    .window_slots    (window_slots),
+    .window_addr     (window_addr),
+    .window_fetched  (fetched_b),
+    .offset_mask     (mask_q),
+    .active_count    (count_q),
+    .ram_even_enable (ram_even_enable_b),
+    .ram_even_addr   (ram_even_addr_b),
+    .ram_odd_enable  (ram_odd_enable_b),
+    .ram_odd_addr    (ram_odd_addr_b),
+    .ram_even_data   (coord_b0_data),
+    .ram_odd_data    (coord_b1_data),
+    .list_space      (!full_b),
+    .list_push       (push_b),
+    .list_slots      (slots_b),
+    .list_offset     (offset_b),
+    .list_hit_valid  (hit_valid_b),
+    .list_hit_addr   (hit_addr_b),
+    .busy            (busy_b)
   );
 
   // ==========================================================================
   // Coordinate SRAM ports
   // ==========================================================================
 
-  assign coord_a0_enable = ram_enable_a || (fetch_even_valid && !fetch_even_addr[0]);
-  assign coord_a1_enable = ram_enable_a || (fetch_even_valid && fetch_even_addr[0]);
-  assign coord_b0_enable = ram_enable_b || (fetch_odd_valid && !fetch_odd_addr[0]);
-  assign coord_b1_enable = ram_enable_b || (fetch_odd_valid && fetch_odd_addr[0]);
-  assign coord_a0_addr   = fetch ? fetch_even_addr[8:1] : ram_addr_a;
-  assign coord_a1_addr   = fetch ? fetch_even_addr[8:1] : ram_addr_a;
-  assign coord_b0_addr   = fetch ? fetch_odd_addr[8:1] : ram_addr_b;
-  assign coord_b1_addr   = fetch ? fetch_odd_addr[8:1] : ram_addr_b;
+  assign coord_a0_enable = ram_even_enable_a;
+  assign coord_a1_enable = ram_odd_enable_a;
+  assign coord_b0_enable = ram_even_enable_b;
+  assign coord_b1_enable = ram_odd_enable_b;
+  assign coord_a0_addr   = ram_even_addr_a;
+  assign coord_a1_addr   = ram_odd_addr_a;
+  assign coord_b0_addr   = ram_even_addr_b;
+  assign coord_b1_addr   = ram_odd_addr_b;
 
   // ==========================================================================
   // List queues
@@ -338,7 +287,7 @@ module sct_finder
     .scan_en   (scan_en),
     .clear     (compute_start),
     .push      (push_a),
-    .push_data ({window_slots_q, offset_a, hit_valid_a, hit_addr_a}),
+    .push_data ({slots_a, offset_a, hit_valid_a, hit_addr_a}),
     .pop       (load_list && !turn_q),
     .head      (head_a),
     .empty     (empty_a),
@@ -354,7 +303,7 @@ module sct_finder
     .scan_en   (scan_en),
     .clear     (compute_start),
     .push      (push_b),
-    .push_data ({window_slots_q, offset_b, hit_valid_b, hit_addr_b}),
+    .push_data ({slots_b, offset_b, hit_valid_b, hit_addr_b}),
     .pop       (load_list && turn_q),
     .head      (head_b),
     .empty     (empty_b),

@@ -12,17 +12,21 @@ module sct_finder_engine
   input  logic                             rst_n,
   input  logic                             scan_en,
   input  logic                             block_start,
-  input  logic                             window_start,
+  input  logic                             window_offer,
+  input  logic [3:0]                       window_slots,
+  input  logic [SLOTS-1:0][ADDR_BITS-1:0]  window_addr,
+  output logic                             window_fetched,
   input  logic [OFFSETS-1:0]               offset_mask,
   input  logic [COUNT_BITS-1:0]            active_count,
-  input  logic [3:0]                       window_slots,
-  input  logic [SLOTS-1:0][COORD_BITS-1:0] out_coord,
-  output logic                             ram_enable,
-  output logic [7:0]                       ram_addr,
+  output logic                             ram_even_enable,
+  output logic [7:0]                       ram_even_addr,
+  output logic                             ram_odd_enable,
+  output logic [7:0]                       ram_odd_addr,
   input  logic [COORD_BITS-1:0]            ram_even_data,
   input  logic [COORD_BITS-1:0]            ram_odd_data,
   input  logic                             list_space,
   output logic                             list_push,
+  output logic [3:0]                       list_slots,
   output logic [4:0]                       list_offset,
   output logic [SLOTS-1:0]                 list_hit_valid,
   output logic [SLOTS-1:0][ADDR_BITS-1:0]  list_hit_addr,
@@ -31,6 +35,7 @@ module sct_finder_engine
 
   typedef enum logic [2:0] {
     IDLE,
+    FETCH,
     LOAD,
     TARGET,
     SEARCH,
@@ -72,6 +77,103 @@ module sct_finder_engine
   assign own_first = ENGINE == 0 ? first_q : second_q;
 
   // ==========================================================================
+  // Window fetch
+  // ==========================================================================
+
+  // The engine reads the coordinates of a window's output voxels through its
+  // own coordinate copy into its own registers, so that it can start a
+  // window while the other engine still searches the window before. Each
+  // cycle reads the first slot still to be read whose address is even and
+  // the first whose address is odd, one from each SRAM of the copy.
+  logic [3:0]       slots_q;
+  logic [SLOTS-1:0] to_read_q;
+  logic [SLOTS-1:0] odd_slot;
+  logic [SLOTS-1:0] even_pick;
+  logic [SLOTS-1:0] odd_pick;
+  logic             fetch_last;
+
+  logic [SLOTS-1:0][7:0] pair_addr;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_parity
+    assign odd_slot[s]  = window_addr[s][0];
+    assign pair_addr[s] = window_addr[s][8:1];
+  end
+
+  always_comb begin
+    even_pick = '0;
+    odd_pick  = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (to_read_q[s] && !odd_slot[s]) begin
+        even_pick    = '0;
+        even_pick[s] = 1'b1;
+      end
+      if (to_read_q[s] && odd_slot[s]) begin
+        odd_pick    = '0;
+        odd_pick[s] = 1'b1;
+      end
+    end
+  end
+
+  logic [7:0] even_fetch_addr;
+  logic [7:0] odd_fetch_addr;
+
+  always_comb begin
+    even_fetch_addr = '0;
+    odd_fetch_addr  = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (even_pick[s])
+        even_fetch_addr = pair_addr[s];
+      if (odd_pick[s])
+        odd_fetch_addr = pair_addr[s];
+    end
+  end
+
+  assign fetch_last = state_q == FETCH && (to_read_q & ~even_pick & ~odd_pick) == '0;
+
+  always_ff @(posedge clk)
+    if (state_q == IDLE) begin
+      slots_q <= window_slots;
+      for (int s = 0; s < SLOTS; s++)
+        to_read_q[s] <= 4'(s) < window_slots;
+    end else if (state_q == FETCH) begin
+      to_read_q <= to_read_q & ~even_pick & ~odd_pick;
+    end
+
+  logic [SLOTS-1:0] capture_q;
+  logic [SLOTS-1:0] capture_odd_q;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      capture_q <= '0;
+    else
+      capture_q <= state_q == FETCH ? even_pick | odd_pick : '0;
+
+  always_ff @(posedge clk)
+    capture_odd_q <= odd_pick;
+
+  logic [SLOTS-1:0][COORD_BITS-1:0] out_coord;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_out
+    logic                  gated_clk;
+    logic [COORD_BITS-1:0] coord_q;
+
+    sct_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (capture_q[s]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk)
+      coord_q <= capture_odd_q[s] ? ram_odd_data : ram_even_data;
+
+    assign out_coord[s] = coord_q;
+  end
+
+  // An engine with no offset of its own takes each window as it is offered.
+  assign window_fetched = fetch_last || (state_q == IDLE && window_offer && own_first[5]);
+
+  // ==========================================================================
   // Targets
   // ==========================================================================
 
@@ -103,7 +205,7 @@ module sct_finder_engine
     assign y             = {1'b0, out_coord[s][23:12]} + {{12{step_y == 2'd0}}, step_y != 2'd1};
     assign z             = {1'b0, out_coord[s][31:24]} + {{8{step_z == 2'd0}}, step_z != 2'd1};
     assign shifted[s]    = {z[7:0], y[11:0], x[11:0]};
-    assign shifted_ok[s] = !x[12] && !y[12] && !z[8] && 4'(s) < window_slots;
+    assign shifted_ok[s] = !x[12] && !y[12] && !z[8] && 4'(s) < slots_q;
   end
 
   logic                             target_gated_clk;
@@ -345,10 +447,12 @@ module sct_finder_engine
       end
   end
 
-  assign issue      = walk || (state_q == SEARCH && choose);
-  assign issue_pair = walk ? walk_pair[7:0] : chosen_pair;
-  assign ram_enable = issue;
-  assign ram_addr   = issue_pair;
+  assign issue           = walk || (state_q == SEARCH && choose);
+  assign issue_pair      = walk ? walk_pair[7:0] : chosen_pair;
+  assign ram_even_enable = issue || (state_q == FETCH && |even_pick);
+  assign ram_odd_enable  = issue || (state_q == FETCH && |odd_pick);
+  assign ram_even_addr   = state_q == FETCH ? even_fetch_addr : issue_pair;
+  assign ram_odd_addr    = state_q == FETCH ? odd_fetch_addr : issue_pair;
 
   // ==========================================================================
   // Control
@@ -366,7 +470,10 @@ module sct_finder_engine
     else
       case (state_q)
         IDLE:
-          if (window_start && !own_first[5])
+          if (window_offer && !own_first[5])
+            state_q <= FETCH;
+        FETCH:
+          if (fetch_last)
             state_q <= LOAD;
         LOAD:
           state_q <= TARGET;
@@ -384,9 +491,8 @@ module sct_finder_engine
           state_q <= IDLE;
       endcase
 
-  // The coordinates of slots 6 and 7 are registered two cycles after the
-  // window starts, so the first list's targets are formed in TARGET after
-  // one cycle in LOAD.
+  // The coordinates of the last slots read are registered at the end of
+  // LOAD, so the first list's targets are formed in TARGET after it.
   always_ff @(posedge clk)
     if (state_q == IDLE)
       offset_q <= own_first[4:0];
@@ -411,6 +517,7 @@ module sct_finder_engine
     assign list_hit_addr[s]  = list_hit_valid[s] ? high_q[s][ADDR_BITS-1:0] : '0;
   end
 
+  assign list_slots  = slots_q;
   assign list_offset = offset_q;
 
 endmodule

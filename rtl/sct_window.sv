@@ -16,7 +16,6 @@ module sct_window
   input  logic                            window_take,
   output logic                            window_valid,
   output logic                            window_done,
-  output logic                            window_last,
   output logic [3:0]                      window_slots,
   output logic [SLOTS-1:0][ADDR_BITS-1:0] window_addr
 );
@@ -172,7 +171,7 @@ module sct_window
   // ==========================================================================
 
   // Slot 0 of the next window is found before a full window is offered, so
-  // that window_last is known with the window.
+  // that the next window's collection starts one slot ahead.
   always_ff @(posedge clk)
     if (!rst_n) begin
       scan_q        <= 1'b0;
@@ -206,7 +205,6 @@ module sct_window
   // ==========================================================================
 
   assign window_valid = scan_q && (spare_valid_q || (finished && collected_q != '0));
-  assign window_last  = !spare_valid_q;
   assign window_slots = collected_q;
   assign window_done  = scan_q && finished && collected_q == '0;
 

@@ -728,11 +728,15 @@ module hoya_sct_tb;
   // has settled, and the progress watchdog ends the run if the list stops.
   // The shared cases give the two lists with the least time at full
   // residency (engine 1's first and engine 0's second) long searches at
-  // once, so a slower search shows as a missed weight beat.
+  // once, so a slower search shows as a missed weight beat. In
+  // shared_4_22_over the two searches together take longer than the weights
+  // of the first window leave, so an engine that starts the second window
+  // only after the other has ended the first misses weight beats.
   task automatic run_finder_bounds();
     run_case("last_four_4_13");
     run_full_rate("shared_4_22");
     run_full_rate("shared_4_22_edge");
+    run_full_rate("shared_4_22_over");
   endtask
 
   // ==========================================================================
