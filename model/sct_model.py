@@ -1227,6 +1227,216 @@ def case_shared_4_22_over():
                        [146, 161, 184, 225, 279, 299, 354, 436])
 
 
+# ============================================================================
+# Slow searches
+# ============================================================================
+
+SEARCH_WALK = (0, 1, 2, 3, 4, 8, 16, 32, 64, 128)
+
+
+# Cycles that one list spends in its search, read by read as the finder
+# searches, for a sorted block whose entry i is the i-th coordinate, so that
+# a target is the entry that holds it. A read issued in cycle t narrows the
+# intervals in cycle t + 3, and the count includes the cycle that finds
+# every slot settled.
+def search_cycles(start, targets, count):
+    low = [start] * SLOTS
+    high = [count] * SLOTS
+    sent = None
+    read = None
+    walk = 0
+    cycles = 1
+    while any(low[s] < high[s] for s in range(SLOTS)):
+        cycles += 1
+        open_slots = [s for s in range(SLOTS) if low[s] < high[s]]
+
+        # walk, or the middle of the first slot no read in flight narrows
+        issue = None
+        if walk < len(SEARCH_WALK):
+            pair = start // 2 + SEARCH_WALK[walk]
+            if 2 * pair < count and any(high[s] > 2 * pair for s in open_slots):
+                issue = pair
+                walk += 1
+            else:
+                walk = len(SEARCH_WALK)
+        if issue is None:
+            for s in open_slots:
+                if all(p is None or 2 * p + 1 < low[s] or 2 * p >= high[s] for p in (sent, read)):
+                    issue = (low[s] + high[s] - 1) // 4
+                    break
+
+        # compare the pair issued two cycles before with every target
+        if read is not None:
+            even = 2 * read
+            odd = even + 1
+            for s in range(SLOTS):
+                if even < start or (even < count and even < targets[s]):
+                    if odd < count and odd < targets[s]:
+                        low[s] = max(low[s], odd + 1)
+                    else:
+                        low[s] = max(low[s], odd)
+                        high[s] = min(high[s], odd)
+                else:
+                    high[s] = min(high[s], even)
+        read = sent
+        sent = issue
+    return cycles
+
+
+# lists of every window in the order the sequencer takes them
+def row_lists(offsets, outputs, rows):
+    index = {row: i for i, row in enumerate(rows)}
+    lists = []
+    for base in range(0, len(outputs), SLOTS):
+        for position, k in enumerate(offsets):
+            dz, dy, _ = offset_delta(k)
+            targets = [index[(y + dy, z + dz)] for y, z in outputs[base:base + SLOTS]]
+            lists.append((base // SLOTS, position, k, targets))
+    return lists
+
+
+# Each list starts at the previous window's last target at its offset, as
+# the finder's pointer does.
+def list_cycles(lists, entry):
+    pointer = {}
+    cycles = []
+    for _, _, k, targets in lists:
+        entries = [entry[t] for t in targets]
+        cycles.append(search_cycles(pointer.get(k, 0), entries, MAX_VOXELS))
+        pointer[k] = entries[-1]
+    return cycles
+
+
+# A seeded climb over the rows' entries that lengthens the searches of the
+# lists that weights names by (window, position of the offset in the mask).
+# Rows in fixed keep their entries.
+def slow_entries(rng, rows, lists, fixed, weights, iterations):
+    scored = [n for n, (window, position, _, _) in enumerate(lists) if (window, position) in weights]
+    scale = [weights[lists[n][:2]] for n in scored]
+    last_scored = scored[-1] + 1
+
+    def score(entry):
+        cycles = list_cycles(lists[:last_scored], entry)
+        return sum(w * cycles[n] for w, n in zip(scale, scored))
+
+    # Free rows start spread between the fixed ones, each at a distance
+    # from the row before that grows with the weight of its list.
+    spread = [0] * len(rows)
+    for n, w in zip(scored, scale):
+        for t in lists[n][3]:
+            spread[t] = max(spread[t], w)
+    entry = [fixed.get(row) for row in rows]
+    anchors = [i for i, e in enumerate(entry) if e is not None]
+    assert anchors[0] == 0 and entry[0] == 0 and anchors[-1] == len(rows) - 1
+    for left, right in zip(anchors, anchors[1:]):
+        spare = entry[right] - entry[left] - (right - left)
+        total = sum(spread[left + 1:right + 1]) or 1
+        for i in range(left + 1, right):
+            entry[i] = entry[i - 1] + 1 + spare * spread[i] // total
+    free = [i for i, row in enumerate(rows) if row not in fixed]
+
+    best = score(entry)
+    for _ in range(iterations):
+        # one row anywhere between its neighbours, one row a few entries
+        # on, or a run of free rows moved together
+        trial = list(entry)
+        first = rng.choice(free)
+        last = first
+        move = rng.random()
+        if move < 0.3:
+            trial[first] = rng.randint(entry[first - 1] + 1, entry[first + 1] - 1)
+        else:
+            if move >= 0.6:
+                while last + 1 in free and rng.random() < 0.9:
+                    last += 1
+            step = rng.randint(-12, 12)
+            for i in range(first, last + 1):
+                trial[i] += step
+        if not all(a < b for a, b in zip(trial[first - 1:last + 2], trial[first:last + 2])):
+            continue
+        result = score(trial)
+        if result >= best:
+            entry, best = trial, result
+    return entry
+
+
+# A block of row voxels at x = 101, each followed by voxels at x = 200 and
+# above up to the next row's entry, which are no output's neighbour.
+# outputs gives each output's row (y, z) in address order. Every active
+# offset has dx = 0, so every neighbour is a row voxel of its own.
+def row_case(name, seed, offsets, outputs, fixed, weights, iterations=2000):
+    case = Case(name, seed)
+    case.mask(offset_mask(offsets))
+    rows = set(outputs)
+    for y, z in outputs:
+        for k in offsets:
+            dz, dy, dx = offset_delta(k)
+            assert dx == 0, name
+            rows.add((y + dy, z + dz))
+    rows = sorted(rows, key=lambda row: (row[1], row[0]))
+    lists = row_lists(offsets, outputs, rows)
+    entry = slow_entries(random.Random(seed), rows, lists, fixed, weights, iterations)
+
+    voxels = []
+    output_rows = set(outputs)
+    for i, (y, z) in enumerate(rows):
+        following = entry[i + 1] if i + 1 < len(rows) else MAX_VOXELS
+        voxels.append((pack(101, y, z), int((y, z) in output_rows)))
+        voxels += [(pack(x, y, z), 0) for x in range(200, 200 + following - entry[i] - 1)]
+    address = {c: a for a, (c, _) in enumerate(voxels)}
+    assert len(voxels) == MAX_VOXELS, name
+    assert [address[pack(101, y, z)] for y, z in rows] == entry, name
+    return send_full_block(case, voxels, offsets)
+
+
+# Two windows at offsets 4 and 22 with all 16 outputs in plane 10, so the
+# last plane (11) holds both windows' dz = +1 neighbours up to entry 511.
+# Engine 0 finds window 0's neighbours in plane 9 at entries 0 to 7 and
+# window 1's further on in that plane, and engine 1 finds both windows' in
+# plane 11. At 35d556a engine 1's first list searches for 65 cycles and
+# engine 0's for 7, and the second lists for 45 and 44.
+def case_slow_4_22():
+    outputs = [(y, 10) for y in range(1, 17)]
+    fixed = {(y, 9): y - 1 for y in range(1, 9)}
+    fixed[(16, 11)] = MAX_VOXELS - 1
+    weights = {(0, 1): 4, (1, 0): 1, (1, 1): 1}
+    return row_case("slow_4_22", 89, (4, 22), outputs, fixed, weights)
+
+
+# Three offsets, engine 0 taking 4 and 22 and engine 1 taking 13. Window
+# 0's outputs are spread over plane 10, which is engine 1's first list.
+# Plane 11 holds window 0's dz = +1 and window 1's dz = -1 neighbours in
+# rows that interleave at random, engine 0's second and third lists. At
+# 35d556a these three lists search for 63, 62 and 62 cycles.
+def case_slow_4_13_22():
+    rng = random.Random(67)
+    first = sorted(rng.sample(range(1, 17), SLOTS))
+    second = [y for y in range(1, 17) if y not in first]
+    outputs = [(y, 10) for y in first] + [(y, 12) for y in second]
+    fixed = {(y, 9): n for n, y in enumerate(first)}
+    fixed.update({(y, 12): MAX_VOXELS - 16 + n for n, y in enumerate(second)})
+    fixed.update({(y, 13): MAX_VOXELS - 8 + n for n, y in enumerate(second)})
+    weights = {(0, 1): 3, (0, 2): 1, (1, 0): 1}
+    return row_case("slow_4_13_22", 67, (4, 13, 22), outputs, fixed, weights)
+
+
+# Five offsets, engine 0 taking 4, 13 and 22 and engine 1 taking 10 and 16.
+# Plane 10 holds window 0's rows y - 1, y and y + 1, the lists at 10, 13
+# and 16, and plane 11 window 0's dz = +1 and window 1's dz = -1
+# neighbours. Window 1's other neighbours fill the block's last 32 entries.
+# At 35d556a both of engine 1's lists of window 0 search for 63 cycles, and
+# engine 0's next three lists for 63, 62 and 62.
+def case_slow_4_10_13_16_22():
+    first = [3 * n + 2 for n in range(SLOTS)]
+    second = [3 * n + 3 for n in range(SLOTS)]
+    outputs = [(y, 10) for y in first] + [(y, 12) for y in second]
+    fixed = {(y, 9): n for n, y in enumerate(first)}
+    tail = [(y + dy, 12) for y in second for dy in (-1, 0, 1)] + [(y, 13) for y in second]
+    fixed.update({row: MAX_VOXELS - len(tail) + n for n, row in enumerate(tail)})
+    weights = {(0, 1): 3, (0, 2): 1, (0, 3): 1, (0, 4): 1, (1, 0): 1}
+    return row_case("slow_4_10_13_16_22", 73, (4, 10, 13, 16, 22), outputs, fixed, weights)
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -1283,6 +1493,9 @@ CASES = [
     case_shared_4_22,
     case_shared_4_22_edge,
     case_shared_4_22_over,
+    case_slow_4_22,
+    case_slow_4_13_22,
+    case_slow_4_10_13_16_22,
 ]
 
 

@@ -731,12 +731,18 @@ module hoya_sct_tb;
   // once, so a slower search shows as a missed weight beat. In
   // shared_4_22_over the two searches together take longer than the weights
   // of the first window leave, so an engine that starts the second window
-  // only after the other has ended the first misses weight beats.
+  // only after the other has ended the first misses weight beats. The slow
+  // cases do the same at two, three and five offsets, with engine 1's first
+  // list searching for 63 to 65 cycles and the later lists of both engines
+  // spread as well.
   task automatic run_finder_bounds();
     run_case("last_four_4_13");
     run_full_rate("shared_4_22");
     run_full_rate("shared_4_22_edge");
     run_full_rate("shared_4_22_over");
+    run_full_rate("slow_4_22");
+    run_full_rate("slow_4_13_22");
+    run_full_rate("slow_4_10_13_16_22");
   endtask
 
   // ==========================================================================
