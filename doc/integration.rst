@@ -27,6 +27,16 @@ figure in the project's list of open sign-off items.
 The views below are taken from this routed database as it is, so the
 markers are also in the GDS.
 
+The layout of rel-6 holds the finder of ad2aecd. Its results are those of
+the present RTL, but some full windows whose neighbours lie far apart in
+the list run below one weight beat a cycle (``uneven_widen_4_13`` and
+``uneven_alternate_4_13`` at 264 and 268 cycles for 256 weight beats),
+where the RTL at 35d556a takes one beat a cycle in every full-rate case
+of the testbench. The route of rel-6 passed LVS on the project's build
+machine, while the same flow left two top wires shorted to tile inputs at
+the tiles' west edges on two other build machines. The flow since a470770
+answers that fault, and no route of it has ended yet.
+
 ``make macro-views`` writes the views of the following table into
 ``build/macro_views/``, with a ``MANIFEST`` that names each file, its corner
 and the commit and run that made it. It reads the routed top and tile that

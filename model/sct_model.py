@@ -1177,10 +1177,8 @@ def case_last_four_4_13():
 # its own row, followed by voxels at x = 200 and above up to the next one,
 # which are no output's neighbour, and row 0 holds the voxels before the
 # first. Engine 1's first list and engine 0's second are both spread over
-# the plane. These two lists have the least time of any at full residency:
-# at 210e00e the weights keep one beat a cycle as long as engine 1's first
-# list searches for at most 64 cycles more than engine 0's first, and the
-# two together for at most 119 more.
+# the plane. Engine 1's first list has the least time of any at full
+# residency, the weights of engine 0's first list.
 def shared_case(name, seed, first, second):
     case = Case(name, seed)
     offsets = (4, 22)
@@ -1205,23 +1203,23 @@ def shared_case(name, seed, first, second):
     return send_full_block(case, voxels, offsets)
 
 
-# At 210e00e engine 0's first list searches for 7 cycles, engine 1's first
-# for 52 and engine 0's second for 65, 9 cycles inside the bound.
+# Engine 0's first list searches for 7 cycles, engine 1's first for 52 and
+# engine 0's second for 65.
 def case_shared_4_22():
     return shared_case("shared_4_22", 63, [125, 132, 176, 243, 267, 356, 358, 398],
                        [141, 148, 177, 238, 282, 334, 384, 467])
 
 
-# At 210e00e engine 1's first list searches for 61 cycles and engine 0's
-# second for 65, exactly the bound.
+# Engine 1's first list searches for 61 cycles and engine 0's second for 65.
 def case_shared_4_22_edge():
     return shared_case("shared_4_22_edge", 64, [172, 180, 228, 259, 309, 326, 364, 395],
                        [158, 192, 202, 221, 299, 314, 349, 454])
 
 
-# At 210e00e engine 1's first list and engine 0's second search for 65
-# cycles each, 4 over the bound, so the block takes 260 cycles for its 256
-# weight beats.
+# Engine 1's first list and engine 0's second search for 65 cycles each,
+# longer together than window 0's weights, so engines that wait for each
+# other at a window's end take the block at 260 cycles for its 256 weight
+# beats.
 def case_shared_4_22_over():
     return shared_case("shared_4_22_over", 65, [135, 187, 223, 228, 302, 332, 363, 448],
                        [146, 161, 184, 225, 279, 299, 354, 436])

@@ -726,15 +726,14 @@ module hoya_sct_tb;
   // ==========================================================================
   // In last_four_4_13 one slot of a list stays open after every other slot
   // has settled, and the progress watchdog ends the run if the list stops.
-  // The shared cases give the two lists with the least time at full
-  // residency (engine 1's first and engine 0's second) long searches at
-  // once, so a slower search shows as a missed weight beat. In
-  // shared_4_22_over the two searches together take longer than the weights
-  // of the first window leave, so an engine that starts the second window
-  // only after the other has ended the first misses weight beats. The slow
-  // cases do the same at two, three and five offsets, with engine 1's first
-  // list searching for 63 to 65 cycles and the later lists of both engines
-  // spread as well.
+  // The shared cases give engine 1's first list, which has the least time
+  // at full residency, and engine 0's second long searches at once, so a
+  // slower search shows as a missed weight beat. In shared_4_22_over the
+  // two searches together take longer than the weights of the first window
+  // leave, so an engine that starts the second window only after the other
+  // has ended the first misses weight beats. The slow cases do the same at
+  // two, three and five offsets, with engine 1's first list searching for
+  // 63 to 65 cycles and the later lists of both engines spread as well.
   task automatic run_finder_bounds();
     run_case("last_four_4_13");
     run_full_rate("shared_4_22");

@@ -20,16 +20,15 @@ below, so it holds the finder's gallop and the routing flow of rel-5.
 - **Finder**: at 210e00e each engine searches the eight slots of a list at
   once, one pair read a cycle compared with every target (specification,
   section 3.1), in place of the merge walk with its start search,
-  predictions and gallop. `uneven_widen_4_13` and
-  `uneven_alternate_4_13`, which took 264 and 268 cycles for 256 weight
-  beats with the gallop, take 256 and now run in `test=masks`, the
-  sign-off's list, with four new full-rate cases of uneven, random and
-  end-of-list spacings (record `runs/top_t29.rst`, section 1). One full
-  window still runs below one beat a cycle: `shared_4_22_over` takes 260
-  cycles for 256 beats (`make full-rate-miss`, outside the sign-off's
-  list, and `full_rate_miss` in `signoff/pending`; Known weaknesses). The
-  hit latency is unchanged. The top's synthesis grows from 36,911 to
-  42,248 cells.
+  predictions and gallop. At 35d556a each engine reads a window's output
+  coordinates through its own coordinate copy into its own registers and
+  starts the next window as soon as its own lists have ended, where the
+  finder of 210e00e fetched the next window only once both engines were
+  idle. `shared_4_22_over`, which took 260 cycles for 256 weight beats at
+  210e00e, takes 256 and runs in `test=limits`, the sign-off's list, with
+  `uneven_widen_4_13` and `uneven_alternate_4_13` (264 and 268 with the
+  gallop) in `test=masks` (records `runs/top_t29.rst` and
+  `runs/top_t30.rst`, section 1). The hit latency is unchanged.
 - **LVS at the tiles' edges**: `make signoff` at 518260b (the flow of
   rel-6) failed on two other build machines on two LVS shorts between
   top nets and tile input nets (`net25200` to `tile_in_10_272_net`,
@@ -83,8 +82,9 @@ below, so it holds the finder's gallop and the routing flow of rel-5.
   `test=reset_drain`); the finder's first-window start search (0a2fb0f),
   its search for a far slot's own target (8329fd7), its predictions
   (1a1ac52) and its gallop (ad2aecd), all replaced at 210e00e by the
-  search of all eight slots above (`test=masks`). None changes the hit
-  latency.
+  search of all eight slots above (`test=masks`); and the engines' own
+  window reads (35d556a, `shared_4_22_over` in `test=limits`). None
+  changes the hit latency.
 - **ECO stages**: the hold ECO on the routed database (`make
   hoya_sct-eco`, `flow/hoya_sct/eco.tcl`) stands outside the build's
   chain and CI. It last ran at commit 0e771ff, on top-t6's route (run
@@ -105,13 +105,13 @@ earlier runs.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Function, bit-exact to the model | every run passes | 12 of 12 runs of the sign-off's list pass on the RTL, with the full-residency cube, slab, gap, straddle, jump, apart, spread, uneven, random and end cases of `test=masks`, the shared and last-four cases of `test=limits` and the blocks at the coordinate range's edges; `shared_4_22_over` outside the list gives correct results | 210e00e, Verilator (record top_t29, section 1) | closed on RTL |
-| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top: the mutation items pass, with six survivors in the finder engine (Known weaknesses) | tile: 2aef480, rel-6 tile sign-off; top: 210e00e with the tests of c52780b, `make test`'s top items | passes; six survivors open |
-| RTL line and branch coverage | 90% | tile and top pass the coverage check; top 2 of 457 points excluded with their reason, and the finder engine's `default` state arm the one point left uncovered | 2aef480 (tile, rel-6); 210e00e (top, `make test`'s top items) | closed |
+| Function, bit-exact to the model | every run passes | 12 of 12 runs of the sign-off's list pass on the RTL, with the full-residency cube, slab, gap, straddle, jump, apart, spread, uneven, random and end cases of `test=masks`, the shared and last-four cases of `test=limits` and the blocks at the coordinate range's edges | 35d556a, Verilator (record top_t30, section 1) | closed on RTL |
+| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top: the mutation items pass, with five survivors in the finder engine (Known weaknesses) | tile: 2aef480, rel-6 tile sign-off; top: 35d556a, `make test`'s top items | passes; five survivors open |
+| RTL line and branch coverage | 90% | tile and top pass the coverage check; top 2 of 471 points excluded with their reason, and the finder engine's `default` state arm the one point left uncovered | 2aef480 (tile, rel-6); 35d556a (top, `make test`'s top items) | closed |
 | Gate-level runs | every run passes | 24 of 24 on the tile's netlist; 24 of 24 on the top's final netlist | 2aef480 (tile) in rel-6's tile sign-off; ad2aecd (top), rel-6 sign-off | closed |
-| Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run); one weight beat a cycle from first to last in every full-rate case of the sign-off's list, among them `uneven_widen_4_13` and `uneven_alternate_4_13` (256 cycles for 256 beats; 264 and 268 with the gallop of ad2aecd), the random spacings at N = 512 and `shared_4_22`; `shared_4_22_over` takes 260 cycles for 256 beats (`make full-rate-miss`) | 210e00e, Verilator, tests of 64f72d3 (record top_t29, section 1) | open: one listed miss |
-| Throughput over whole blocks, load included | recorded | 8.4446 (8.4482 at ad2aecd) | 210e00e, Verilator | recorded |
-| Sparse throughput | recorded | 53.76 cycles a pair (unchanged) | 210e00e, Verilator | recorded |
+| Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run); one weight beat a cycle from first to last in every full-rate case of the sign-off's list, among them `shared_4_22_over` (256 cycles for 256 beats; 260 at 210e00e), the three `slow_*` cases at two, three and five offsets with lists of up to 65 cycles of search, `uneven_widen_4_13` and `uneven_alternate_4_13` (264 and 268 with the gallop of ad2aecd) and the random spacings at N = 512 | 35d556a with the tests of d29852f, Verilator (record top_t30, section 1) | closed on RTL |
+| Throughput over whole blocks, load included | recorded | 8.4446 (8.4482 at ad2aecd) | 35d556a, Verilator | recorded |
+| Sparse throughput | recorded | 53.76 cycles a pair (unchanged) | 35d556a, Verilator | recorded |
 | Latency, SRAM address to accumulator | 11 cycles | 9 (held by assertions) | fda4b58 | closed |
 | Tile size | about 25,000 cells | 25,700 synthesized | 2aef480, rel-6 | closed |
 | Top's own size | about 17,000 cells; the sign-off's size check allows 1.5 times the configuration's 34,000 | 42,248 cells with the 24 macros synthesized (36,911 at ad2aecd); the size check last ran in rel-6 | 62a24a0, top-t29 synthesis | over the estimate, inside the check's figure |
@@ -122,7 +122,7 @@ earlier runs.
 | Clone list | each clone with fanout and slack before and after | 73 registers into 304 flip-flops, worst slack through them 175.6 ps before and 224.8 ps after, at SS on placement (runs/rel2_clone_list.txt) | 4adf5ff, rel-2 | delivered |
 | Chains | at most 400 flip-flops | tile 394; top's own 380 to 382 (`make check-floorplan`, `make scan-sim`) | 2aef480 and ad2aecd, rel-6 | closed |
 | Scan shift through every chain | every chain passes | tile 12 of 12; top 216 of 216, 78,384 flip-flops, on the routed netlists (`make scan-sim`) | 2aef480 and ad2aecd, rel-6 | closed |
-| Four-state reset simulation | no control output unknown | passes (`make reset-sim` in Icarus) | 210e00e | closed on RTL |
+| Four-state reset simulation | no control output unknown | passes (`make reset-sim` in Icarus) | 35d556a | closed on RTL |
 | Tile clock | 200 ps plan, 100 ps skew | 177.8 ps mean, 52.6 ps at SS on the tile alone (rel-5); inside the top 178.5 to 181.4 ps, skew 52.8 ps (`make flat-clock`) | 2aef480 and ad2aecd, rel-6 | closed in the tile |
 | Macro clock, flat over all flip-flops | 600 ps, 100 ps skew | 588.2 ps, 117.5 ps at SS; 399.0 ps, 106.7 ps at FF (`make flat-clock`, 78,384 flip-flops); the skew comes from the top's own registers (470.7 to 588.2 ps at SS), the latest the weight distribution's row registers | ad2aecd, rel-6 | insertion closed, skew open |
 | Tile clock pins, top's tree | about 370 ps, within 20 ps, at SS | 353.7 to 369.3 ps, 15.6 ps apart, routed and extracted (`make flat-clock`) | ad2aecd, rel-6 | closed |
@@ -135,7 +135,7 @@ earlier runs.
 | Top LVS | every pin on its net, no short | rel-6 on this build machine: passes; `make signoff` at 518260b on two other build machines: 2 shorts, top nets to tile input nets at tiles 10 and 15; the flow of a470770 not yet through a finished route: top-t29's detailed route was stopped before it ended | ad2aecd, rel-6; 518260b, reported; 62a24a0, top-t29 | open |
 | Top timing, extracted | 0 | sign-off: setup -74.2 ps at SS on 20 endpoints (`u_drain.row_slot` into tiles, func mode); hold -28.1 ps at FF on 168 endpoints and -6.2 ps at TT on 7 (row registers of the weight distribution); hold at SS passes; every port within its budget; flat (`make flat-timing`): func SS setup -62.5 ps, func FF hold -28.1 ps | ad2aecd, rel-6 | open |
 | Slew | 320 ps, the kit's limit | 64 pins over at SS (worst 488.9 ps), 37 at TT, 52 at FF; capacitance passes | ad2aecd, rel-6 | open |
-| RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`; drain flags low with `drain_valid` in a reset (`test=reset_drain`); the finder's start search, own-target search, predictions and gallop, each for a failing case of `test=masks` or `test=limits`, all replaced by the search of all eight slots of a list (`test=masks`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f, 8329fd7, 1a1ac52, ad2aecd; 210e00e | closed |
+| RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`; drain flags low with `drain_valid` in a reset (`test=reset_drain`); the finder's start search, own-target search, predictions and gallop, each for a failing case of `test=masks` or `test=limits`, all replaced by the search of all eight slots of a list (`test=masks`); the engines' own window reads (`test=limits`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f, 8329fd7, 1a1ac52, ad2aecd; 210e00e; 35d556a | closed |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from rel-6; `make check-macro-views` passes: port timing of the models within 1.7 ps of the routed top's, and the six stand-alone SDCs give the sign-off's slacks (0.000 ps apart); built beside the release run's own view step into a separate folder from the same routed top | ad2aecd, rel-6 | built, check passes |
 | Clean rebuild of both levels | `make signoff` from a clean checkout | rel-5 (2aef480 and 1a1ac52): `make signoff` on an empty build folder built both levels to GDS and ran every step; rel-6 (ad2aecd): the same run with the tile's stamps current, the top built again from synthesis | rel-5; rel-6 | rebuilt; top not signed off |
 | Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS; top SIGNOFF OPEN in rel-6: 24 passed; open routing, IR, DRC, slack, clocks, electrical, each in `signoff/pending` | 2aef480 and ad2aecd, rel-6 | open at the top |
@@ -149,32 +149,23 @@ earlier runs.
   not yet been through a detailed route and LVS; a route can still leave
   a marker in a tile that two passes of the marker stage do not clear,
   which the stage then reports with a warning.
-- Six mutants of the finder engine survive the sign-off's mutant check
-  at 210e00e (the check passes on its limits): the walk's condition on
+- Five mutants of the finder engine survive the sign-off's mutant check
+  at 35d556a (the check passes on its limits): the walk's condition on
   open slots inverted (engine 1), the read request held high in the
-  search (engine 0), slot 3 never counted as open in the read request
-  (engine 0), a slot's low bound taken without its maximum (engine 1),
-  and two terms of the test whether the read just sent narrows a slot
-  (engine 1). All but the third change only how many reads or cycles a
-  list takes, or add reads whose results cannot differ on a sorted block;
-  the third would stop a list whose slot 3 is left as its only open slot,
-  which no case of the testbench produces. No test catches them yet.
-- One full window still runs below one weight beat a cycle, against
-  interface section 8. In `shared_4_22_over` (offsets 4 and 22), window
-  0's dz = +1 neighbours and window 1's dz = -1 neighbours are spread over
-  one plane of 480 entries. A window's lists all end before the finder
-  fetches the next window, so engine 1's first list (65 cycles of search)
-  and engine 0's second (65) follow each other within the 126 cycles that
-  window 0's weights leave after engine 0's first list, and the second
-  window's first weight set waits 4 cycles: 260 cycles for 256 beats, with
-  correct results. `make full-rate-miss` runs the case and fails; it stays
-  out of the sign-off's bench list, and `full_rate_miss` in
-  `signoff/pending` gives its figure. `shared_4_22` and
-  `shared_4_22_edge` in `test=limits`, with 9 and 0 cycles to spare, pass.
+  search (engine 0), a slot's low bound taken without its maximum (engine
+  1), and two terms of the test whether the read just sent narrows a slot
+  (engine 1). Each changes only how many reads or cycles a list takes, or
+  adds reads whose results cannot differ on a sorted block. Since the
+  engines run up to a window apart, a list has the weights of the window
+  before to end in, and no case of the testbench brings a list close
+  enough to that time for the extra cycles to show at the ports. No test
+  catches them yet.
 - The longest search of a list found so far is 65 cycles, in the RTL on
   `shared_4_22_over` and in a cycle model run outside the project on
-  200,000 spacings; the engine's bound is given in reads, not cycles
-  (specification, section 3.1).
+  200,000 spacings. The engine's bound is given in reads, not cycles
+  (specification, section 3.1), so no bound on the cycles of a list, and
+  none that a list ends within the weights of the window before, has been
+  proven.
 - Top-t29's global route stage reads the clock at 648.2 ps insertion and
   146.0 ps skew at SS over all flip-flops (limits 600 and 100 ps), against
   593.9 and 82.6 ps in top-t28's stage with the gallop's placement; this
@@ -202,7 +193,6 @@ The tile's flow runs are pinned at 8 threads (`THREADS`) and the top's at 12
     make hoya_sct-edge-gcells  # top: global route of the placement with and without the strips, read at the tiles' edges
     make signoff            # both levels to GDS, both sign-off runs, every own check
     make macro-views        # hand-off views of the routed macro in build/macro_views
-    make full-rate-miss     # shared_4_22_over, the full window under Known weaknesses (fails)
 
 `make signoff` is the release run. Once the tile is built, the tile's
 sign-off run and checks go on beside the top's flow (on `SIDE_CPUS`, log in
