@@ -1435,6 +1435,22 @@ def case_slow_4_10_13_16_22():
     return row_case("slow_4_10_13_16_22", 73, (4, 10, 13, 16, 22), outputs, fixed, weights)
 
 
+# One window at offsets 4 and 13 with its outputs in plane 10 at fixed
+# entries. Engine 0 finds their dz = -1 neighbours at entries 0 to 7 in 7
+# cycles, so engine 1's list of the outputs themselves has the least time
+# of any, 71 cycles of search. Slot 5's target (entry 402) lies one entry
+# below slot 6's and far above those of slots 0 to 4, whose reads all land
+# below the low bound that the walk and slot 6's reads give it. At 35d556a
+# the list searches for 54 cycles. A low bound that drops back to each such
+# read instead of keeping its maximum takes it to 73.
+def case_held_low_4_13():
+    outputs = [(y, 10) for y in range(1, SLOTS + 1)]
+    entries = (112, 192, 216, 231, 263, 402, 403, 483)
+    fixed = {(y, 9): y - 1 for y in range(1, SLOTS + 1)}
+    fixed.update({row: entry for row, entry in zip(outputs, entries)})
+    return row_case("held_low_4_13", 91, (4, 13), outputs, fixed, {(0, 1): 1}, iterations=0)
+
+
 CASES = [
     case_workload,
     case_sparse,
@@ -1494,6 +1510,7 @@ CASES = [
     case_slow_4_22,
     case_slow_4_13_22,
     case_slow_4_10_13_16_22,
+    case_held_low_4_13,
 ]
 
 

@@ -733,7 +733,10 @@ module hoya_sct_tb;
   // leave, so an engine that starts the second window only after the other
   // has ended the first misses weight beats. The slow cases do the same at
   // two, three and five offsets, with engine 1's first list searching for
-  // 63 to 65 cycles and the later lists of both engines spread as well.
+  // 63 to 65 cycles and the later lists of both engines spread as well. In
+  // held_low_4_13 the reads of slots 0 to 4 land below the low bound that
+  // slot 5 already has, so engine 1's first list misses the full rate where
+  // that bound can fall back.
   task automatic run_finder_bounds();
     run_case("last_four_4_13");
     run_full_rate("shared_4_22");
@@ -742,6 +745,7 @@ module hoya_sct_tb;
     run_full_rate("slow_4_22");
     run_full_rate("slow_4_13_22");
     run_full_rate("slow_4_10_13_16_22");
+    run_full_rate("held_low_4_13");
   endtask
 
   // ==========================================================================
