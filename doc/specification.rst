@@ -654,6 +654,42 @@ with free inputs, where a reset of one edge with ``feat_start`` high shows
 both mutants. This argument is a reading of the RTL, and no formal proof of
 it has been run.
 
+Five mutants of the finder engine survived the check at 35d556a. The one
+that takes slot 5's low bound in engine 1 without its maximum is caught by
+``held_low_4_13``, whose list it stretches from 54 to 73 cycles, and four
+survive and stay listed. Three of them, all in engine 1, change only which
+reads a search sends and when, never what a read does to the slots'
+intervals. One inverts the walk's test for an open slot, so the list of a
+full window walks no step and only halves intervals, and a list with a slot
+that is not live walks every step that lies within the block. The other two
+alter the test whether the read just sent narrows a slot, one holding its
+upper term true for slot 6 and one inverting its lower term for slot 5.
+Hits, pointers and the end of every list are therefore unchanged, and only
+the number of cycles that a list searches differs. The interface fixes that
+number only through the full rate, where engine 1's first list of a block
+has the least time: 71 cycles of search when engine 0's first list takes its
+shortest, 7 cycles. A list of 72 cycles was seen to miss a weight beat. A
+copy of the model's ``search_cycles`` with each change, climbed from at
+least 24 seeded placements of eight targets, gave at most 62, 65 and 70
+cycles (65 without a change), and the RTL with each change matched the copy
+cycle for cycle on the longest of them.
+
+The fourth survivor holds engine 0's read request high during the search, so
+pair 0 is read in every cycle in which the engine neither walks nor finds an
+open slot. On a sorted block this read changes nothing. Where the list
+starts at entry 2 or above, both entries of pair 0 lie before the start and
+below every target and every slot's low bound, so the read moves no bound
+and blocks no slot. Where it starts at entry 0 or 1, the walk's first read,
+sent in the list's first cycle, is pair 0 itself, and a repeated read
+applies the same maximum and minimum again. Until that first read lands in
+the fourth cycle it blocks the same slots as any repeat, and after it no
+open slot holds entry 0 or 1. The lists, their hits and their timing are the
+same, and only the read enable of the coordinate SRAM differs. On a block
+that is not sorted the repeated reads can change hits, whose sums are then
+undefined, and every list still ends, since the repeated reads only narrow
+intervals. This argument is a reading of the RTL, and no formal proof of it
+has been run.
+
 The testbench checks at every falling clock edge that ``scan_out[191:0]``
 are low while ``scan_en`` is low. In RTL the tile drives its chain ends low,
 so the check can only fail with the tile simulated as gates. It was seen to

@@ -106,7 +106,7 @@ earlier runs.
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Function, bit-exact to the model | every run passes | 12 of 12 runs of the sign-off's list pass on the RTL, with the full-residency cube, slab, gap, straddle, jump, apart, spread, uneven, random and end cases of `test=masks`, the shared and last-four cases of `test=limits` and the blocks at the coordinate range's edges | 35d556a, Verilator (record top_t30, section 1) | closed on RTL |
-| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top: the mutation items pass, with five survivors in the finder engine (Known weaknesses) | tile: 2aef480, rel-6 tile sign-off; top: 35d556a, `make test`'s top items | passes; five survivors open |
+| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top 29 of 30, 17 of 20, with four survivors in the finder engine that change only search cycles within the full rate or add reads that change nothing, argued in the specification (Known weaknesses) | tile: 2aef480, rel-6 tile sign-off; top: fd66efe, the sign-off's bench and mutant items | passes; four survivors argued |
 | RTL line and branch coverage | 90% | tile and top pass the coverage check; top 2 of 471 points excluded with their reason, and the finder engine's `default` state arm the one point left uncovered | 2aef480 (tile, rel-6); 35d556a (top, `make test`'s top items) | closed |
 | Gate-level runs | every run passes | 24 of 24 on the tile's netlist; 24 of 24 on the top's final netlist | 2aef480 (tile) in rel-6's tile sign-off; ad2aecd (top), rel-6 sign-off | closed |
 | Throughput at full residency | 8.0 cycles a pair | 8.0000 (testbench, workload run); one weight beat a cycle from first to last in every full-rate case of the sign-off's list, among them `shared_4_22_over` (256 cycles for 256 beats; 260 at 210e00e), the three `slow_*` cases at two, three and five offsets with lists of up to 65 cycles of search, `uneven_widen_4_13` and `uneven_alternate_4_13` (264 and 268 with the gallop of ad2aecd) and the random spacings at N = 512 | 35d556a with the tests of d29852f, Verilator (record top_t30, section 1) | closed on RTL |
@@ -149,17 +149,18 @@ earlier runs.
   not yet been through a detailed route and LVS; a route can still leave
   a marker in a tile that two passes of the marker stage do not clear,
   which the stage then reports with a warning.
-- Five mutants of the finder engine survive the sign-off's mutant check
-  at 35d556a (the check passes on its limits): the walk's condition on
-  open slots inverted (engine 1), the read request held high in the
-  search (engine 0), a slot's low bound taken without its maximum (engine
-  1), and two terms of the test whether the read just sent narrows a slot
-  (engine 1). Each changes only how many reads or cycles a list takes, or
-  adds reads whose results cannot differ on a sorted block. Since the
-  engines run up to a window apart, a list has the weights of the window
-  before to end in, and no case of the testbench brings a list close
-  enough to that time for the extra cycles to show at the ports. No test
-  catches them yet.
+- Four mutants of the finder engine survive the sign-off's mutant check at
+  fd66efe (the check passes on its limits), each argued in the
+  specification, section 13.2. Three, in engine 1, change only which reads
+  a search sends and when: the walk's condition on open slots inverted,
+  and two terms of the test whether the read just sent narrows a slot. The
+  interface fixes the search time only through the full rate, where engine
+  1's first list of a block has 71 cycles, and the longest lists found
+  with each change search for 62, 65 and 70. The fourth holds engine 0's
+  read request high and only adds reads of pair 0, which change no
+  interval on a sorted block. A fifth survivor of 35d556a, a slot's low
+  bound taken without its maximum, is caught by `held_low_4_13` in
+  `test=limits`, whose list it stretches to 73 cycles.
 - The longest search of a list found so far is 65 cycles, in the RTL on
   `shared_4_22_over` and in a cycle model run outside the project on
   200,000 spacings. The engine's bound is given in reads, not cycles
