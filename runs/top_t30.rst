@@ -81,13 +81,61 @@ engines' states and is not kept. All three run at one weight beat a cycle
 (256 for 256, 384 for 384 and 640 for 640). No placement of the climb, nor
 477 seeded random placements of two to seven offsets run through the bench
 outside the project, gave a list of more than 65 cycles. Engine 1's first
-list has the least time of any, and a list of 65 cycles leaves it 9 cycles.
+list has the least time of any: with engine 0's first list at its shortest
+(7 cycles), 71 cycles of search keep the full rate and 72 miss a weight
+beat, read from the same printing copy of the bench.
 
 The mutant check at 35d556a with these cases (``make test``'s top items)
-passes with five survivors in the finder engine, the same five as without
-them: the walk's condition on open slots inverted (engine 1), the read
-request held high in the search (engine 0), a slot's low bound taken
-without its maximum (engine 1) and two terms of the test whether the read
-just sent narrows a slot (engine 1). Each changes only how many reads or
-cycles a list takes; none has been shown to cost a list more than the 9
-cycles left.
+passed with five survivors in the finder engine. ``held_low_4_13``
+(fd66efe, ``test=limits``) was placed so that a slot's low bound taken
+without its maximum stretches engine 1's first list from 54 to 73 cycles,
+and the mutant check at fd66efe catches that mutant (top 29 of 30 and 17 of
+20). Four survive, argued in the specification, section 13.2: three in
+engine 1 change only which reads a search sends and when (the longest
+lists that a climb on the model with each change found search for 62, 65
+and 70 cycles, below the 71), and one in engine 0 adds reads of pair 0 that
+change no interval on a sorted block.
+
+2. Layout of the top
+====================
+
+Top-t30 ran ``make signoff`` at 35d556a on a new build machine from an
+empty build folder. The tile (inputs unchanged since 2aef480) was built
+first, by ``make tile-final`` at 8 threads on CPUs 0 to 7, from 06:34 to
+07:45 (its detailed route 54 minutes). The top's flow then ran at 12
+threads on CPUs 0 to 11, and the tile's stream beside it on CPUs 12 to 14.
+
+=============================== ========== ==================================
+Stage                           Ended      Figures
+=============================== ========== ==================================
+Synthesis                       07:49      43,789 cells with the 24 macros
+                                           (42,248 at 210e00e)
+Floorplan, grid, scan           07:49
+Global placement                08:15
+Placement repair                08:21      setup +15.3 ps at SS, worst
+                                           reg2reg at ``u_coord_ram_a1``'s
+                                           address; hold +7.4 ps
+Clock tree                      08:28      setup +12.6 ps at SS, hold
+                                           -7.1 ps at FF; insertion
+                                           559.5 ps, skew 65.0 ps at SS
+Global route stage              09:33      no gcell over in any route (the
+                                           first route after 38 extra
+                                           rounds); 195 delay cells; setup
+                                           -17.4 ps at SS, hold -9.6 ps at
+                                           FF; clock 587.7 ps, skew
+                                           85.5 ps at SS
+=============================== ========== ==================================
+
+The tile's stream passed every step::
+
+   SIGNOFF PASS sct_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+   spread 49.5 ps, limit 60 ps; setup slack of the whole tile 150.9 ps
+
+The sign-off's figures for the tile are setup +150.9 ps at SS and hold
++5.1 ps at FF; ``make check-floorplan``, ``make scan-sim``, ``make
+reset-sim`` and ``make stage-balance`` pass.
+
+The one hold miss of the global route stage is again ``scan_en`` into tile
+15, where the hold stage finds no setup room for a delay cell::
+
+   hold_cells: no setup room for a delay cell at tile[15].u_tile/scan_en (hold FF -9.6 SS 40.0, setup -794.6 ps)

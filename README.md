@@ -40,25 +40,23 @@ below, so it holds the finder's gallop and the routing flow of rel-5.
   every marker in a tile or between nets (record `runs/top_t28.rst`).
   No route of that flow has ended yet, so there is no marker count and
   no LVS figure for it.
-- **Run top-t29** (`make signoff` at 62a24a0, both changes, tile of
-  top-t28's build with inputs unchanged since 2aef480; record
-  `runs/top_t29.rst`, section 2) placed the top at setup +19.5 ps and
-  ended its global route stage with no gcell over in any route, setup
-  +5.4 ps at SS, hold -29.9 ps at FF at one endpoint (`scan_en` into tile
-  15) and 472 delay cells. Its detailed route started at 23:16 at 12
-  threads and was stopped with this release's landing before it ended,
-  so top-t29 has no routed top and no sign-off figure. The next top
-  layout starts again from its global route database.
+- **Run top-t30** (`make signoff` at 35d556a on a new build machine from
+  an empty build folder, both changes; record `runs/top_t30.rst`, section
+  2) built the tile again and placed the top at setup +15.3 ps, and ended
+  its global route stage with no gcell over in any route, setup -17.4 ps
+  at SS, hold -9.6 ps at FF at one endpoint (`scan_en` into tile 15), 195
+  delay cells and the clock at 587.7 ps insertion and 85.5 ps skew at SS.
+  LAYOUT_STATE
 - **Release run rel-6** (`make signoff` at ad2aecd; record
   `runs/top_rel6.rst`) built the top from synthesis to GDS with the
   gallop and ran both sign-off runs and every own check.
 - **Tile**: the tile is rel-5's design (inputs unchanged since 2aef480),
-  and neither change touches it, so rel-6's tile stands. Its layout in
-  this build folder (top-t28's) passed its sign-off run in top-t29:
-  `SIGNOFF PASS sct_tile` (setup +152.7 ps at SS, hold +5.1 ps at FF),
-  and its floorplan, scan, stage-balance (spread 51.8 ps) and four-state
-  reset checks pass; rel-6's own layout of it had passed the same way
-  (setup +152.8 ps, spread 51.9 ps).
+  and neither change touches it, so rel-6's tile stands. Top-t30 laid it
+  out again from the same inputs, and that layout passed its sign-off
+  run: `SIGNOFF PASS sct_tile` (setup +150.9 ps at SS, hold +5.1 ps at
+  FF), and its floorplan, scan, stage-balance (spread 49.5 ps) and
+  four-state reset checks pass; rel-6's own layout of it had passed the
+  same way (setup +152.8 ps, spread 51.9 ps).
 - **Top**: routed in rel-6 with 54 router markers (34 against the
   detailed route's strips only, 14 between a net and a tile at five
   places at the tiles' edges, none at a tile clock pin, and 6 Rect_Only on
@@ -105,7 +103,7 @@ earlier runs.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Function, bit-exact to the model | every run passes | 12 of 12 runs of the sign-off's list pass on the RTL, with the full-residency cube, slab, gap, straddle, jump, apart, spread, uneven, random and end cases of `test=masks`, the shared and last-four cases of `test=limits` and the blocks at the coordinate range's edges | 35d556a, Verilator (record top_t30, section 1) | closed on RTL |
+| Function, bit-exact to the model | every run passes | 12 of 12 runs of the sign-off's list pass on the RTL, with the full-residency cube, slab, gap, straddle, jump, apart, spread, uneven, random and end cases of `test=masks`, the shared, slow, held-low and last-four cases of `test=limits` and the blocks at the coordinate range's edges | 35d556a with the tests of fd66efe, Verilator (record top_t30, section 1) | closed on RTL |
 | Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30, 18 of 20 (two reset mutants that no port can tell apart, argued in the specification); top 29 of 30, 17 of 20, with four survivors in the finder engine that change only search cycles within the full rate or add reads that change nothing, argued in the specification (Known weaknesses) | tile: 2aef480, rel-6 tile sign-off; top: fd66efe, the sign-off's bench and mutant items | passes; four survivors argued |
 | RTL line and branch coverage | 90% | tile and top pass the coverage check; top 2 of 471 points excluded with their reason, and the finder engine's `default` state arm the one point left uncovered | 2aef480 (tile, rel-6); 35d556a (top, `make test`'s top items) | closed |
 | Gate-level runs | every run passes | 24 of 24 on the tile's netlist; 24 of 24 on the top's final netlist | 2aef480 (tile) in rel-6's tile sign-off; ad2aecd (top), rel-6 sign-off | closed |
@@ -114,10 +112,10 @@ earlier runs.
 | Sparse throughput | recorded | 53.76 cycles a pair (unchanged) | 35d556a, Verilator | recorded |
 | Latency, SRAM address to accumulator | 11 cycles | 9 (held by assertions) | fda4b58 | closed |
 | Tile size | about 25,000 cells | 25,700 synthesized | 2aef480, rel-6 | closed |
-| Top's own size | about 17,000 cells; the sign-off's size check allows 1.5 times the configuration's 34,000 | 42,248 cells with the 24 macros synthesized (36,911 at ad2aecd); the size check last ran in rel-6 | 62a24a0, top-t29 synthesis | over the estimate, inside the check's figure |
+| Top's own size | about 17,000 cells; the sign-off's size check allows 1.5 times the configuration's 34,000 | 43,789 cells with the 24 macros synthesized (42,248 at 210e00e, 36,911 at ad2aecd); the size check last ran in rel-6 | 35d556a, top-t30 synthesis | over the estimate, inside the check's figure |
 | Tile setup and hold, routed | 0 | +152.8 ps SS, +5.1 ps hold FF (sign-off) | 2aef480, rel-6 | closed in the tile |
-| Top setup slack at placement | -50 ps | +19.5 ps (after the placement's repair), worst at a coordinate SRAM's address | 62a24a0, top-t29 | closed |
-| Top global-route overflow | 0 before detailed routing | 0 in every route of the global route stage | 62a24a0, top-t29 | closed |
+| Top setup slack at placement | -50 ps | +15.3 ps (after the placement's repair), worst at a coordinate SRAM's address | 35d556a, top-t30 | closed |
+| Top global-route overflow | 0 before detailed routing | 0 in every route of the global route stage | 35d556a, top-t30 | closed |
 | Stage balance, multiply to accumulate | within 60 ps | 51.9 ps routed (`make stage-balance`) | 2aef480, rel-6 | closed |
 | Clone list | each clone with fanout and slack before and after | 73 registers into 304 flip-flops, worst slack through them 175.6 ps before and 224.8 ps after, at SS on placement (runs/rel2_clone_list.txt) | 4adf5ff, rel-2 | delivered |
 | Chains | at most 400 flip-flops | tile 394; top's own 380 to 382 (`make check-floorplan`, `make scan-sim`) | 2aef480 and ad2aecd, rel-6 | closed |
@@ -162,15 +160,12 @@ earlier runs.
   bound taken without its maximum, is caught by `held_low_4_13` in
   `test=limits`, whose list it stretches to 73 cycles.
 - The longest search of a list found so far is 65 cycles, in the RTL on
-  `shared_4_22_over` and in a cycle model run outside the project on
-  200,000 spacings. The engine's bound is given in reads, not cycles
-  (specification, section 3.1), so no bound on the cycles of a list, and
-  none that a list ends within the weights of the window before, has been
-  proven.
-- Top-t29's global route stage reads the clock at 648.2 ps insertion and
-  146.0 ps skew at SS over all flip-flops (limits 600 and 100 ps), against
-  593.9 and 82.6 ps in top-t28's stage with the gallop's placement; this
-  is an estimate before the detailed route and was not traced further.
+  `shared_4_22_over` and `slow_4_22`, in the model's climb and in 477
+  seeded random placements run through the bench outside the project.
+  Engine 1's first list of a block, which has the least time at full
+  residency, keeps the full rate up to 71 cycles. The engine's bound is
+  given in reads, not cycles (specification, section 3.1), so no bound
+  on the cycles of a list has been proven.
 
 ## Building
 
