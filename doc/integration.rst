@@ -35,7 +35,10 @@ where the RTL at 35d556a takes one beat a cycle in every full-rate case
 of the testbench. The route of rel-6 passed LVS on the project's build
 machine, while the same flow left two top wires shorted to tile inputs at
 the tiles' west edges on two other build machines. The flow since a470770
-answers that fault, and no route of it has ended yet.
+answers that fault with strips in the global route and a marker stage
+after the detailed route. Its one detailed route so far (run top-t30) left
+36 markers in tiles for that stage, which had not ended when the run was
+stopped.
 
 ``make macro-views`` writes the views of the following table into
 ``build/macro_views/``, with a ``MANIFEST`` that names each file, its corner

@@ -90,3 +90,4 @@ top-j3,a470770,hoya_sct,global route (judgment of top-t28's placement with the s
 tile-m1,a470770,sct_tile,detailed route (routed tile of top-t28's build; 120 nets around two made-up markers routed again with every other wire kept; 547 180 177 0 markers by round in 3459 s at 4 threads),,,,,0,,top_t28.rst
 top-t28,a470770,hoya_sct,detailed route (both levels from an empty build folder on a new build machine; tile to GDS; top global route stage with the strips: no overflow and 89 delay cells; detailed route not ended when recorded (113 markers after 14 of 30 rounds; rel-6 126); marker stage and sign-off not run),1.7,0.0,-11.2,0,,,top_t28.rst
 top-t29,62a24a0,hoya_sct,detailed route (the finder's search of 210e00e and the flow of a470770 at 12 threads; placement setup +19.5 ps; global route stage: no overflow and 472 delay cells; clock 648.2 ps and skew 146.0 ps at SS; detailed route stopped in its first round at 13679 violations),5.4,0.0,-29.9,0,,,top_t29.rst
+top-t30,35d556a,hoya_sct,detailed route (both levels from an empty build folder on a new build machine; the engines' own window reads and the flow of a470770 at 12 threads; tile SIGNOFF PASS; placement setup +15.3 ps; global route stage: no overflow and 195 delay cells; clock 587.7 ps and skew 85.5 ps at SS; detailed route 51 markers: 36 in a tile; marker stage stopped in its first pass; no GDS and no LVS),-17.4,-17.4,-9.6,0,51,,top_t30.rst

@@ -32,11 +32,11 @@ sct_tile,core_area_um2,6473.81
 sct_tile,die_area_um2,6826.06
 sct_tile,excepted_endpoints,0
 sct_tile,exceptions,2
-sct_tile,hold_slack_ns,0.005063
+sct_tile,hold_slack_ns,0.005179
 sct_tile,period_ns,1
-sct_tile,power_mw,14.46
-sct_tile,setup_slack_ns,0.152729
+sct_tile,power_mw,14.4538
+sct_tile,setup_slack_ns,0.150862
 sct_tile,synth_cells,25700
 sct_tile,tile_aspect,1
 sct_tile,timed_endpoints,17624
-sct_tile,wire_length_um,130400
+sct_tile,wire_length_um,130390

@@ -124,6 +124,10 @@ Global route stage              09:33      no gcell over in any route (the
                                            -17.4 ps at SS, hold -9.6 ps at
                                            FF; clock 587.7 ps, skew
                                            85.5 ps at SS
+Detailed route                  11:52      30 rounds at 12 threads, 30.7 GB
+                                           at its peak; 51 markers
+Marker stage                    stopped    first pass, 299 nets, running
+                                           at the landing
 =============================== ========== ==================================
 
 The tile's stream passed every step::
@@ -139,3 +143,41 @@ The one hold miss of the global route stage is again ``scan_en`` into tile
 15, where the hold stage finds no setup room for a delay cell::
 
    hold_cells: no setup room for a delay cell at tile[15].u_tile/scan_en (hold FF -9.6 SS 40.0, setup -794.6 ps)
+
+The detailed route took 37 and 40 minutes for its first two rounds and
+about 1 to 4 minutes for each later one:
+
+.. code-block:: text
+
+   markers by round: 11587, 1961, 1097, 171, 152, 151, 145, 144, 140, 140,
+                     140, 134, 116, 112, 107, 103, 103, 110, 104, 99, 66,
+                     61, 61, 60, 60, 61, 59, 59, 51, 51, 51
+   markers: detailed route: 51 markers: 36 in a tile, 0 between nets, 5 against a strip alone, 10 other
+
+The 36 markers in a tile lie on 13 nets: shorts on M4 to M6 (27) and
+spacing (6) at the tiles' edges near x = 162.9, 347.9 and 440.3 um, among
+them ``tile_in_3_576``, ``tile_in_2_625``, ``tile_in_2_682``,
+``tile_in_6_52``, ``feat_row_data[89]`` and four top nets, and three
+Rect_Only on M6 on the clock net ``clknet_clk_strip_hop`` at 300.2,
+113.3 um, the place of one of rel-6's Rect_Only markers. The 10 other
+markers are Rect_Only on ``clknet_clk_trunk_3`` and spacing and end-of-line
+on M6 on two top nets. Rel-6's route, without the strips in the global
+route, had left 14 markers in a tile at five places.
+
+The strips in the global route therefore did not keep the detailed route
+out of the tiles. The marker stage started its first pass at 11:52 and
+took the wires off 299 nets around the markers; it was still running when
+the run was stopped with this release's landing, so the run has no count
+after the marker stage, no GDS, no LVS figure and no sign-off of the top.
+
+3. Open
+=======
+
+* Part of the LVS question stays open: whether the marker stage clears
+  the 36 markers in a tile, and whether the sign-off's LVS then passes,
+  is not known.
+* The run's stage times (tile 71 minutes, top to its global route 108,
+  detailed route 139) leave no room in one working session on this build
+  machine for the marker stage, the final stage and the top's sign-off
+  after a start from an empty build folder.
+* The top's checks and its sign-off did not run on top-t30.

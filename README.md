@@ -38,15 +38,23 @@ below, so it holds the finder's gallop and the routing flow of rel-5.
   global route counts the detailed route's strips at the tiles' west
   edges, and the marker stage, in the chain, routes again the nets around
   every marker in a tile or between nets (record `runs/top_t28.rst`).
-  No route of that flow has ended yet, so there is no marker count and
-  no LVS figure for it.
+  The detailed route of top-t30 below is the first of that flow to end,
+  and it left 36 markers in a tile (rel-6: 14); the marker stage had not
+  ended on it, so there is no LVS figure for the flow yet.
 - **Run top-t30** (`make signoff` at 35d556a on a new build machine from
   an empty build folder, both changes; record `runs/top_t30.rst`, section
   2) built the tile again and placed the top at setup +15.3 ps, and ended
   its global route stage with no gcell over in any route, setup -17.4 ps
   at SS, hold -9.6 ps at FF at one endpoint (`scan_en` into tile 15), 195
   delay cells and the clock at 587.7 ps insertion and 85.5 ps skew at SS.
-  LAYOUT_STATE
+  Its detailed route (09:34 to 11:52, 30 rounds at 12 threads) ended
+  with 51 markers: 36 in a tile on 13 nets (shorts and spacing on M4 to
+  M6 at the tiles' edges near x = 162.9, 347.9 and 440.3 um, and three
+  Rect_Only on the clock net `clknet_clk_strip_hop`), none between nets,
+  5 against a strip alone and 10 other. The marker stage's first pass
+  (299 nets routed again) was still running when the run was stopped
+  with this release's landing, so top-t30 has no final marker count, no
+  GDS, no LVS figure and no top sign-off.
 - **Release run rel-6** (`make signoff` at ad2aecd; record
   `runs/top_rel6.rst`) built the top from synthesis to GDS with the
   gallop and ran both sign-off runs and every own check.
@@ -129,24 +137,30 @@ earlier runs.
 | SLVT share | at most 25% of cells | 11.72% of 553,192 cells (routed tile and top, `make vt-mix`) | 2aef480 and ad2aecd, rel-6 | closed |
 | Static IR drop | 0.8% tile, 2.2% top | tile passes its IR check; top 3.23% VDD, 3.17% VSS, both worst at a clock buffer of the weight distribution's rows in the band | 2aef480 and ad2aecd, rel-6 | open at the top |
 | DRC, routing, LVS of the tile | no marker | 0, 0, pass | 2aef480, rel-6 | closed |
-| Top routed | no router marker | 54 markers after 30 rounds: 34 against the detailed route's strips only, 14 between a net and a tile at five places at the tiles' edges, 6 Rect_Only on two clock nets; 20 in the sign-off's read; LVS traces every net; DRC 21 markers on M6 and M7 (2 bends on a clock net, 19 widths of an even multiple of the minimum) | ad2aecd, rel-6 | open |
-| Top LVS | every pin on its net, no short | rel-6 on this build machine: passes; `make signoff` at 518260b on two other build machines: 2 shorts, top nets to tile input nets at tiles 10 and 15; the flow of a470770 not yet through a finished route: top-t29's detailed route was stopped before it ended | ad2aecd, rel-6; 518260b, reported; 62a24a0, top-t29 | open |
+| Top routed | no router marker | top-t30 (35d556a): 51 markers after 30 rounds, 36 in a tile, 5 against a strip alone, 10 other, before the marker stage; rel-6: 54 markers after 30 rounds: 34 against the detailed route's strips only, 14 between a net and a tile at five places at the tiles' edges, 6 Rect_Only on two clock nets; 20 in the sign-off's read; LVS traces every net; DRC 21 markers on M6 and M7 (2 bends on a clock net, 19 widths of an even multiple of the minimum) | ad2aecd, rel-6 | open |
+| Top LVS | every pin on its net, no short | rel-6 on this build machine: passes; `make signoff` at 518260b on two other build machines: 2 shorts, top nets to tile input nets at tiles 10 and 15; the flow of a470770: top-t30's detailed route ended with 36 markers in a tile on 13 nets and none between nets, and its marker stage was stopped in its first pass, so no GDS and no LVS | ad2aecd, rel-6; 518260b, reported; 35d556a, top-t30 | open |
 | Top timing, extracted | 0 | sign-off: setup -74.2 ps at SS on 20 endpoints (`u_drain.row_slot` into tiles, func mode); hold -28.1 ps at FF on 168 endpoints and -6.2 ps at TT on 7 (row registers of the weight distribution); hold at SS passes; every port within its budget; flat (`make flat-timing`): func SS setup -62.5 ps, func FF hold -28.1 ps | ad2aecd, rel-6 | open |
 | Slew | 320 ps, the kit's limit | 64 pins over at SS (worst 488.9 ps), 37 at TT, 52 at FF; capacitance passes | ad2aecd, rel-6 | open |
 | RTL freeze | declared | frozen at 1164a8e, latency 9 cycles; since then scan outputs of the tile chains gated by `scan_en`; drain flags low with `drain_valid` in a reset (`test=reset_drain`); the finder's start search, own-target search, predictions and gallop, each for a failing case of `test=masks` or `test=limits`, all replaced by the search of all eight slots of a list (`test=masks`); the engines' own window reads (`test=limits`) | 1164a8e; 5e456a8; 2a82027; 0a2fb0f, 8329fd7, 1a1ac52, ad2aecd; 210e00e; 35d556a | closed |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, tile database | built by `make macro-views` from rel-6; `make check-macro-views` passes: port timing of the models within 1.7 ps of the routed top's, and the six stand-alone SDCs give the sign-off's slacks (0.000 ps apart); built beside the release run's own view step into a separate folder from the same routed top | ad2aecd, rel-6 | built, check passes |
-| Clean rebuild of both levels | `make signoff` from a clean checkout | rel-5 (2aef480 and 1a1ac52): `make signoff` on an empty build folder built both levels to GDS and ran every step; rel-6 (ad2aecd): the same run with the tile's stamps current, the top built again from synthesis | rel-5; rel-6 | rebuilt; top not signed off |
+| Clean rebuild of both levels | `make signoff` from a clean checkout | rel-5 (2aef480 and 1a1ac52): `make signoff` on an empty build folder built both levels to GDS and ran every step; rel-6 (ad2aecd): the same run with the tile's stamps current, the top built again from synthesis; top-t30 (35d556a): an empty build folder, the tile to GDS and its sign-off stream, the top through its detailed route, stopped in the marker stage | rel-5; rel-6; top-t30 | rebuilt to rel-6; top-t30 not finished |
 | Sign-off | SIGNOFF PASS, both levels | tile SIGNOFF PASS; top SIGNOFF OPEN in rel-6: 24 passed; open routing, IR, DRC, slack, clocks, electrical, each in `signoff/pending` | 2aef480 and ad2aecd, rel-6 | open at the top |
 
 ## Known weaknesses
 
 - The top's detailed route differs between build machines at the same
   thread count, and on two of them the flow of 518260b left two top wires
-  shorted to tile metal at the tiles' west edges (LVS). The changes of
-  a470770 (strips in the global route, marker stage in the chain) have
-  not yet been through a detailed route and LVS; a route can still leave
-  a marker in a tile that two passes of the marker stage do not clear,
-  which the stage then reports with a warning.
+  shorted to tile metal at the tiles' west edges (LVS). With the changes
+  of a470770 (strips in the global route, marker stage in the chain) the
+  detailed route of top-t30 still left 36 markers in a tile on 13 nets,
+  more than rel-6's 14. Whether the marker stage clears them is not
+  known, since its first pass was stopped; a marker in a tile that two
+  passes do not clear reaches the GDS with a warning.
+- A layout of both levels from an empty build folder takes longer than
+  one working session on the build machine of top-t30: the tile 71
+  minutes, the top from synthesis to its global route 108 minutes and its
+  detailed route 139 minutes, before the marker stage, the final stage
+  and the top's sign-off (100 minutes in rel-6).
 - Four mutants of the finder engine survive the sign-off's mutant check at
   fd66efe (the check passes on its limits), each argued in the
   specification, section 13.2. Three, in engine 1, change only which reads
