@@ -170,6 +170,15 @@ took the wires off 299 nets around the markers; it was still running when
 the run was stopped with this release's landing, so the run has no count
 after the marker stage, no GDS, no LVS figure and no sign-off of the top.
 
+The placed top (``3_4_detail_place.odb``, drawn by
+``flow/hoya_sct/image.tcl``) and the top after the detailed route
+(``5_2_route.odb``, drawn by ``flow/hoya_sct/final_image.tcl``), both
+converted as ``make pictures`` does:
+
+.. image:: hoya_sct_placed_t30.png
+
+.. image:: hoya_sct_route_t30.png
+
 3. Open
 =======
 

@@ -101,6 +101,8 @@ below, so it holds the finder's gallop and the routing flow of rel-5.
   the top yet; on the routed tile it routed 120 nets around two made-up
   markers again to no marker in 58 minutes at 4 threads (run tile-m1).
 
+![Top of run top-t30 after its detailed route, before the marker stage (commit 35d556a, `5_2_route.odb` drawn by `flow/hoya_sct/final_image.tcl` and converted as `make pictures` does): signal layers M2 to M7](runs/hoya_sct_route_t30.png)
+
 ![Routed top (run rel-6, final stage at commit ad2aecd, converted as `make pictures` does): signal layers M2 to M7; the drain runs south over the tile array on M7 and the channels between tile rows carry the lanes](runs/hoya_sct_routed.png)
 
 ## Targets and measured results
