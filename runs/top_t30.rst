@@ -166,8 +166,9 @@ route, had left 14 markers in a tile at five places.
 
 The strips in the global route therefore did not keep the detailed route
 out of the tiles. The marker stage started its first pass at 11:52 and
-took the wires off 299 nets around the markers; it was still running when
-the run was stopped with this release's landing, so the run has no count
+took the wires off 299 nets around the markers. Its first round goes
+through the whole die, and at 12:14 it stood at 40% with 148 markers; it
+was still running when the run was stopped with this release's landing, so the run has no count
 after the marker stage, no GDS, no LVS figure and no sign-off of the top.
 
 The placed top (``3_4_detail_place.odb``, drawn by
